@@ -455,10 +455,23 @@ Visits and dumps
 
 A lane works on a slot for a visit of V samples, with V = min(1024, L − n)
 where n is the sample count of part A, or V = 4 if n is not below L. The
-visit starts at any sample index. When the count reaches L the integration
-ends: the lane hands a dump record to the dump unit, and the slot's
-accumulators, count and overrun flag start again from zero. The sample index
-after the integration's last sample is the dump's sample index.
+visit starts at any sample index. The visit runs ceil(V/4) cycles of four
+samples. When the count reaches or passes L the integration ends: the lane
+hands a dump record to the dump unit, and the slot's accumulators, count and
+overrun flag start again from zero. The sample index after the integration's
+last sample is the dump's sample index. A count that is not a multiple of 4,
+or a count already at or past L, can only come from a configuration write
+that breaks the rules of part 8; the integration then ends at the first cycle
+that reaches or passes L, with the count it has then.
+
+A visit that a configuration write stops (see "Update state and order")
+issues no cycle after the one in progress. It dumps only if its last issued
+cycle brought the count to L. A stop that arrives in the cycle a visit starts
+leaves the context as it was loaded.
+
+Bits 31 and 30 of the code rate are ignored by the lane, so a rate written
+above the limit still moves the code by less than one chip a cycle. Reserved
+bits read back as zero.
 
 Dump record
 ~~~~~~~~~~~
