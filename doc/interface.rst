@@ -65,14 +65,19 @@ A sample reset alone
    of the word being packed. The core sees the synchronized reset level and
    sends one restart marker on the sample broadcast (``sb_band`` = 3). Each
    cluster then stops every slot, sets its word count to zero and adds one to
-   its restart count, which every later dump header carries. The first word
-   packed after the reset ends holds sample indices 0 to 15. Updates in
-   flight still land. The host must start the slots again.
+   its restart count, which every later dump header carries. Sample index
+   0 is the value on ``smp_data`` at the third rising edge of ``smp_clk``
+   after ``smp_rst_n`` rises, so the first word packed after the reset holds
+   sample indices 0 to 15. Updates in flight still land. The host must start
+   the slots again.
 
 Both resets together
-   Act as a core reset. The restart marker is not seen by the clusters if
-   the core is still in reset, and the restart count keeps its value (zero
-   after the core reset).
+   Act as a core reset followed by a sample reset. If the core leaves reset
+   while it still sees the sample domain in reset, as it does when both are
+   held for their minimum lengths, it sends the restart marker and the
+   restart count becomes 1. If the core reset outlasts the synchronized
+   sample reset, no marker is sent and the count stays 0. Either way sample
+   index 0 is as for a sample reset alone.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``nav_rx_credit`` stays low, ``nav_link_up`` is low and ``nav_tx_credit`` is
