@@ -72,12 +72,14 @@ A sample reset alone
    the slots again.
 
 Both resets together
-   Act as a core reset followed by a sample reset. If the core leaves reset
-   while it still sees the sample domain in reset, as it does when both are
-   held for their minimum lengths, it sends the restart marker and the
-   restart count becomes 1. If the core reset outlasts the synchronized
-   sample reset, no marker is sent and the count stays 0. Either way sample
-   index 0 is as for a sample reset alone.
+   Act as a core reset followed by a sample reset. The core sends the
+   restart marker when it sees the synchronized sample reset rise while it
+   is out of reset itself. When both resets start together and last their
+   minimum lengths, the core leaves reset before the sample reset reaches it,
+   so the marker is sent and the restart count becomes 1. When the sample
+   reset already reaches the core during the core reset, no marker is sent
+   and the count stays 0. Either way every slot is stopped and sample index 0
+   is as for a sample reset alone.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``nav_rx_credit`` stays low, ``nav_link_up`` is low and ``nav_tx_credit`` is
