@@ -58,7 +58,10 @@ A core reset alone
    synchronized toggle, so no word is taken from a half-finished transfer,
    and the first word set taken after the reset is the first one whose
    toggle changes after it ends. The sample index restarts at zero with that
-   word set. Every slot is stopped and must be started again.
+   word set. Every slot is stopped and must be started again. Each
+   cluster's band select keeps its value through a core reset, so the words
+   taken right after the reset go to the right buffers before the link is up
+   again. After power-up the band select is undefined until it is written.
 
 A sample reset alone
    Clears the capture registers and the packers, and discards the samples
