@@ -1,0 +1,658 @@
+# Cases for the corr_cluster testbench
+
+import numpy as np
+
+import corr_model as m
+from cases import CaseSet, Kind, Op, FLAG_OVERRUN_FREE, FLAG_OVERRUN_SET, STREAM_LENGTH
+
+PART_COMMAND = 9
+PART_BAND = 10
+UPDATE_AUTO = 0
+UPDATE_HOLD = 1
+NOMINAL_CODE_RATE = int(round(1.023e6 / 62.5e6 * (1 << 32)))
+BUFFER_SAMPLES = 512 * 16
+
+
+class Epoch:
+    """Samples that the cluster holds since a restart, by sample index."""
+
+    def __init__(self, table, base=0, constant=None):
+        self.base = base
+        self.constant = constant
+        if constant is None:
+            self.stream = m.Stream(table=np.roll(table, -base))
+        else:
+            self.stream = m.Stream(constant=constant)
+        self.words = 0
+        self.needed = 0
+
+
+class ClusterScenario:
+    """Script builder for one run of the cluster testbench, with the model beside it."""
+
+    def __init__(self, name, table, seed, band):
+        self.cases = CaseSet(name)
+        self.table = table
+        self.rng = np.random.default_rng(seed)
+        self.band = band
+        self.epochs = [Epoch(table)]
+        self.epoch = self.epochs[0]
+
+    # Script commands
+
+    def phase(self, number):
+        self.cases.op(Op.PHASE, number)
+
+    def wait_cycles(self, cycles):
+        self.cases.op(Op.WAIT_CYCLES, cycles)
+
+    def feed(self, words, pace=3):
+        epoch = self.epoch
+        if epoch.constant is None:
+            fields = words | (pace << 16)
+            self.cases.op(Op.FEED, fields, epoch.base + 16 * epoch.words)
+        else:
+            fields = words | (pace << 16) | (1 << 24) | (epoch.constant << 25)
+            self.cases.op(Op.FEED, fields, 0)
+        epoch.words += words
+
+    def wait_feed(self):
+        self.cases.op(Op.WAIT_FEED)
+
+    def wait_fed(self, words, cycles=0):
+        self.cases.op(Op.WAIT_FED, words | (cycles << 32))
+
+    def marker(self, base=None, constant=None):
+        """Send a restart marker; the samples after it come from `base` or are constant."""
+        self.cases.op(Op.MARKER)
+        self.wait_feed()
+        if base is None:
+            base = int(self.rng.integers(0, STREAM_LENGTH))
+        self.epoch = Epoch(self.table, base, constant)
+        self.epochs.append(self.epoch)
+
+    def core_reset(self, length=16, base=None):
+        self.cases.op(Op.CORE_RESET, length)
+        if base is None:
+            base = int(self.rng.integers(0, STREAM_LENGTH))
+        self.epoch = Epoch(self.table, base)
+        self.epochs.append(self.epoch)
+
+    def write(self, slot, part, data, update=False, last=False, race=False):
+        fields = slot | (part << 7) | (int(update) << 11) | (int(last) << 13) | (int(race) << 14)
+        self.cases.op(Op.WRITE, fields, data)
+
+    def command(self, slot, start):
+        self.write(slot, PART_COMMAND, int(start))
+
+    def select_band(self):
+        self.write(int(self.rng.integers(0, 128)), PART_BAND, self.band | (int(self.rng.integers(0, 1 << 20)) << 2))
+
+    def configure(self, slot, ctx, parts=range(9), start=True, stop=True):
+        """A stop command, the parts in ascending order and a start command, on consecutive writes."""
+        mask = 0
+        for p in parts:
+            mask |= 1 << p
+        fields = slot | (mask << 7) | (int(stop) << 16) | (int(start) << 17)
+        self.cases.op(Op.CONFIGURE, fields, *[ctx.parts[p] for p in sorted(parts)])
+
+    def arm(self, track, alternative=False):
+        self.cases.op(Op.ARM, track | (int(alternative) << 16))
+
+    def wait_slot(self, slot, count):
+        self.cases.op(Op.WAIT_SLOT, (slot << 3) | (count << 10))
+
+    def wait_all(self, count, since_mark=False):
+        self.cases.op(Op.WAIT_ALL, count | (int(since_mark) << 16))
+
+    def close(self, slot, stopped=False):
+        """Let the slot's records stop; with stopped, none may come long after this point."""
+        self.cases.op(Op.CLOSE, (slot << 3) | (int(stopped) << 16))
+
+    def update_mode(self, slot, mode, delay=0):
+        self.cases.op(Op.UPDATE_MODE, slot | (mode << 7) | (delay << 16))
+
+    def release_update(self, slot, if_held=False):
+        self.cases.op(Op.RELEASE_UPDATE, slot | (int(if_held) << 8))
+
+    def credit(self, withhold=False, return_one=False, delay=2):
+        self.cases.op(Op.CREDIT, int(withhold) | (int(return_one) << 1) | (delay << 16))
+
+    def wait_words(self, count, exact=False):
+        self.cases.op(Op.WAIT_WORDS, count | (int(exact) << 32))
+
+    def wait_slot_words(self, slot, headers):
+        self.cases.op(Op.WAIT_SLOT_WORDS, slot | (headers << 8))
+
+    def require_kind(self, kind, minimum):
+        self.cases.op(Op.REQUIRE_KIND, kind | (minimum << 8))
+
+    # Model side
+
+    def random_context(self, index, length, still=False, count=0, accumulators=None):
+        rng = self.rng
+        ctx = m.Context()
+        if still:
+            carrier_rate, code_rate = 0, 0
+        else:
+            doppler = rng.uniform(-8000.0, 8000.0)
+            carrier_rate = int(round(doppler / 62.5e6 * (1 << 32))) & m.MASK32
+            choice = rng.uniform()
+            if choice < 0.7:
+                code_rate = NOMINAL_CODE_RATE + int(rng.integers(-6000, 6000))
+            elif choice < 0.85:
+                code_rate = int(rng.integers((1 << 30) - (1 << 24), 1 << 30))
+            else:
+                code_rate = int(rng.integers(0, 1 << 30))
+        if accumulators is None:
+            accumulators = [0] * 10
+        ctx.set_acc_vector(m.make_acc_vector(accumulators, count))
+        ctx.parts[4] = m.make_part4(int(rng.integers(0, 1 << 32)), int(rng.integers(0, 1 << 32)))
+        ctx.parts[5] = m.make_part5(int(rng.integers(0, 1024)), int(rng.integers(0, 1024)),
+                                    int(rng.integers(0, 1023)), int(rng.integers(0, 16)), index)
+        ctx.parts[6] = m.make_part6(carrier_rate, code_rate)
+        integrators = (int(rng.integers(0, 1 << 32)), int(rng.integers(0, 1 << 30)))
+        if rng.uniform() < 0.5:
+            integrators = (carrier_rate, code_rate)
+        ctx.parts[7] = m.make_part7(*integrators)
+        narrow = int(rng.integers(0, 256))
+        wide = int(rng.integers(0, 256))
+        signal_type = int(rng.integers(0, 4))
+        gains = [int(rng.integers(0, 16)) for _ in range(4)]
+        ctx.parts[8] = m.make_part8(narrow, wide, signal_type, int(rng.integers(0, 1024)),
+                                    gains[0], gains[1], gains[2], gains[3], length)
+        return ctx
+
+    def slot_run(self, slot, ctx, epoch=None):
+        epoch = epoch or self.epoch
+        return m.SlotRun(ctx, epoch.stream, self.band, slot, 0)
+
+    def track(self, slot, run, kind=Kind.EXACT, flags=None, epoch=None):
+        """A track of the records computed so far, continued to the end of its epoch's samples."""
+        epoch = epoch or self.epoch
+        if run.records:
+            epoch.needed = max(epoch.needed, m.record_dump_index(run.records[-1]))
+        if flags is not None:
+            return self.cases.add_track(0, slot, run.records, run.updates, kind, flags)
+
+        def complete(run=run, epoch=epoch):
+            while len(run.records) < 48:
+                if run.ctx.sample_index() + m.integration_length(run.ctx) > 16 * epoch.words:
+                    break
+                run.step()
+            return run.records, run.updates, None
+        return self.cases.add_later(0, slot, complete, kind)
+
+    def integrations_within(self, ctx, samples):
+        """Records that a slot completes before its samples run out."""
+        run = self.slot_run(0, ctx)
+        count = 0
+        while count < 16:
+            length = m.integration_length(run.ctx)
+            if run.ctx.sample_index() + length > samples:
+                break
+            run.step()
+            count += 1
+        return count
+
+    def start(self, slot, ctx, records, parts=range(9), kind=Kind.EXACT):
+        run = self.slot_run(slot, ctx)
+        run.run(records)
+        track = self.track(slot, run, kind)
+        self.arm(track)
+        self.configure(slot, ctx, parts)
+        return track
+
+    def finish(self):
+        for number, epoch in enumerate(self.epochs):
+            assert epoch.needed <= 16 * epoch.words, \
+                "epoch %d needs samples to %d, fed %d" % (number, epoch.needed, 16 * epoch.words)
+        return self.cases
+
+
+def random_length(rng):
+    return int(rng.choice([1024, 1028, 1500, 2048, 2052, 3000, 4096]))
+
+
+def basic(table, seed):
+    """Random slots on old and live samples, with partial integrations and ignored writes."""
+    sc = ClusterScenario("cluster_basic_%d" % seed, table, seed, band=seed % 3)
+    rng = sc.rng
+    sc.phase(1)
+    sc.select_band()
+    sc.feed(300, pace=3)
+    total_words = 600
+    oldest = total_words * 16 - BUFFER_SAMPLES + 1024
+
+    # Slots started behind the write point, some in the middle of an integration
+    sc.phase(2)
+    slots = list(range(128))
+    rng.shuffle(slots)
+    active = slots[:40]
+    for number, slot in enumerate(active):
+        length = random_length(rng)
+        index = int(rng.integers(oldest, 300 * 16 - 200))
+        if number % 5 == 0:
+            count = 4 * int(rng.integers(1, length // 4))
+            accumulators = [int(rng.integers(-50000, 50000)) for _ in range(10)]
+            ctx = sc.random_context(index, length, count=count, accumulators=accumulators)
+        else:
+            ctx = sc.random_context(index, length)
+        records = sc.integrations_within(ctx, total_words * 16)
+        assert records >= 1
+        if number % 7 == 3:
+            # An update to a slot that is stopped and idle is dropped
+            sc.configure(slot, ctx, start=False)
+            sc.write(slot, 6, int(rng.integers(0, 1 << 63)), update=True)
+            sc.write(slot, 7, int(rng.integers(0, 1 << 63)), update=True, last=True)
+            run = sc.slot_run(slot, ctx)
+            run.run(records)
+            sc.arm(sc.track(slot, run))
+            sc.command(slot, True)
+        else:
+            sc.start(slot, ctx, records)
+        if number % 9 == 4:
+            sc.write(slot, 11 + number % 5, int(rng.integers(0, 1 << 63)))
+
+    # Live samples for the rest
+    sc.phase(3)
+    sc.feed(total_words - 300, pace=64)
+    sc.wait_feed()
+    for slot in active:
+        sc.wait_slot(slot, 1)
+    sc.wait_all(1)
+    sc.wait_cycles(3000)
+    for slot in active:
+        sc.close(slot)
+    return sc.finish()
+
+
+def races(table, seed=1):
+    """Update state: writes and commands while a dump is queued or its update is away."""
+    sc = ClusterScenario("cluster_races_%d" % seed, table, seed, band=0)
+    rng = sc.rng
+    sc.phase(1)
+    sc.select_band()
+    sc.feed(8, pace=3)
+    sc.wait_feed()
+
+    def new_gains(ctx):
+        return (ctx.parts[8] & ~(0xFFFF << 28)) | (int(rng.integers(0, 1 << 16)) << 28)
+
+    # A write while the dump waits in the dump queue for credits
+    sc.phase(2)
+    slot = 10
+    ctx = sc.random_context(0, 1024)
+    part8 = new_gains(ctx)
+    run = sc.slot_run(slot, ctx)
+    run.step(discard=True, before_update=lambda c: c.parts.__setitem__(8, part8))
+    run.run(2)
+    sc.arm(sc.track(slot, run))
+    sc.configure(slot, ctx)
+    sc.wait_cycles(100)
+    sc.credit(withhold=True)
+    sc.feed(56, pace=8)
+    sc.wait_slot_words(slot, 1)
+    sc.wait_cycles(50)
+    sc.write(slot, 8, part8)
+    sc.wait_cycles(20)
+    sc.credit(withhold=False)
+    sc.feed(128, pace=8)
+    sc.wait_slot(slot, 3)
+    sc.command(slot, False)
+    sc.close(slot, stopped=True)
+
+    # Writes and commands while the update is held
+    sc.phase(3)
+    base = 16 * sc.epoch.words
+    cases = []
+    for number, action in enumerate(["part8", "stop_start", "start", "parts04", "long_hold"]):
+        slot = 20 + number
+        ctx = sc.random_context(base + 16 * number, 1024 + 4 * number)
+        run = sc.slot_run(slot, ctx)
+        if action == "part8":
+            part8 = new_gains(ctx)
+            run.step(discard=True, before_update=lambda c, v=part8: c.parts.__setitem__(8, v))
+            writes = [(8, part8)]
+        elif action == "stop_start":
+            run.step(discard=True)
+            writes = [(PART_COMMAND, 0), (PART_COMMAND, 1)]
+        elif action == "start":
+            run.step(discard=True)
+            writes = [(PART_COMMAND, 1)]
+        elif action == "parts04":
+            acc = [int(rng.integers(-9000, 9000)) for _ in range(10)]
+            part0 = m.make_acc_vector(acc, 64) & ((1 << 64) - 1)
+            part4 = m.make_part4(int(rng.integers(0, 1 << 32)), int(rng.integers(0, 1 << 32)))
+
+            def change(c, part0=part0, part4=part4):
+                c.parts[0] = part0
+                c.parts[4] = part4
+            run.step(discard=True, before_update=change)
+            writes = [(0, part0), (4, part4)]
+        else:
+            run.step()
+            writes = []
+        run.run(2)
+        sc.arm(sc.track(slot, run))
+        sc.update_mode(slot, UPDATE_HOLD)
+        sc.configure(slot, ctx)
+        cases.append((slot, writes))
+    sc.feed(200, pace=6)
+    for slot, writes in cases:
+        sc.wait_slot(slot, 1)
+        sc.wait_cycles(2000 if not writes else 40)
+        for part, data in writes:
+            sc.write(slot, part, data)
+        sc.wait_cycles(10)
+        sc.release_update(slot)
+    for slot, writes in cases:
+        sc.wait_slot(slot, 3)
+    for slot, writes in cases:
+        sc.command(slot, False)
+        sc.close(slot, stopped=True)
+
+    # Part 8 writes swept around live dumps: in the lane, queued, pending, after the update
+    sc.phase(4)
+    for group in range(8):
+        start_index = 16 * sc.epoch.words + 8
+        race = []
+        for index in range(4):
+            slot = 40 + 4 * group + index
+            ctx = sc.random_context(start_index, 1024)
+            offset = int(rng.integers(0, 700))
+            sc.update_mode(slot, UPDATE_AUTO, delay=200)
+            part8 = new_gains(ctx)
+            first = ctx.copy()
+            first.parts[8] = part8
+            run_a = sc.slot_run(slot, first)
+            run_a.run(2)
+            run_b = sc.slot_run(slot, ctx)
+            run_b.step(discard=True, before_update=lambda c, v=part8: c.parts.__setitem__(8, v))
+            run_b.run(1)
+            run_c = sc.slot_run(slot, ctx)
+            run_c.step(after_update=lambda c, v=part8: c.parts.__setitem__(8, v))
+            run_c.run(1)
+            sc.arm(sc.track(slot, run_a, Kind.BEFORE_DUMP))
+            sc.arm(sc.track(slot, run_b, Kind.DISCARD), alternative=True)
+            sc.arm(sc.track(slot, run_c, Kind.AFTER_UPDATE), alternative=True)
+            sc.configure(slot, ctx)
+            race.append((offset, slot, part8))
+        last_word = (start_index + 1023) // 16
+        sc.feed(136, pace=12)
+        for offset, slot, part8 in sorted(race):
+            sc.wait_fed(last_word + 1, offset)
+            sc.write(slot, 8, part8, race=True)
+        for offset, slot, part8 in race:
+            sc.wait_slot(slot, 2)
+        for offset, slot, part8 in race:
+            sc.command(slot, False)
+            sc.close(slot, stopped=True)
+        sc.wait_feed()
+    sc.require_kind(Kind.BEFORE_DUMP, 1)
+    sc.require_kind(Kind.DISCARD, 1)
+    sc.require_kind(Kind.AFTER_UPDATE, 1)
+    return sc.finish()
+
+
+def swap(table, seed=1, length=2048, parallel=3):
+    """Writes and commands in every cycle of a slot's visits, swap-in and swap-out included.
+
+    A carrier phase write within the same table entry, with both rates zero, and a
+    start command or a stop and start pair all leave the accumulators as they were,
+    so the record does not depend on the sample at which the write lands. After a
+    stop alone, a record may come only from a dump that the stop did not precede.
+    """
+    sc = ClusterScenario("cluster_swap_%d" % seed, table, seed, band=2)
+    rng = sc.rng
+    sc.phase(1)
+    sc.select_band()
+    sc.feed(300, pace=3)
+    sc.wait_feed()
+    position = 1000
+    span = length // 4 + 64
+    sweeps = {"phase": list(range(span)), "start": list(range(0, span, 2)), "pause": list(range(1, span, 2)),
+              "stop": list(range(0, span, 2))}
+    for sweep in sweeps.values():
+        rng.shuffle(sweep)
+    kinds = []
+    for kind, sweep in sweeps.items():
+        kinds += [kind] * ((len(sweep) + parallel - 1) // parallel)
+    rng.shuffle(kinds)
+
+    # Each slot of a round is started at its own time and written after its own delay
+    sc.phase(2)
+    for number, kind in enumerate(kinds):
+        spacing = int(rng.choice([0, 1, 2, 3, 8, 40]))
+        slots = [4 + parallel * (number % 8) + lane for lane in range(parallel)]
+        events = []
+        for lane, slot in enumerate(slots):
+            ctx = sc.random_context(position, length, still=True)
+            theta = ctx.carrier_phase()
+            new4 = m.make_part4((theta & 0xF0000000) | int(rng.integers(0, 1 << 28)), ctx.code_phase())
+            first = ctx.copy()
+            if kind == "phase":
+                first.parts[4] = new4
+            run_a = sc.slot_run(slot, first)
+            run_a.step()
+            run_b = sc.slot_run(slot, ctx)
+            run_b.step()
+            sc.arm(sc.track(slot, run_a, Kind.BEFORE_DUMP))
+            sc.arm(sc.track(slot, run_b, Kind.DISCARD), alternative=True)
+            sc.update_mode(slot, UPDATE_HOLD)
+            sweep = sweeps[kind]
+            delay = sweep.pop() if sweep else int(rng.integers(0, span))
+            events.append((spacing * lane, 0, slot, ctx))
+            events.append((spacing * lane + 11 + delay, 1, slot, new4))
+        events.sort(key=lambda e: (e[0], e[1]))
+        now = 0
+        for time, event, slot, value in events:
+            if time > now:
+                sc.wait_cycles(time - now)
+                now = time
+            if event == 0:
+                sc.configure(slot, value)
+            elif kind == "phase":
+                sc.write(slot, 4, value, race=True)
+            elif kind == "start":
+                sc.write(slot, PART_COMMAND, 1, race=True)
+            elif kind == "pause":
+                sc.write(slot, PART_COMMAND, 0, race=True)
+                sc.write(slot, PART_COMMAND, 1, race=True)
+            else:
+                sc.write(slot, PART_COMMAND, 0, race=True)
+                sc.close(slot, stopped=True)
+        if kind == "stop":
+            sc.wait_cycles(length // 4 + 400)
+            for slot in slots:
+                sc.release_update(slot, if_held=True)
+            continue
+        for slot in slots:
+            sc.wait_slot(slot, 1)
+        for slot in slots:
+            sc.command(slot, False)
+            sc.release_update(slot)
+            sc.close(slot, stopped=True)
+    sc.require_kind(Kind.BEFORE_DUMP, 1)
+    return sc.finish()
+
+
+def restart(table, seed=1):
+    """Restart markers in mid-traffic, with an update in flight across one of them."""
+    sc = ClusterScenario("cluster_restart_%d" % seed, table, seed, band=1)
+    rng = sc.rng
+    sc.phase(1)
+    sc.select_band()
+    slots = [int(s) for s in rng.choice(np.arange(6, 128), size=16, replace=False)]
+    held = 5
+    for number in range(3):
+        sc.phase(10 + number)
+        sc.feed(48, pace=3)
+        words = 48 + 70
+        for slot in slots:
+            ctx = sc.random_context(int(rng.integers(0, 400)), int(rng.choice([1024, 1200, 1464])))
+            records = sc.integrations_within(ctx, 16 * words)
+            sc.start(slot, ctx, max(records, 1) if records else 1)
+        if number == 0:
+            ctx = sc.random_context(32, 1024)
+            held_run = sc.slot_run(held, ctx)
+            held_run.step()
+            sc.arm(sc.track(held, held_run))
+            sc.update_mode(held, UPDATE_HOLD)
+            sc.configure(held, ctx)
+        sc.feed(70, pace=int(rng.integers(4, 12)))
+        if number == 0:
+            sc.wait_slot(held, 1)
+        sc.wait_cycles(int(rng.integers(200, 3000)))
+
+        # Markers stop every slot; records of the old epoch may still come out
+        for slot in slots:
+            sc.close(slot)
+        sc.marker()
+        if number == 0:
+            sc.release_update(held)
+            fresh = sc.random_context(8, 1024)
+            ctx = held_run.ctx.copy()
+            for p in range(6):
+                ctx.parts[p] = fresh.parts[p]
+            run = sc.slot_run(held, ctx)
+            run.run(2)
+            sc.arm(sc.track(held, run))
+            sc.configure(held, ctx, parts=range(6))
+            sc.feed(140, pace=5)
+            sc.wait_slot(held, 2)
+            sc.command(held, False)
+            sc.wait_cycles(50)
+            sc.close(held, stopped=True)
+            sc.marker()
+
+    # Stop commands to running slots, then exact restarts
+    sc.phase(20)
+    sc.feed(40, pace=3)
+    for slot in slots:
+        ctx = sc.random_context(int(rng.integers(0, 200)), 1024)
+        sc.start(slot, ctx, 2)
+    sc.feed(40, pace=20)
+    sc.wait_cycles(1500)
+    for slot in slots[:8]:
+        sc.command(slot, False)
+        sc.close(slot, stopped=True)
+    sc.wait_cycles(200)
+    for slot in slots[:8]:
+        ctx = sc.random_context(16 * 80 + int(rng.integers(0, 64)), 1024)
+        sc.start(slot, ctx, 1)
+    sc.feed(100, pace=6)
+    sc.wait_feed()
+    for slot in slots[:8]:
+        sc.wait_slot(slot, 1)
+    for slot in slots[8:]:
+        sc.wait_slot(slot, 2)
+    return sc.finish()
+
+
+def overflow(table, seed=1, pace=10):
+    """Integrations of 65,532 samples at the largest products of the carrier table."""
+    sc = ClusterScenario("cluster_overflow_%d" % seed, table, seed, band=0)
+    sc.epoch = Epoch(table, constant=0x555)
+    sc.epochs = [sc.epoch]
+    sc.phase(1)
+    sc.select_band()
+    length = 65532
+    cases = [(0x01234567, 0x0), (0x0ABCDEF0, 0xF), (0xC1234567, 0x0), (0xCFEDCBA9, 0xF), (0x07000000, 0x6)]
+    for slot, (theta, window) in enumerate(cases):
+        ctx = sc.random_context(0, length, still=True)
+        ctx.parts[4] = m.make_part4(theta, 0x40000000)
+        ctx.parts[5] = m.make_part5(0x3FF, 0x2AA, 5, window, 0)
+        ctx.parts[8] = (ctx.parts[8] & ~(3 << 16)) & ~(0xFF) & ~(0xFF << 8)
+        ctx.parts[8] |= 20 | (60 << 8)
+        run = sc.slot_run(slot, ctx)
+        run.step()
+        acc = m.make_context_from_record(run.records[0]).accumulators()
+        print("  overflow slot %d: %s" % (slot, acc))
+        sc.arm(sc.track(slot, run))
+        sc.update_mode(slot, UPDATE_HOLD)
+        sc.configure(slot, ctx)
+    sc.feed(4096, pace=pace)
+    sc.wait_feed()
+    for slot in range(len(cases)):
+        sc.wait_slot(slot, 1)
+        sc.command(slot, False)
+        sc.release_update(slot)
+    return sc.finish()
+
+
+def credits(table, seed=1):
+    """Dump credits from reset, the overrun flag, and a core reset in mid-traffic."""
+    sc = ClusterScenario("cluster_credits_%d" % seed, table, seed, band=2)
+    rng = sc.rng
+
+    # Four credits after reset and one word for each credit returned
+    sc.phase(1)
+    sc.credit(withhold=True)
+    sc.select_band()
+    sc.feed(100, pace=3)
+    for slot in (1, 2):
+        ctx = sc.random_context(16 * slot, 1024)
+        sc.update_mode(slot, UPDATE_HOLD)
+        sc.start(slot, ctx, 1)
+    sc.wait_words(4)
+    sc.wait_cycles(600)
+    sc.wait_words(4, exact=True)
+    for count in (5, 6, 7):
+        sc.credit(withhold=True, return_one=True)
+        sc.wait_cycles(200)
+        sc.wait_words(count, exact=True)
+    sc.credit(withhold=False)
+    for slot in (1, 2):
+        sc.wait_slot(slot, 1)
+        sc.command(slot, False)
+        sc.release_update(slot)
+        sc.close(slot, stopped=True)
+
+    # Overrun: the buffer holds the newest 512 words, and nothing is fed during the integrations
+    sc.phase(2)
+    sc.feed(500, pace=3)
+    sc.wait_feed()
+    total = 16 * sc.epoch.words
+    oldest = total - BUFFER_SAMPLES
+    starts = [(0, FLAG_OVERRUN_SET), (oldest - 408, FLAG_OVERRUN_SET), (oldest - 16, FLAG_OVERRUN_SET),
+              (oldest, FLAG_OVERRUN_FREE), (oldest + 500, FLAG_OVERRUN_FREE), (total - 7168, 0),
+              (total - 3000, 0)]
+    for number, (index, flag) in enumerate(starts):
+        slot = 30 + number
+        ctx = sc.random_context(index, 1024)
+        run = sc.slot_run(slot, ctx)
+        run.step()
+        sc.arm(sc.track(slot, run, flags=[flag]))
+        sc.update_mode(slot, UPDATE_HOLD)
+        sc.configure(slot, ctx)
+    for number in range(len(starts)):
+        slot = 30 + number
+        sc.wait_slot(slot, 1)
+        sc.command(slot, False)
+        sc.release_update(slot)
+        sc.close(slot, stopped=True)
+
+    # Core reset while records are on the dump port
+    sc.phase(3)
+    slots = list(range(60, 76))
+    for slot in slots:
+        ctx = sc.random_context(total - int(rng.integers(1200, 6000)), 1024)
+        sc.start(slot, ctx, 1)
+    sc.wait_words(90 + 53)
+    for slot in slots:
+        sc.close(slot)
+    sc.core_reset(16)
+    sc.credit(withhold=True)
+    sc.select_band()
+    sc.feed(90, pace=3)
+    for slot in slots[:4]:
+        ctx = sc.random_context(int(rng.integers(0, 300)), 1024)
+        sc.start(slot, ctx, 1)
+    sc.wait_words(4)
+    sc.wait_cycles(600)
+    sc.wait_words(4, exact=True)
+    sc.credit(withhold=False)
+    for slot in slots[:4]:
+        sc.wait_slot(slot, 1)
+    return sc.finish()

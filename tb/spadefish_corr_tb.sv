@@ -1,0 +1,904 @@
+// Spadefish-CORR top testbench
+
+`timescale 1ns/1ps
+
+module spadefish_corr_tb;
+
+`include "corr_tb_common.svh"
+
+  localparam real SMP_PERIOD_NS = 16.0;
+  localparam real SMP_FIRST_EDGE_NS = 8.37;
+  localparam int RX_CREDITS = 16;
+  localparam int WAIT_LIMIT = 600000;
+  localparam longint RUN_LIMIT = 3000000;
+  localparam logic [31:0] CAL_OMEGA = 32'h06EB_3E45;
+  localparam logic [63:0] CAL_PART5 = {30'd0, 4'b0001, 10'd0, 10'h155, 10'h3FF};
+  localparam logic [63:0] CAL_PART8 = {4'd0, 16'd1024, 4'd0, 4'd0, 4'd0, 4'd0, 10'h155, 2'd0, 8'd64, 8'd32};
+
+  real period_ns;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic smp_clk;
+  logic smp_rst_n;
+  logic [11:0] smp_data;
+  logic nav_rx_valid;
+  logic nav_rx_last;
+  logic [63:0] nav_rx_data;
+  logic nav_rx_credit;
+  logic nav_tx_valid;
+  logic nav_tx_last;
+  logic [63:0] nav_tx_data;
+  logic nav_tx_credit;
+  logic nav_link_up;
+  logic nav_peer_up;
+  logic scan_en;
+  logic test_mode;
+  logic [34:0] scan_in;
+  logic [34:0] scan_out;
+
+  spadefish_corr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .smp_clk(smp_clk),
+    .smp_rst_n(smp_rst_n),
+    .smp_data(smp_data),
+    .nav_rx_valid(nav_rx_valid),
+    .nav_rx_last(nav_rx_last),
+    .nav_rx_data(nav_rx_data),
+    .nav_rx_credit(nav_rx_credit),
+    .nav_tx_valid(nav_tx_valid),
+    .nav_tx_last(nav_tx_last),
+    .nav_tx_data(nav_tx_data),
+    .nav_tx_credit(nav_tx_credit),
+    .nav_link_up(nav_link_up),
+    .nav_peer_up(nav_peer_up),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9259;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  longint smp_edges;
+  initial begin
+    smp_clk = 1'b0;
+    smp_edges = 0;
+    smp_data = 12'h000;
+    #(SMP_FIRST_EDGE_NS - SMP_PERIOD_NS / 2.0);
+    forever begin
+      smp_data = samples[smp_edges % STREAM_LENGTH];
+      #(SMP_PERIOD_NS / 2.0) smp_clk = 1'b1;
+      smp_edges++;
+      #(SMP_PERIOD_NS / 2.0) smp_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Router: receive flits toward the bank
+  typedef struct {
+    logic [63:0] data;
+    bit last;
+    bit first;
+    int packet;
+    int slot_id;
+    bit race_write;
+    int abort_after;
+  } flit_t;
+
+  flit_t rx_queue[$];
+  int rx_credits;
+  int rx_gap_percent;
+  int packets_queued;
+  int packet_flits_sent;
+  bit packet_open;
+  int link_drops;
+
+  // Router: transmit flits from the bank
+  int tx_depth;
+  int tx_delay;
+  bit tx_withhold;
+  int tx_grants_pending;
+  int tx_bank_credits;
+  longint tx_returns[$];
+  logic [63:0] tx_words [10];
+  int tx_count;
+  real tx_header_ns;
+  int truncated_records;
+  int peer_low_cycles;
+  bit link_was_up;
+
+  initial begin
+    nav_rx_valid = 1'b0;
+    nav_rx_last = 1'b0;
+    nav_rx_data = 64'd0;
+    nav_tx_credit = 1'b0;
+    nav_peer_up = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rx_credits = 0;
+    rx_gap_percent = 0;
+    packets_queued = 0;
+    packet_flits_sent = 0;
+    packet_open = 0;
+    tx_depth = 32;
+    tx_delay = 4;
+    tx_withhold = 0;
+    tx_grants_pending = 0;
+    tx_bank_credits = 0;
+    tx_count = 0;
+    truncated_records = 0;
+    peer_low_cycles = 0;
+    link_was_up = 0;
+    link_drops = 0;
+  end
+
+  // Drop the partial packet at the router's end when the link goes down
+  function automatic void discard_partial_rx();
+    if (packet_open) begin
+      while (rx_queue.size() > 0 && !rx_queue[0].first) void'(rx_queue.pop_front());
+      packet_open = 0;
+      packet_flits_sent = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    bit link_both;
+    flit_t f;
+    link_both = nav_link_up && nav_peer_up;
+    nav_rx_valid <= 1'b0;
+    nav_rx_last <= 1'b0;
+
+    // Receive credits, once the first reset has acted on the outputs
+    if (cycle >= 12) begin
+      if (!link_both) begin
+        if (rx_credits != 0 || packet_open) discard_partial_rx();
+        rx_credits = 0;
+      end else if (nav_rx_credit) begin
+        rx_credits++;
+        if (rx_credits > RX_CREDITS) fail($sformatf("the bank granted %0d receive credits", rx_credits));
+      end
+      if (!nav_link_up && nav_rx_credit) fail("receive credit while nav_link_up is low");
+    end
+
+    // Receive flits, with random gaps
+    if (cycle >= 12 && link_both && rx_credits > 0 && rx_queue.size() > 0 &&
+        (rx_gap_percent == 0 || $urandom_range(99) >= rx_gap_percent)) begin
+      f = rx_queue.pop_front();
+      nav_rx_valid <= 1'b1;
+      nav_rx_last <= f.last;
+      nav_rx_data <= f.data;
+      rx_credits--;
+      packet_open = !f.last;
+      packet_flits_sent = f.last ? 0 : packet_flits_sent + 1;
+      if (f.last && f.race_write) last_write_ns[f.slot_id] = $realtime;
+      if (verbose && f.last && f.race_write)
+        $display("%0.1f ns: racing write to cluster %0d slot %0d", $realtime, f.slot_id / 128, f.slot_id % 128);
+
+      // Drop the link in the middle of this packet
+      if (f.abort_after != 0 && packet_flits_sent == f.abort_after) begin
+        nav_peer_up <= 1'b0;
+        discard_partial_rx();
+        link_drops++;
+        $display("%0.1f ns: nav_peer_up 0 after %0d flits of a receive packet", $realtime, f.abort_after);
+      end
+    end
+  end
+
+  // Transmit credits and flits
+  always @(posedge clk) begin
+    bit link_both;
+    link_both = nav_link_up && nav_peer_up;
+    if (nav_peer_up) peer_low_cycles = 0;
+    else peer_low_cycles++;
+    nav_tx_credit <= 1'b0;
+    if (cycle < 12) begin
+      tx_count = 0;
+    end else if (!link_both) begin
+      if (link_was_up) begin
+        tx_bank_credits = 0;
+        tx_grants_pending = 0;
+        tx_returns.delete();
+        if (tx_count != 0) begin
+          truncated_records++;
+          $display("%0.1f ns: link down in the middle of a transmit record after %0d flits", $realtime, tx_count);
+        end
+        tx_count = 0;
+      end
+      link_was_up = 0;
+    end else begin
+      if (!link_was_up) tx_grants_pending = tx_depth;
+      link_was_up = 1;
+      if (tx_grants_pending > 0) begin
+        nav_tx_credit <= 1'b1;
+        tx_grants_pending--;
+        tx_bank_credits++;
+      end else if (!tx_withhold && tx_returns.size() > 0 && tx_returns[0] <= longint'(cycle)) begin
+        void'(tx_returns.pop_front());
+        nav_tx_credit <= 1'b1;
+        tx_bank_credits++;
+      end
+    end
+
+    if (nav_tx_valid && cycle >= 12) begin
+      if (!link_both) begin
+        if (!nav_link_up || peer_low_cycles > 4) fail("transmit flit while the link is down");
+      end else begin
+        if (tx_bank_credits <= 0) fail("transmit flit without a credit");
+        tx_bank_credits--;
+        tx_returns.push_back(longint'(cycle) + tx_delay);
+        if (tx_count == 0) tx_header_ns = $realtime;
+        tx_words[tx_count] = nav_tx_data;
+        tx_count++;
+        if (nav_tx_last != (tx_count == 10)) begin
+          fail($sformatf("nav_tx_last is %0d on flit %0d of a record", nav_tx_last, tx_count));
+          tx_count = 0;
+        end else if (tx_count == 10) begin
+          tx_count = 0;
+          process_record(tx_words, tx_header_ns);
+        end
+      end
+    end
+  end
+
+  // Calibration of the sample index
+  bit calibrating;
+  int calibration_id;
+  bit calibration_done;
+  logic [63:0] calibration_words [10];
+  int d_latency;
+  bit d_known;
+  longint release_smp;
+  longint release_core;
+  real release_smp_ns;
+  real release_core_ns;
+  longint word_grid;
+  bit epoch_core_type;
+  longint previous_p0;
+
+  function automatic void process_record(logic [63:0] words [10], real header_ns);
+    int id;
+    int skipped;
+    int entry;
+    int e;
+    int rc;
+    bit matched;
+    id = int'(words[0][39:37]) * 128 + int'(words[0][36:30]);
+    records_checked++;
+    if (verbose) $display("%0.1f ns: record cluster %0d slot %0d index %0d", header_ns, id / 128, id % 128,
+                          words[0][29:0]);
+    drops_reported += longint'(words[0][52:45]);
+    if (words[0][52:45] == 8'hFF) drops_saturated++;
+    if (calibrating && id == calibration_id) begin
+      for (int w = 0; w < 10; w++) calibration_words[w] = words[w];
+      calibration_done = 1;
+      return;
+    end
+    if (!set_armed[id] && !old_present[id]) begin
+      fail($sformatf("record from cluster %0d slot %0d, which the bench never started", id / 128, id % 128));
+      report_mismatch(id, words);
+      return;
+    end
+    matched = 0;
+    e = -1;
+    if (set_armed[id] && match_set(id, 0, words, header_ns, 0, skipped, entry)) begin
+      matched = 1;
+      e = set_epoch[id];
+      set_matched[id]++;
+      old_present[id] = 0;
+      measure_record(id, words[0][29:0], header_ns);
+    end else if (old_present[id] && match_set(id, 1, words, header_ns, 0, skipped, entry)) begin
+      matched = 1;
+      e = old_epoch[id];
+    end
+    if (!matched) begin
+      fail($sformatf("record from cluster %0d slot %0d matches no expected record", id / 128, id % 128));
+      report_mismatch(id, words);
+      return;
+    end
+    drops_skipped += longint'(skipped);
+    check_stopped(id, header_ns);
+
+    // Restart count of the record's epoch, or one more if the epoch ended by a sample reset
+    rc = int'(words[0][43:40]);
+    if (!epoch_rc_known[e]) begin
+      // A sample reset that outlasts a core reset may or may not restart the clusters once more
+      if (rc < epoch_rc[e] || rc > epoch_rc[e] + 1)
+        fail($sformatf("restart count %0d, expected %0d or %0d", rc, epoch_rc[e], epoch_rc[e] + 1));
+      epoch_rc[e] = rc;
+      epoch_rc_known[e] = 1;
+      $display("%0.1f ns: epoch %0d has restart count %0d", $realtime, e, rc);
+    end else if (rc != epoch_rc[e] && !(epoch_ended[e] && rc == ((epoch_rc[e] + 1) % 16))) begin
+      fail($sformatf("cluster %0d slot %0d: restart count %0d, expected %0d", id / 128, id % 128, rc, epoch_rc[e]));
+    end
+  endfunction
+
+  // Queue a packet toward the bank
+  function automatic void queue_packet(logic [63:0] flits [$], int slot_id, bit race_write, int abort_after);
+    flit_t f;
+    for (int i = 0; i < flits.size(); i++) begin
+      f.data = flits[i];
+      f.last = (i == flits.size() - 1);
+      f.first = (i == 0);
+      f.packet = packets_queued;
+      f.slot_id = slot_id;
+      f.race_write = race_write;
+      f.abort_after = abort_after;
+      rx_queue.push_back(f);
+    end
+    packets_queued++;
+  endfunction
+
+  function automatic logic [63:0] config_header(int cluster, int slot, logic [8:0] mask, bit start, bit stop);
+    logic [63:0] h;
+    h = 64'd0;
+    h[63:60] = 4'd1;
+    h[59:57] = cluster[2:0];
+    h[56:50] = slot[6:0];
+    h[49:41] = mask;
+    h[40] = start;
+    h[39] = stop;
+    return h;
+  endfunction
+
+  function automatic logic [63:0] band_header(int cluster, int band);
+    logic [63:0] h;
+    h = 64'd0;
+    h[63:60] = 4'd2;
+    h[59:57] = cluster[2:0];
+    h[1:0] = band[1:0];
+    return h;
+  endfunction
+
+  // Carrier table
+  function automatic int cos_table(int k);
+    int table_values [16] = '{3, 2, 2, 1, -1, -2, -2, -3, -3, -2, -2, -1, 1, 2, 2, 3};
+    return table_values[k];
+  endfunction
+
+  function automatic int sin_table(int k);
+    int table_values [16] = '{1, 2, 2, 3, 3, 2, 2, 1, -1, -2, -2, -3, -3, -2, -2, -1};
+    return table_values[k];
+  endfunction
+
+  function automatic int sample_value(logic [1:0] code);
+    case (code)
+      2'b00: return 1;
+      2'b01: return 3;
+      2'b10: return -1;
+      default: return -3;
+    endcase
+  endfunction
+
+  function automatic void calibration_sums(longint p0, int band, output int sum_i, output int sum_q);
+    logic [31:0] theta;
+    logic [3:0] nibble;
+    int i_value;
+    int q_value;
+    int k;
+    sum_i = 0;
+    sum_q = 0;
+    theta = 32'd0;
+    for (int i = 0; i < 1024; i++) begin
+      nibble = samples[(p0 + i) % STREAM_LENGTH][4 * band +: 4];
+      i_value = sample_value(nibble[3:2]);
+      q_value = sample_value(nibble[1:0]);
+      k = int'(theta[31:28]);
+      sum_i += i_value * cos_table(k) + q_value * sin_table(k);
+      sum_q += q_value * cos_table(k) - i_value * sin_table(k);
+      theta = theta + CAL_OMEGA;
+    end
+  endfunction
+
+  function automatic logic [20:0] acc21(int value);
+    logic [31:0] v;
+    v = value;
+    return v[20:0];
+  endfunction
+
+  task automatic calibrate(int cluster, int slot, int band);
+    logic [63:0] flits [$];
+    logic [63:0] part6;
+    logic [255:0] expected_a;
+    logic [63:0] expected_part4;
+    logic [63:0] expected_part5;
+    int sum_i;
+    int sum_q;
+    int match_count;
+    longint found;
+    longint low;
+    longint high;
+    int waited;
+    int rc;
+
+    part6 = {32'd0, CAL_OMEGA};
+    flits.push_back(config_header(cluster, slot, 9'h1FF, 1'b1, 1'b1));
+    for (int p = 0; p < 4; p++) flits.push_back(64'd0);
+    flits.push_back(64'd0);
+    flits.push_back(CAL_PART5);
+    flits.push_back(part6);
+    flits.push_back(64'd0);
+    flits.push_back(CAL_PART8);
+    calibration_id = cluster * 128 + slot;
+    calibration_done = 0;
+    calibrating = 1;
+    queue_packet(flits, calibration_id, 0, 0);
+    waited = 0;
+    while (!calibration_done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > wait_limit()) begin
+        fail("no calibration record");
+        return;
+      end
+    end
+    calibrating = 0;
+
+    // Stop the calibration slot before its next integration
+    flits.delete();
+    flits.push_back(config_header(cluster, slot, 9'h000, 1'b0, 1'b1));
+    queue_packet(flits, calibration_id, 0, 0);
+
+    // Fixed fields of the calibration record
+    expected_part4 = {32'd0, CAL_OMEGA * 32'd1024};
+    expected_part5 = CAL_PART5;
+    expected_part5[63:34] = 30'd1024;
+    if (calibration_words[0][29:0] != 30'd1024 || calibration_words[0][36:30] != slot[6:0] ||
+        calibration_words[0][39:37] != cluster[2:0] || calibration_words[0][44] != 1'b0 ||
+        calibration_words[0][63:53] != 11'h080 || calibration_words[5] != part6 || calibration_words[6] != 64'd0 ||
+        calibration_words[7] != CAL_PART8 || calibration_words[8] != expected_part4 ||
+        calibration_words[9] != expected_part5) begin
+      fail("calibration record has wrong fixed fields");
+      for (int w = 0; w < 10; w++) $display("  word %0d %016h", w, calibration_words[w]);
+      $display("  expected header index 1024, words 5 to 9: %016h %016h %016h %016h %016h", part6, 64'd0,
+               CAL_PART8, expected_part4, expected_part5);
+    end
+
+    // Find the stream position of sample index 0
+    if (epoch_core_type) begin
+      low = release_core - 48;
+      high = release_core + 16;
+    end else begin
+      low = release_smp;
+      high = release_smp + 24;
+    end
+    if (low < 0) low = 0;
+    match_count = 0;
+    found = -1;
+    for (longint p0 = low; p0 <= high; p0++) begin
+      calibration_sums(p0, band, sum_i, sum_q);
+      expected_a = 256'd0;
+      expected_a[20:0] = acc21(sum_i);
+      expected_a[41:21] = acc21(sum_q);
+      expected_a[62:42] = acc21(sum_i);
+      expected_a[83:63] = acc21(sum_q);
+      expected_a[104:84] = acc21(-sum_i);
+      expected_a[125:105] = acc21(-sum_q);
+      expected_a[146:126] = acc21(sum_i);
+      expected_a[167:147] = acc21(sum_q);
+      expected_a[188:168] = acc21(-sum_i);
+      expected_a[209:189] = acc21(-sum_q);
+      expected_a[225:210] = 16'd1024;
+      if ({calibration_words[4], calibration_words[3], calibration_words[2], calibration_words[1]} == expected_a) begin
+        match_count++;
+        found = p0;
+      end
+    end
+    if (match_count != 1) begin
+      fail($sformatf("calibration found %0d stream positions for sample index 0 between %0d and %0d", match_count, low,
+                     high));
+      for (int w = 1; w < 5; w++) $display("  word %0d %016h", w, calibration_words[w]);
+      return;
+    end
+    if (epoch_p0_known[epoch] && found != epoch_p0[epoch])
+      fail($sformatf("sample index 0 is at stream position %0d, predicted %0d", found, epoch_p0[epoch]));
+    epoch_p0[epoch] = found;
+    epoch_p0_known[epoch] = 1;
+
+    // Check the position against the reset that began the epoch
+    if (epoch_core_type) begin
+      $display("%0.1f ns: sample index 0 at stream position %0d, %0d after the core reset ended", $realtime, found,
+               found - release_core);
+      if (((found - word_grid) % 16 + 16) % 16 != 0)
+        fail($sformatf("sample index 0 at %0d is not on the packer's word grid (%0d mod 16)", found, word_grid % 16));
+      if (found < release_core - 40 || found > release_core + 8)
+        fail("sample index 0 is not the first word taken after the core reset");
+    end else begin
+      $display("%0.1f ns: sample index 0 at stream position %0d, %0d after the sample reset ended", $realtime, found,
+               found - release_smp);
+      if (!d_known) begin
+        d_latency = int'(found - release_smp);
+        d_known = 1;
+        if (d_latency < 1 || d_latency > 16)
+          fail($sformatf("the sample taken %0d cycles after the sample reset ended became index 0", d_latency));
+      end else if (found - release_smp != d_latency) begin
+        fail($sformatf("sample index 0 is %0d samples after the sample reset, earlier %0d", found - release_smp,
+                       d_latency));
+      end
+      word_grid = found;
+    end
+
+    // Restart count
+    rc = int'(calibration_words[0][43:40]);
+    if (epoch_rc_known[epoch]) begin
+      if (rc != epoch_rc[epoch]) fail($sformatf("restart count %0d, expected %0d", rc, epoch_rc[epoch]));
+    end else begin
+      if (rc < epoch_rc[epoch] || rc > epoch_rc[epoch] + 1)
+        fail($sformatf("restart count %0d, expected %0d or %0d", rc, epoch_rc[epoch], epoch_rc[epoch] + 1));
+      epoch_rc[epoch] = rc;
+      epoch_rc_known[epoch] = 1;
+    end
+    $display("%0.1f ns: epoch %0d calibrated, restart count %0d", $realtime, epoch, epoch_rc[epoch]);
+  endtask
+
+  // Resets
+  bit core_in_reset;
+  longint core_reset_start;
+
+  always @(posedge clk) begin
+    if (core_in_reset && cycle > core_reset_start + 8) begin
+      if (nav_link_up) fail("nav_link_up high during the core reset");
+      if (nav_rx_credit) fail("nav_rx_credit during the core reset");
+      if (nav_tx_valid) fail("nav_tx_valid during the core reset");
+    end
+  end
+
+  task automatic core_reset(int length, bit probe, int probe_cluster, int probe_slot, bit at_phase, int phase,
+                            bit smp_too);
+    longint edge_index;
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_start = cycle;
+    repeat (length) @(posedge clk);
+
+    // Hold the core reset until a given phase of the packer's first word after a sample reset
+    if (at_phase) begin
+      if (smp_too) begin
+        while (smp_rst_n == 1'b0) @(posedge clk);
+        while (!d_known) @(posedge clk);
+      end
+      forever begin
+        @(posedge smp_clk);
+        edge_index = smp_edges - 1;
+        if (((edge_index - (smp_too ? release_smp + d_latency : word_grid)) % 16 + 16) % 16 == phase) break;
+      end
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    release_core = smp_edges;
+    release_core_ns = $realtime;
+
+    // Access in the first cycle after the reset: a start packet and a transmit credit
+    if (probe) begin
+      nav_rx_valid = 1'b1;
+      nav_rx_last = 1'b1;
+      nav_rx_data = config_header(probe_cluster, probe_slot, 9'h000, 1'b1, 1'b0);
+      nav_tx_credit = 1'b1;
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic sample_reset(int length);
+    @(negedge smp_clk);
+    smp_rst_n = 1'b0;
+    repeat (length) @(posedge smp_clk);
+    @(negedge smp_clk);
+    smp_rst_n = 1'b1;
+    release_smp = smp_edges;
+    release_smp_ns = $realtime;
+  endtask
+
+  task automatic do_reset(logic [63:0] command);
+    bit core;
+    bit smp;
+    bit probe;
+    int core_length;
+    int smp_length;
+    int previous;
+    longint last_edge;
+    longint word_phase;
+    core = command[0];
+    smp = command[1];
+    probe = command[2];
+    core_length = int'(command[23:8]);
+    smp_length = int'(command[39:24]);
+    previous = epoch;
+    $display("%0.1f ns: reset%s%s, core %0d cycles, sample %0d cycles", $realtime, core ? " core" : "",
+             smp ? " sample" : "", core_length, smp_length);
+    fork
+      if (core) core_reset(core_length, probe, int'(command[42:40]), int'(command[49:43]), command[50],
+                           int'(command[54:51]), smp);
+      if (smp) sample_reset(smp_length);
+    join
+    epoch_ended[previous] = 1;
+    epoch++;
+    epoch_p0_known[epoch] = 0;
+    epoch_rc_known[epoch] = 0;
+    epoch_rc[epoch] = 0;
+    previous_p0 = epoch_p0[previous];
+    if (smp && (!core || release_smp_ns > release_core_ns)) begin
+      // Index 0 is the first word packed after the sample reset
+      epoch_core_type = 0;
+      if (d_known) begin
+        epoch_p0[epoch] = release_smp + d_latency;
+        epoch_p0_known[epoch] = 1;
+        word_grid = epoch_p0[epoch];
+      end
+      if (!core) begin
+        epoch_rc[epoch] = (epoch_rc[previous] + 1) % 16;
+        epoch_rc_known[epoch] = epoch_rc_known[previous];
+      end
+    end else begin
+      // Index 0 is the first word whose transfer ends after the core reset; the reset ended inside it
+      epoch_core_type = 1;
+      epoch_rc[epoch] = 0;
+      epoch_rc_known[epoch] = 1;
+      if (smp && d_known) word_grid = release_smp + d_latency;
+      last_edge = release_core - 1;
+      word_phase = ((last_edge - word_grid) % 16 + 16) % 16;
+      if (d_known && word_phase >= 3 && word_phase <= 12 && last_edge - word_phase >= word_grid) begin
+        epoch_p0[epoch] = last_edge - word_phase;
+        epoch_p0_known[epoch] = 1;
+      end else begin
+        $display("%0.1f ns: the core reset ended at word phase %0d, so the first word taken is not predicted",
+                 $realtime, word_phase);
+      end
+    end
+    if (epoch_p0_known[epoch])
+      $display("%0.1f ns: epoch %0d, sample index 0 expected at stream position %0d", $realtime, epoch,
+               epoch_p0[epoch]);
+
+    // Records counted as dropped but not yet reported go with the core reset
+    if (core) drops_reported = drops_skipped;
+  endtask
+
+  // Script
+
+  // Waits end sooner once a check has failed, so that the report comes quickly
+  function automatic int wait_limit();
+    return (errors > 0) ? 20000 : WAIT_LIMIT;
+  endfunction
+
+  function automatic int popcount9(logic [8:0] mask);
+    int n;
+    n = 0;
+    for (int i = 0; i < 9; i++) n += mask[i];
+    return n;
+  endfunction
+
+  int pc;
+  bit finished;
+
+  task automatic wait_cycles_task(longint n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic run_script();
+    logic [63:0] command;
+    int opcode;
+    logic [63:0] flits [$];
+    int waited;
+    int id;
+    int n;
+    pc = 2;
+    forever begin
+      command = script[pc];
+      opcode = int'(command[63:56]);
+      pc++;
+      case (opcode)
+        OP_END: return;
+        OP_PHASE: $display("%0.1f ns: phase %0d", $realtime, command[15:0]);
+        OP_WAIT_CYCLES: wait_cycles_task(longint'(command[31:0]));
+        OP_WAIT_STREAM: begin
+          // A script that falls behind the stream would start slots before their samples' epoch
+          if (command[32] && smp_edges > longint'(command[31:0]) + 64)
+            fail($sformatf("the script reached stream position %0d at %0d", command[31:0], smp_edges));
+          while (smp_edges <= longint'(command[31:0])) @(posedge clk);
+        end
+        OP_WAIT_PHASE: begin
+          if (!epoch_p0_known[epoch]) fail("word phase asked before the sample index is known");
+          @(posedge smp_clk);
+          while ((((smp_edges - 1 - epoch_p0[epoch]) % 16) + 16) % 16 != longint'(command[3:0])) @(posedge smp_clk);
+          @(posedge clk);
+        end
+        OP_RESET: do_reset(command);
+        OP_CALIBRATE: calibrate(int'(command[2:0]), int'(command[9:3]), int'(command[11:10]));
+        OP_BAND: begin
+          flits.delete();
+          flits.push_back(band_header(int'(command[2:0]), int'(command[4:3])));
+          queue_packet(flits, 0, 0, 0);
+        end
+        OP_CONFIG: begin
+          logic [8:0] mask;
+          int parts;
+          int send;
+          logic [63:0] word;
+          mask = command[18:10];
+          parts = popcount9(mask);
+          send = (command[29:22] != 0) ? int'(command[29:22]) : parts;
+          flits.delete();
+          flits.push_back(config_header(int'(command[2:0]), int'(command[9:3]), mask, command[19], command[20]));
+          n = 0;
+          for (int p = 0; p < 9; p++) begin
+            if (mask[p]) begin
+              word = script[pc];
+              pc++;
+              if (p == 5 && command[21]) begin
+                if (!epoch_p0_known[epoch]) fail("slot start asked before the sample index is known");
+                word[63:34] = to_index(longint'(word[63:34]), epoch_p0[epoch]);
+              end
+              if (n < send) flits.push_back(word);
+              n++;
+            end
+          end
+          while (n < send) begin
+            flits.push_back(64'hA5A5_0000_0000_5A5A | (64'(n) << 16));
+            n++;
+          end
+          id = int'(command[2:0]) * 128 + int'(command[9:3]);
+          queue_packet(flits, id, !command[19] && mask != 0, int'(command[37:30]));
+        end
+        OP_RAW: begin
+          flits.delete();
+          n = int'(command[15:0]);
+          for (int i = 0; i < n; i++) begin
+            flits.push_back(script[pc]);
+            pc++;
+          end
+          queue_packet(flits, 0, 0, 0);
+        end
+        OP_ARM: arm_track(int'(command[15:0]), command[16]);
+        OP_CLOSE: close_slot(int'(command[2:0]) * 128 + int'(command[9:3]), command[16]);
+        OP_WAIT_SLOT: begin
+          id = int'(command[2:0]) * 128 + int'(command[9:3]);
+          waited = 0;
+          while (set_matched[id] < int'(command[25:10])) begin
+            @(posedge clk);
+            waited++;
+            if (waited > wait_limit()) begin
+              fail($sformatf("timed out waiting for %0d records of cluster %0d slot %0d, %0d seen",
+                             command[25:10], id / 128, id % 128, set_matched[id]));
+              break;
+            end
+          end
+        end
+        OP_WAIT_ALL: begin
+          waited = 0;
+          while (!all_have(int'(command[15:0]), command[16], id)) begin
+            @(posedge clk);
+            waited++;
+            if (waited > wait_limit()) begin
+              fail($sformatf("timed out waiting for %0d records of every slot, cluster %0d slot %0d has %0d",
+                             command[15:0], id / 128, id % 128, set_matched[id] - (command[16] ? set_mark[id] : 0)));
+              break;
+            end
+          end
+        end
+        OP_MARK: mark_all();
+        OP_TX_CREDIT: begin
+          tx_withhold = command[0];
+          tx_depth = int'(command[23:8]);
+          tx_delay = int'(command[47:24]);
+          $display("%0.1f ns: transmit credits %s", $realtime, tx_withhold ? "withheld" : "returned");
+        end
+        OP_PEER: begin
+          @(posedge clk);
+          nav_peer_up <= command[0];
+          if (!command[0]) link_drops++;
+          $display("%0.1f ns: nav_peer_up %0d", $realtime, command[0]);
+        end
+        OP_MEASURE: begin
+          measuring = command[0];
+          if (!command[0]) report_rate();
+        end
+        OP_DROPS_CHECK: check_drops(command[0], command[1]);
+        OP_REQUIRE_KIND: begin
+          n = count_kind(int'(command[7:0]));
+          $display("slots that ended with outcome %0d: %0d", command[7:0], n);
+          if (n < int'(command[23:8]))
+            fail($sformatf("outcome %0d seen in %0d slots, at least %0d expected", command[7:0], n, command[23:8]));
+        end
+        OP_WAIT_RX_IDLE: begin
+          waited = 0;
+          while (rx_queue.size() > 0) begin
+            @(posedge clk);
+            waited++;
+            if (waited > wait_limit()) begin
+              fail("timed out sending receive packets");
+              break;
+            end
+          end
+        end
+        OP_WAIT_TX_PARTIAL: begin
+          waited = 0;
+          while (tx_count != int'(command[3:0])) begin
+            @(posedge clk);
+            waited++;
+            if (waited > wait_limit()) begin
+              fail("timed out waiting for a transmit record in flight");
+              break;
+            end
+          end
+        end
+        OP_RX_GAPS: rx_gap_percent = int'(command[7:0]);
+        default: begin
+          fail($sformatf("unknown script opcode %0h at %0d", opcode, pc - 1));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // Run
+  initial begin
+    rst_n = 1'b0;
+    smp_rst_n = 1'b0;
+    cycle = 0;
+    errors = 0;
+    calibrating = 0;
+    d_known = 0;
+    word_grid = 0;
+    core_in_reset = 1;
+    core_reset_start = 0;
+    measuring = 0;
+    measured_samples = 0.0;
+    measured_ns = 0.0;
+    rate_pairs = 0;
+    records_checked = 0;
+    drops_reported = 0;
+    drops_skipped = 0;
+    drops_saturated = 0;
+    finished = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = $sformatf("tests/cases/top_%s_%0d", test_name, seed);
+    $display("spadefish_corr_tb: test %s seed %0d, clk period %0.4f ns, cases in %s", test_name, seed, period_ns,
+             case_dir);
+    load_case();
+    init_checker();
+    if (errors != 0) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+    late_bound_ns = 300.0 * period_ns;
+    stop_bound_ns = 600.0 * period_ns;
+    run_script();
+    repeat (200) @(posedge clk);
+
+    // Every receive credit is back once the bank is idle
+    if (nav_link_up && nav_peer_up && rx_queue.size() == 0 && rx_credits != RX_CREDITS)
+      fail($sformatf("%0d receive credits held at the end, %0d expected", rx_credits, RX_CREDITS));
+    $display("%0d records checked, %0d link drops, %0d records cut by a link drop", records_checked, link_drops,
+             truncated_records);
+    $display("FIGURE cycles %0d", cycle);
+    finished = 1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    while (cycle < RUN_LIMIT) @(posedge clk);
+    if (!finished) begin
+      $display("watchdog: %0d cycles without finishing the script (at command %0d)", cycle, pc);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
