@@ -528,8 +528,10 @@ Update engine
 -------------
 
 The update engine takes every dump record and computes the next rates and
-loop state from words 0 to 7. Magnitudes use |z| = max(|i|, |q|) +
-floor(min(|i|, |q|) / 2).
+loop state from words 0 to 7. The magnitude of a complex accumulator
+(i, q) is mag = max(abs(i), abs(q)) + floor(min(abs(i), abs(q)) / 2). PI and
+PQ are the prompt accumulators, NE, NL, WE and WL the magnitudes of the
+narrow and wide early and late pairs.
 
 .. list-table::
    :header-rows: 1
@@ -537,9 +539,10 @@ floor(min(|i|, |q|) / 2).
    * - Step
      - Definition
    * - Code discriminator
-     - D\ :sub:`code` = (2(|NE| − |NL|) − (|WE| − |WL|)) · 2^14 / (|NE| + |NL|)
+     - D\ :sub:`code` = (2(NE − NL) − (WE − WL)) · 2^14 / (NE + NL)
    * - Carrier discriminator
-     - D\ :sub:`carr` = sgn(PI) · PQ · 2^14 / (|PI| + |PQ|), with sgn(0) = +1
+     - D\ :sub:`carr` = sgn(PI) · PQ · 2^14 / (abs(PI) + abs(PQ)), with
+       sgn(0) = +1
    * - Division
      - truncated toward zero and saturated to −32,768 to 32,767. A zero
        divisor gives 0.
@@ -568,9 +571,14 @@ discard) in its cluster.
   after it.
 - A configuration write (parts 0 to 8 or a command) to a pending slot makes
   it discard.
+- A configuration write to a slot that a lane holds, in a visit that then
+  ends the integration, makes the state discard at the handover, because the
+  dump was formed before the write landed.
 - An update record to a pending slot is written and the state returns to
-  idle. In discard it is dropped and the state returns to idle. An update to
-  an idle slot is dropped.
+  idle with its second word (part 7). In discard it is dropped and the state
+  returns to idle. An update to an idle slot is dropped.
+- A stop command and the restart marker also empty a lane's shadow
+  registers that hold the slot, so a stopped slot never starts a visit.
 - Only a slot that is active and idle is visited, and only when all the
   samples of its next visit are in the buffer.
 
@@ -590,12 +598,15 @@ Link start
 
 ``nav_link_up`` is high when the bank is out of reset. While it or
 ``nav_peer_up`` is low, both credit counts are zero and partial packets are
-discarded at both ends. When both are high, the bank grants its 16 receive
-credits, one pulse per cycle, and counts the transmit credits that the
-router grants. Each received flit takes one credit, which the bank returns
-when the flit leaves its receive buffer. The bank sends one flit for each
-transmit credit. If the link drops in the middle of a record, the rest of the
-record is dropped and counted.
+discarded at both ends. Complete packets already in the bank's receive
+buffer are kept and applied. When both are high, the bank grants one receive
+credit for each free entry of its 16-flit receive buffer, one pulse per
+cycle, and counts the transmit credits that the router grants. Each received
+flit takes one credit, which the bank returns when the flit leaves its
+receive buffer. A flit that arrives without a credit is dropped. The bank
+sends one flit for each transmit credit. If the link drops in the middle of a
+record, the rest of the record is dropped and counted. ``nav_peer_up`` must
+stay low for at least 8 cycles when it drops.
 
 Receive packets
 ~~~~~~~~~~~~~~~
@@ -638,7 +649,9 @@ Transmit records
 ~~~~~~~~~~~~~~~~
 
 Each dump record is sent as one packet of ten flits, ``nav_tx_last`` on the
-tenth. The transmit path keeps a buffer of whole records. A record that
-finds it full is dropped and counted, and the next record sent carries the
-count in its header. Records of different slots leave in any order. The
+tenth. The transmit path keeps a buffer of two whole records. A record
+that finds it full is dropped and counted, and the next record sent carries
+the count in its header. The count is given up only when that record's last
+flit leaves. A record cut by a link drop gives its count back, and adds one
+for itself, so the next record carries both. Records of different slots leave in any order. The
 records of one slot leave in the order of their dumps.

@@ -34,6 +34,7 @@ module corr_nav_tx (
   reg         discarding;
   reg  [7:0]  credits;
   reg  [7:0]  drop_count;
+  reg  [7:0]  carried;
   wire        room;
   wire        keep;
   wire        write;
@@ -44,8 +45,9 @@ module corr_nav_tx (
   wire        pop;
   wire        header;
   wire        lost;
-  wire [8:0]  drop_base;
-  wire [8:0]  drop_sum;
+  wire [7:0]  drop_base;
+  wire [7:0]  carried_back;
+  wire [9:0]  drop_sum;
 
   // Register the credit pin with nothing in front of it
   always @(posedge clk) begin
@@ -143,17 +145,30 @@ module corr_nav_tx (
     end
   end
 
-  // Count lost records, restarting from zero once a header carries them
-  assign drop_base = header ? 9'd0 : {1'b0, drop_count};
-  assign drop_sum = drop_base + {8'd0, refused} + {8'd0, lost};
+  // Count lost records. A header takes the count along, and the count is
+  // only given up when that record's last flit leaves: a record cut by a
+  // link drop hands its count back, plus one for itself.
+  assign drop_base = header ? 8'd0 : drop_count;
+  assign carried_back = lost ? carried : 8'd0;
+  assign drop_sum = {2'd0, drop_base} + {2'd0, carried_back} + {9'd0, refused} + {9'd0, lost};
 
   always @(posedge clk) begin
     if (rst) begin
       drop_count <= 8'd0;
-    end else if (drop_sum[8]) begin
+    end else if (drop_sum[9:8] != 2'd0) begin
       drop_count <= 8'hff;
     end else begin
       drop_count <= drop_sum[7:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      carried <= 8'd0;
+    end else if (header) begin
+      carried <= drop_count;
+    end else if (lost || (send && head_last)) begin
+      carried <= 8'd0;
     end
   end
 
