@@ -1,0 +1,214 @@
+Spadefish-CORR design review
+============================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Each row below
+is a fault shown by a failing case, with its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it.
+Rows R1 to R14 come from the review of the first plan. Rows S1 to S5 come from
+the review of the later changes to the architecture.
+
+Tests of the top testbench (``tb/spadefish_corr_tb.sv``) are named by their
+``+test=`` run where the name is fixed, and otherwise by what they do. The
+Murphi models run by ``make model``, and each name in brackets is the design
+rule whose counterexample ``make -C models faults`` shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The update flag was set when the dump left the cluster. A dump still
+       in the dump queue (behind other lanes, or held by withheld credits)
+       missed a configuration write to its slot, and its old update then
+       overwrote the new rates.
+     - high
+     - Each slot has a two-bit update state (idle, pending, discard), set
+       when the lane hands over the record. A configuration write in the
+       same cycle is taken after it. The slot is not scheduled until its
+       update returns.
+     - Slot pipeline model, order check (DISCARD_WRITTEN_DUMP). Top bench:
+       configuration write while the dump waits in the dump unit, while it
+       is on the chain and while the update is in the engine.
+   * - R2
+     - An update took effect at a sample that depended on whether a lane was
+       idle, so the reference model could not predict the next integration.
+     - medium
+     - A slot is never scheduled while its update is in flight, so updates
+       land in the store and take effect at the sample of their dump. Every
+       other race is listed in the interface with its outcome, or as free.
+     - Top bench compares every dump with the reference model at the chosen
+       ``LANES`` and at 2, with idle and busy lanes.
+   * - R3
+     - Nine 64-bit parts could not hold the context if every writer writes
+       whole parts. The 21-bit accumulators need 1 ms of range, and the
+       spacings could not share a part with the lane or the engine.
+     - medium
+     - Field map: parts 0 to 5 written by the lane, 6 the rates, 7 the loop
+       state, 8 configuration only. A swap-out writes parts 0 to 5.
+     - The interface's context map, used by the reference model and the
+       RTL. Top bench: full 1 ms integration at the largest products, with
+       no overflow.
+   * - R4
+     - The dump record had no slot or cluster number and no spacings, so
+       neither the engine nor the host could place it.
+     - medium
+     - A header word comes first (slot, sample index, flags, and the cluster
+       number written by the column's merge node), then the accumulators,
+       then the rates, loop state and configuration that the engine needs.
+     - Top bench checks the slot and cluster of every dump, with all eight
+       clusters dumping in the same cycle.
+   * - R5
+     - A configuration write to a slot in a lane's shadow, or waiting for
+       write-back, went to the store and was then overwritten by the
+       swap-out.
+     - high
+     - The write unit compares each write with every lane's slot, shadow and
+       write-back register, writes the store and the copy, and the swap-out
+       skips the parts written.
+     - Slot pipeline model, data checks (BYPASS_START_HIT, BYPASS_ACK_HIT,
+       BYPASS_READ). Top bench: writes in every cycle of a swap-in and of a
+       swap-out.
+   * - R6
+     - Withheld transmit credits stopped the dump chain, opened every
+       tracking loop and, after 131 us, overran all eight sample buffers.
+     - high
+     - The engine takes every dump. The transmit path has its own buffer of
+       whole records, drops a record when full and reports the count in the
+       next record. A slot whose samples were overwritten is flagged in its
+       dump.
+     - Link model, update path liveness with credits withheld
+       (DROP_WHEN_FULL). Top bench: ``nav_tx_credit`` withheld for longer
+       than the transmit buffer holds.
+   * - R7
+     - Reset cleared only flip-flops, so after power-up all 1,024 slots ran
+       on whatever the SRAMs held and dumped garbage.
+     - high
+     - Each slot has an active flag in flip-flops, cleared by reset and by a
+       stop, set by a start. Only active slots are visited.
+     - Sign-off gate simulation from random starts and from all ones.
+       Four-state reset run.
+   * - R8
+     - A sample reset alone made a false word and slipped the sample index,
+       and a core reset alone could tear a word.
+     - medium
+     - During a core reset the core's edge detector follows the synchronized
+       toggle. The sample reset level is synchronized into the core, which
+       takes no word during it (see S5 for the sample index).
+     - Top bench: each reset alone, in every cycle of a word transfer, at its
+       minimum length.
+   * - R9
+     - The throughput goal read the workload's delivered rate, which the
+       16 ns sample clock caps below 62.5 MS/s, so even an ideal design
+       failed it.
+     - high
+     - ``FIGURE slot_rate_msps`` is the sustained rate with every slot
+       started behind the buffer's write point, measured from the dumps'
+       sample indices.
+     - ``+test=workload``, its figure checked against 4 · LANES · f / 128
+       less the switch cost.
+   * - R10
+     - The SRAM Liberty charges 1.345 pJ a clock edge, which sign-off adds to
+       the stated macro power. Free-running SRAM clocks gave about 56 mW per
+       cluster, and the grids would miss their IR budgets.
+     - high
+     - Each SRAM clock is gated on access in its wrapper. The budget is about
+       27 mW per cluster and 220 mW for the bank.
+     - Sign-off power and ir at both levels.
+   * - R11
+     - A 15% growth allowance put the final utilization at 53 to 59%, above
+       52%.
+     - medium
+     - Sized with 30% growth and the SRAM hold buffers, about 174 by 109 um
+       per cluster and 736 by 266 um at the top. The outline is set from the
+       growth measured at placement.
+     - Utilization check at placement and on the final layout.
+   * - R12
+     - The locked cell limits are twice the estimates.
+     - none
+     - No change. The limit bounds synthesis, whose settings alone move the
+       count by half. The size is held by ``LANES`` at the first synthesis
+       and by the die-area goal added at RTL freeze.
+     - Sign-off size. Die-area goal.
+   * - R13
+     - ``scan_en`` was held constant in both modes, which sign-off rejects,
+       and its tree to the SE pins was never timed.
+     - high
+     - In shift only ``test_mode`` is held. ``scan_en`` is a timed input
+       under the shift budget.
+     - Sign-off sdc and constrained in shift. Scan shift simulation through
+       every chain.
+   * - R14
+     - A fakeram turned by 90 degrees has its M4 pins on a horizontal edge
+       and its M4 supply stripes parallel to M5, so neither pins nor grid
+       connect.
+     - medium
+     - Macros keep orientation N, FN, S or FS. The floorplan uses facing
+       columns.
+     - Floorplan check of macro orientations. Sign-off macros and grid.
+   * - S1
+     - A configuration write to a lane-written part (0 to 5) of a running
+       slot was skipped by the swap-out, so the lane's later progress on that
+       part was lost.
+     - high
+     - A configuration write stops the lane's visit at the end of the current
+       cycle. The write lands between two visits at the stop sample, and the
+       swap-out skips only what was written.
+     - Slot pipeline model, data and order checks. Top bench: configuration
+       writes to running slots, each later dump checked against the model
+       with the write at a visit boundary no earlier than its arrival.
+   * - S2
+     - A core reset alone left the link's credits wrong in both directions.
+       The router kept counting credits that the bank no longer owed, and
+       the bank lost the transmit credits that it held.
+     - high
+     - ``nav_link_up`` and ``nav_peer_up``: both credit counts are zero while
+       either is low, and the bank grants its receive credits only when both
+       are high.
+     - Link model, credit checks (MIN_LOW_TIME, GRANT_FREE_ENTRIES). Top
+       bench: core reset in mid-traffic, and ``nav_peer_up`` dropped in
+       mid-packet and mid-record.
+   * - S3
+     - Balancing the navigation port registers with the clusters used up the
+       link's output budget: 296 ps after the ``clk`` pin in revision A,
+       against about 360 ps estimated with a balanced tree.
+     - high
+     - The navigation port registers take an early branch of the tree beside
+       the ``clk`` pin, outside the spine's balancing. The transfer between
+       them and the spine's registers is budgeted and timed, with a register
+       stage added where needed.
+     - Sign-off timing at placement and after the clock tree (not built
+       yet).
+   * - S4
+     - A slot started at a future sample held its lane waiting for samples,
+       and the other slots starved.
+     - high
+     - The swap unit schedules a slot only when all samples of its next visit
+       are in the buffer.
+     - Top bench: slots started ahead of the write point during the
+       workload, with the other slots' rate checked.
+   * - S5
+     - The core could not count the samples lost in a sample reset, so the
+       sample index after it was wrong.
+     - medium
+     - A sample reset stops every slot and restarts the sample index at zero,
+       signalled by the restart marker on the sample broadcast, and every
+       dump header carries a restart count.
+     - Slot pipeline model, restart marker. Top bench: sample reset alone in
+       mid-traffic and in each cycle of a word transfer, checking the
+       restart count and the indices of the first word.
+
+Smaller points from the first review are in the specification. The update
+latency budget counts the dump record's own words, so the header and the
+accumulators are sent first. Each merge input holds at least four words.
+Integrations are at least 1,024 samples, below which 1,024 slots would
+saturate the dump chain. The router starts from zero credits after a core
+reset. The SDC values are rounded from the locked limits toward the safe side.
+
+The Murphi models found further rules that the interface left open. They are
+listed under *Model checking* in the specification.
