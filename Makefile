@@ -1,0 +1,57 @@
+# Spadefish-CORR build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS := 4
+
+RTL := $(sort $(wildcard rtl/*.v))
+MODES := func shift
+
+.PHONY: all synth synth-cluster synth-top sdc-check sdc-check-cluster sdc-check-top ci model
+
+all: synth
+
+# Synthesis
+synth: synth-cluster synth-top
+
+synth-cluster: build/corr_cluster/1_synth.v
+
+synth-top: build/spadefish_corr/1_synth.v
+
+build/%/1_synth.v: flow/synth.tcl $(RTL)
+	@mkdir -p $(@D)
+	DESIGN=$* RESULTS=$(@D) yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
+	@cat $(@D)/synth_report.txt
+
+# Constraint checks on the synthesized netlists
+sdc-check: sdc-check-cluster sdc-check-top
+
+sdc-check-cluster: build/corr_cluster/1_synth.v
+	@for mode in $(MODES); do \
+	  CHECK_LEVEL=corr_cluster CHECK_MODE=$$mode CHECK_INPUT=$< sta -no_init -no_splash -threads $(THREADS) -exit flow/check_constraints.tcl \
+	    > build/corr_cluster/check_$$mode.log 2>&1 || { grep -v 'Warning 1212' build/corr_cluster/check_$$mode.log; exit 1; }; \
+	  tail -n 1 build/corr_cluster/check_$$mode.log; \
+	done
+
+sdc-check-top: build/spadefish_corr/1_synth.v
+	@for mode in $(MODES); do \
+	  CHECK_LEVEL=spadefish_corr CHECK_MODE=$$mode CHECK_INPUT=$< sta -no_init -no_splash -threads $(THREADS) -exit flow/check_constraints.tcl \
+	    > build/spadefish_corr/check_$$mode.log 2>&1 || { grep -v 'Warning 1212' build/spadefish_corr/check_$$mode.log; exit 1; }; \
+	  grep '^note:' build/spadefish_corr/check_$$mode.log || true; \
+	  tail -n 1 build/spadefish_corr/check_$$mode.log; \
+	done
+
+# Continuous integration
+ci:
+	.ci/run
+
+# Protocol models
+model:
+	$(MAKE) -C models
+
+# Floorplan, power grid and placement, then the later stages and checks
+include flow/pnr.mk
+include $(filter-out flow/pnr.mk,$(sort $(wildcard flow/*.mk)))

@@ -1,0 +1,76 @@
+# spadefish_corr sign-off configuration
+include = "signoff/spadefish_corr.limits.toml"
+design = "design.json"
+
+# Timing views of the routed cluster. An early run may name the placed
+# block's view instead (-D cluster_slow=...).
+[vars]
+cluster_slow = "build/corr_cluster/corr_cluster_slow.lib"
+cluster_typical = "build/corr_cluster/corr_cluster_typical.lib"
+cluster_fast = "build/corr_cluster/corr_cluster_fast.lib"
+
+[files]
+synth = "build/spadefish_corr/1_synth.v"
+odb = "build/spadefish_corr/6_final.odb"
+gds = "build/spadefish_corr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/spadefish_corr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/spadefish_corr.shift.sdc"]
+
+# Scan ports in functional mode, 60% of their clock's period outside
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# SRAMs inside the clusters
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# Hardened cluster
+[[macro]]
+name = "corr_cluster"
+lef = "build/corr_cluster/corr_cluster.lef"
+gds = "build/corr_cluster/6_final.gds"
+lib = { slow = "$cluster_slow", typical = "$cluster_typical", fast = "$cluster_fast" }
+
+# Sample words into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_west.u_capture.word_toggle_reg"]
+reason = "the packer flips the toggle once per word set, and the core takes it through corr_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_west.u_smp_reset.u_sync.stage2_reg"]
+reason = "the synchronized sample reset level, taken into the core through corr_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_west.u_capture.u_packer*.hold_word*"]
+reason = "the three held words stay stable for 16 smp_clk cycles after the toggle, and the core loads them only after the synchronized toggle has changed"
+
+# Reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "smp_rst_n"]
+modes = ["func"]
+reason = "asynchronous at the pins, each taken by corr_sync2 in its own domain. In shift, test_mode bypasses the synchronizers and both pins are timed inputs"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "synthesis maps every flop to a scan flop on scan_en and stitches the chains between scan_in and scan_out in name order"
