@@ -151,10 +151,10 @@ Top-level ports
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 35, 35
+     - 38, 38
      - ``clk``, ``smp_clk``
      - scan chains: bits 4c to 4c+3 are the four chains of ``u_cluster``\ *c*,
-       bits 32 and 33 the spine's ``clk`` chains, bit 34 the spine's
+       bits 32 to 36 the spine's ``clk`` chains, bit 37 the spine's
        ``smp_clk`` chain
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0. With

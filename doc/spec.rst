@@ -719,8 +719,10 @@ Scan
 
 Every flip-flop is a scan flip-flop. The cluster has four chains of about
 equal length. The top brings each cluster chain to its own port pair and adds
-three spine chains, two for ``clk`` of about the cluster chains' length and one
-for the ``smp_clk`` domain alone. The port numbering is in *Top-level ports*.
+six spine chains, five for ``clk`` of about the cluster chains' length and one
+for the ``smp_clk`` domain alone. At LANES = 2 the cluster has about 6,100
+flip-flops, or about 1,530 a chain, and the spine about 8,300 ``clk``
+flip-flops, or about 1,660 in each of five chains. The port numbering is in *Top-level ports*.
 
 No chain changes clock, and no chain ends on the first stage of a
 synchronizer. Chain lengths come from the first scan insertion. A shift of the

@@ -272,7 +272,7 @@ proc stitch_scan_chains {} {
   if {$::level eq "corr_cluster"} {
     set plan {clk {0 1 2 3}}
   } else {
-    set plan {clk {32 33} smp_clk {34}}
+    set plan {clk {32 33 34 35 36} smp_clk {37}}
   }
 
   # Synchronizer first stages, which must feed their second stage alone

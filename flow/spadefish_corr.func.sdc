@@ -42,22 +42,24 @@ set sample [at_mean_arrival smp_clk]
 set_input_delay {*}$sample -max 7200 [get_ports smp_data*]
 set_input_delay {*}$sample -min 0 [get_ports smp_data*]
 
-# Scan ports, 60% of their clock's period outside. Chain 34 is the spine's
+# Scan ports. scan_en is held at 0 in this mode, so no scan input is
+# sampled and no scan output carries a result: give them 10% of their clock's
+# period outside, enough to keep every path timed. Chain 37 is the spine's
 # smp_clk chain.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 34} {incr chain} {
+for {set chain 0} {$chain < 37} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 555.6 $core_scan_in
+set_input_delay {*}$core -max 92.6 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 555.6 $core_scan_out
+set_output_delay {*}$core -max 92.6 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$sample -max 9600 [get_ports {scan_in[34]}]
-set_input_delay {*}$sample -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$sample -max 9600 [get_ports {scan_out[34]}]
-set_output_delay {*}$sample -min 0 [get_ports {scan_out[34]}]
+set_input_delay {*}$sample -max 1600 [get_ports {scan_in[37]}]
+set_input_delay {*}$sample -min 0 [get_ports {scan_in[37]}]
+set_output_delay {*}$sample -max 1600 [get_ports {scan_out[37]}]
+set_output_delay {*}$sample -min 0 [get_ports {scan_out[37]}]
 
 # Bound the asynchronous reset pins and drop their hold checks. In this mode
 # each reaches only the first stages of its two-register synchronizer.

@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set core_inputs [get_ports {rst_n nav_rx_valid nav_rx_last nav_rx_data* nav_tx_credit nav_peer_up scan_en}]
 set core_outputs [get_ports {nav_rx_credit nav_tx_valid nav_tx_last nav_tx_data* nav_link_up}]
-for {set chain 0} {$chain < 34} {incr chain} {
+for {set chain 0} {$chain < 37} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -38,11 +38,11 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # Sample domain ports, 40% of the shift period outside
 set sample [at_mean_arrival smp_clk]
-set sample_inputs [get_ports {smp_rst_n smp_data* scan_in[34]}]
+set sample_inputs [get_ports {smp_rst_n smp_data* scan_in[37]}]
 set_input_delay {*}$sample -max 4000 $sample_inputs
 set_input_delay {*}$sample -min 0 $sample_inputs
-set_output_delay {*}$sample -max 4000 [get_ports {scan_out[34]}]
-set_output_delay {*}$sample -min 0 [get_ports {scan_out[34]}]
+set_output_delay {*}$sample -max 4000 [get_ports {scan_out[37]}]
+set_output_delay {*}$sample -min 0 [get_ports {scan_out[37]}]
 
 # Bound the sample domain's paths into the core and drop their hold checks,
 # as in functional mode. The shift clocks are not taken as one source, and no

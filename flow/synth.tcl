@@ -104,7 +104,7 @@ foreach line [split [tee -q -s result.string dump t:$scan_cell] "\n"] {
 if {$design eq "corr_cluster"} {
   set chains {clk {0 1 2 3}}
 } else {
-  set chains {clk {32 33} smp_clk {34}}
+  set chains {clk {32 33 34 35 36} smp_clk {37}}
 }
 set stitched 0
 dict for {clock ports} $chains {

@@ -18,8 +18,8 @@ module spadefish_corr (
   input  wire        nav_peer_up,
   input  wire        scan_en,
   input  wire        test_mode,
-  input  wire [34:0] scan_in,
-  output wire [34:0] scan_out
+  input  wire [37:0] scan_in,
+  output wire [37:0] scan_out
 );
 
   // Core reset, one stage per column on its way west
@@ -457,6 +457,6 @@ module spadefish_corr (
   );
 
   // Tie off the spine's own chains. Scan insertion stitches them.
-  assign scan_out[34:32] = 3'b000;
+  assign scan_out[37:32] = 6'b000000;
 
 endmodule

@@ -25,7 +25,7 @@ case $level in
     ;;
   spadefish_corr)
     [ $# -eq 5 ] || fail "the top needs the cluster's netlist and chain report: $usage"
-    width=35
+    width=38
     netlists=("$netlist" "$4")
     cluster_report=$5
     ;;

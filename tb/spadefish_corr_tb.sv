@@ -14,6 +14,9 @@ module spadefish_corr_tb;
   localparam logic [31:0] CAL_OMEGA = 32'h06EB_3E45;
   localparam logic [63:0] CAL_PART5 = {30'd0, 4'b0001, 10'd0, 10'h155, 10'h3FF};
   localparam logic [63:0] CAL_PART8 = {4'd0, 16'd1024, 4'd0, 4'd0, 4'd0, 4'd0, 10'h155, 2'd0, 8'd64, 8'd32};
+  localparam int CAL_SAMPLES = 64;
+  // Sample index 0 is the value at the third rising edge of smp_clk after smp_rst_n rises
+  localparam int SAMPLE_ZERO_EDGE = 2;
 
   real period_ns;
 
@@ -35,8 +38,8 @@ module spadefish_corr_tb;
   logic nav_peer_up;
   logic scan_en;
   logic test_mode;
-  logic [34:0] scan_in;
-  logic [34:0] scan_out;
+  logic [37:0] scan_in;
+  logic [37:0] scan_out;
 
   spadefish_corr dut (
     .clk(clk),
@@ -83,7 +86,12 @@ module spadefish_corr_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // Router: receive flits toward the bank
+  // Router model. Its outputs reach the pins, and the pins reach it, through WIRE register stages
+  // each way. With the router's own input register that is the 6 cycles of wire and router that the
+  // 8-cycle minimum low time of nav_peer_up leaves after the bank's 2, so drops of exactly 8 cycles
+  // test the bank's side of that budget.
+  localparam int WIRE = 3;
+
   typedef struct {
     logic [63:0] data;
     bit last;
@@ -92,7 +100,22 @@ module spadefish_corr_tb;
     int slot_id;
     bit race_write;
     int abort_after;
+    int abort_low;
   } flit_t;
+
+  // Router ports before the wires, and the bank's outputs as the router sees them
+  logic r_rx_valid;
+  logic r_rx_last;
+  logic [63:0] r_rx_data;
+  logic r_peer_up;
+  logic r_tx_credit;
+  logic [67:0] to_bank [WIRE-1];
+  logic [67:0] from_bank [WIRE];
+  logic s_rx_credit;
+  logic s_link_up;
+  logic s_tx_valid;
+  logic s_tx_last;
+  logic [63:0] s_tx_data;
 
   flit_t rx_queue[$];
   int rx_credits;
@@ -101,6 +124,13 @@ module spadefish_corr_tb;
   int packet_flits_sent;
   bit packet_open;
   int link_drops;
+  int peer_hold;
+  int peer_pulse_request;
+  bit rx_was_up;
+  int rx_up_pulses;
+  int rx_quiet_after_up;
+  int rx_quiet_left;
+  int rx_flits_sent;
 
   // Router: transmit flits from the bank
   int tx_depth;
@@ -113,8 +143,13 @@ module spadefish_corr_tb;
   int tx_count;
   real tx_header_ns;
   int truncated_records;
+  int wire_lost_records;
+  int wire_flits;
+  int wire_carried;
   int peer_low_cycles;
   bit link_was_up;
+  int expect_drops_mode;
+  int expect_drops_value;
 
   initial begin
     nav_rx_valid = 1'b0;
@@ -122,6 +157,13 @@ module spadefish_corr_tb;
     nav_rx_data = 64'd0;
     nav_tx_credit = 1'b0;
     nav_peer_up = 1'b1;
+    r_rx_valid = 1'b0;
+    r_rx_last = 1'b0;
+    r_rx_data = 64'd0;
+    r_peer_up = 1'b1;
+    r_tx_credit = 1'b0;
+    for (int i = 0; i < WIRE - 1; i++) to_bank[i] = {1'b0, 1'b0, 64'd0, 1'b1, 1'b0};
+    for (int i = 0; i < WIRE; i++) from_bank[i] = '0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -130,6 +172,13 @@ module spadefish_corr_tb;
     packets_queued = 0;
     packet_flits_sent = 0;
     packet_open = 0;
+    peer_hold = 0;
+    peer_pulse_request = 0;
+    rx_was_up = 0;
+    rx_up_pulses = 0;
+    rx_quiet_after_up = 0;
+    rx_quiet_left = 0;
+    rx_flits_sent = 0;
     tx_depth = 32;
     tx_delay = 4;
     tx_withhold = 0;
@@ -137,10 +186,26 @@ module spadefish_corr_tb;
     tx_bank_credits = 0;
     tx_count = 0;
     truncated_records = 0;
+    wire_lost_records = 0;
+    wire_flits = 0;
+    wire_carried = 0;
     peer_low_cycles = 0;
     link_was_up = 0;
     link_drops = 0;
+    expect_drops_mode = 0;
+    expect_drops_value = 0;
   end
+
+  // Wires between the router and the pins
+  always @(posedge clk) begin
+    to_bank[0] <= {r_rx_valid, r_rx_last, r_rx_data, r_peer_up, r_tx_credit};
+    for (int i = 1; i < WIRE - 1; i++) to_bank[i] <= to_bank[i - 1];
+    {nav_rx_valid, nav_rx_last, nav_rx_data, nav_peer_up, nav_tx_credit} <= to_bank[WIRE - 2];
+    from_bank[0] <= {nav_rx_credit, nav_link_up, nav_tx_valid, nav_tx_last, nav_tx_data};
+    for (int i = 1; i < WIRE; i++) from_bank[i] <= from_bank[i - 1];
+  end
+
+  assign {s_rx_credit, s_link_up, s_tx_valid, s_tx_last, s_tx_data} = from_bank[WIRE - 1];
 
   // Drop the partial packet at the router's end when the link goes down
   function automatic void discard_partial_rx();
@@ -152,31 +217,61 @@ module spadefish_corr_tb;
   endfunction
 
   always @(posedge clk) begin
-    bit link_both;
+    bit up;
     flit_t f;
-    link_both = nav_link_up && nav_peer_up;
-    nav_rx_valid <= 1'b0;
-    nav_rx_last <= 1'b0;
+    up = s_link_up && r_peer_up;
+    r_rx_valid <= 1'b0;
+    r_rx_last <= 1'b0;
+
+    // Hold nav_peer_up low for an exact number of cycles; nothing is sent in the cycle it falls
+    if (peer_pulse_request > 0) begin
+      up = 0;
+      r_peer_up <= 1'b0;
+      peer_hold = peer_pulse_request;
+      peer_pulse_request = 0;
+      link_drops++;
+      $display("%0.1f ns: nav_peer_up 0 for %0d cycles", $realtime, peer_hold);
+    end else if (peer_hold > 0) begin
+      peer_hold--;
+      if (peer_hold == 0) r_peer_up <= 1'b1;
+    end
 
     // Receive credits, once the first reset has acted on the outputs
     if (cycle >= 12) begin
-      if (!link_both) begin
+      if (!up) begin
         if (rx_credits != 0 || packet_open) discard_partial_rx();
         rx_credits = 0;
-      end else if (nav_rx_credit) begin
-        rx_credits++;
-        if (rx_credits > RX_CREDITS) fail($sformatf("the bank granted %0d receive credits", rx_credits));
+        rx_was_up = 0;
+      end else begin
+        if (!rx_was_up) begin
+          rx_up_pulses = 0;
+          rx_quiet_left = rx_quiet_after_up;
+        end else if (rx_quiet_left > 0) begin
+          rx_quiet_left--;
+          if (rx_quiet_left == 0) begin
+            $display("%0.1f ns: %0d receive credits granted in the %0d cycles after the link came up", $realtime,
+                     rx_up_pulses, rx_quiet_after_up);
+            rx_quiet_after_up = 0;
+          end
+        end
+        rx_was_up = 1;
+        if (s_rx_credit) begin
+          rx_credits++;
+          rx_up_pulses++;
+          if (rx_credits > RX_CREDITS) fail($sformatf("the bank granted %0d receive credits", rx_credits));
+        end
       end
-      if (!nav_link_up && nav_rx_credit) fail("receive credit while nav_link_up is low");
+      if (!s_link_up && s_rx_credit) fail("receive credit while nav_link_up is low");
     end
 
     // Receive flits, with random gaps
-    if (cycle >= 12 && link_both && rx_credits > 0 && rx_queue.size() > 0 &&
+    if (cycle >= 12 && up && rx_was_up && rx_quiet_left == 0 && rx_credits > 0 && rx_queue.size() > 0 &&
         (rx_gap_percent == 0 || $urandom_range(99) >= rx_gap_percent)) begin
       f = rx_queue.pop_front();
-      nav_rx_valid <= 1'b1;
-      nav_rx_last <= f.last;
-      nav_rx_data <= f.data;
+      rx_flits_sent++;
+      r_rx_valid <= 1'b1;
+      r_rx_last <= f.last;
+      r_rx_data <= f.data;
       rx_credits--;
       packet_open = !f.last;
       packet_flits_sent = f.last ? 0 : packet_flits_sent + 1;
@@ -184,9 +279,10 @@ module spadefish_corr_tb;
       if (verbose && f.last && f.race_write)
         $display("%0.1f ns: racing write to cluster %0d slot %0d", $realtime, f.slot_id / 128, f.slot_id % 128);
 
-      // Drop the link in the middle of this packet
+      // Drop the link in the middle of this packet, for a set time or until the script raises it
       if (f.abort_after != 0 && packet_flits_sent == f.abort_after) begin
-        nav_peer_up <= 1'b0;
+        r_peer_up <= 1'b0;
+        peer_hold = f.abort_low;
         discard_partial_rx();
         link_drops++;
         $display("%0.1f ns: nav_peer_up 0 after %0d flits of a receive packet", $realtime, f.abort_after);
@@ -196,14 +292,14 @@ module spadefish_corr_tb;
 
   // Transmit credits and flits
   always @(posedge clk) begin
-    bit link_both;
-    link_both = nav_link_up && nav_peer_up;
-    if (nav_peer_up) peer_low_cycles = 0;
+    bit up;
+    up = s_link_up && r_peer_up;
+    if (r_peer_up) peer_low_cycles = 0;
     else peer_low_cycles++;
-    nav_tx_credit <= 1'b0;
+    r_tx_credit <= 1'b0;
     if (cycle < 12) begin
       tx_count = 0;
-    end else if (!link_both) begin
+    end else if (!up) begin
       if (link_was_up) begin
         tx_bank_credits = 0;
         tx_grants_pending = 0;
@@ -212,35 +308,56 @@ module spadefish_corr_tb;
           truncated_records++;
           $display("%0.1f ns: link down in the middle of a transmit record after %0d flits", $realtime, tx_count);
         end
-        tx_count = 0;
+        wire_flits = tx_count;
+        wire_carried = int'(tx_words[0][52:45]);
       end
       link_was_up = 0;
     end else begin
-      if (!link_was_up) tx_grants_pending = tx_depth;
+      if (!link_was_up) begin
+        tx_grants_pending += tx_depth;
+        tx_count = 0;
+        wire_flits = 0;
+      end
       link_was_up = 1;
       if (tx_grants_pending > 0) begin
-        nav_tx_credit <= 1'b1;
+        r_tx_credit <= 1'b1;
         tx_grants_pending--;
         tx_bank_credits++;
       end else if (!tx_withhold && tx_returns.size() > 0 && tx_returns[0] <= longint'(cycle)) begin
         void'(tx_returns.pop_front());
-        nav_tx_credit <= 1'b1;
+        r_tx_credit <= 1'b1;
         tx_bank_credits++;
       end
     end
 
-    if (nav_tx_valid && cycle >= 12) begin
-      if (!link_both) begin
-        if (!nav_link_up || peer_low_cycles > 4) fail("transmit flit while the link is down");
+    if (s_tx_valid && cycle >= 12) begin
+      if (!up) begin
+        // Flits the bank sent before it saw the drop still arrive. A record whose last flit left the
+        // bank is lost on the wire, and the router counts it, with the drops that its header carried.
+        if (!s_link_up || peer_low_cycles > 8) fail("transmit flit while the link is down");
+        if (wire_flits == 0) wire_carried = int'(s_tx_data[52:45]);
+        wire_flits++;
+        if (s_tx_last) begin
+          wire_lost_records++;
+          drops_reported += longint'(1 + wire_carried);
+          $display("%0.1f ns: a transmit record carrying %0d dropped records was lost on the wire", $realtime,
+                   wire_carried);
+          wire_flits = 0;
+        end
+        tx_count = 0;
       end else begin
         if (tx_bank_credits <= 0) fail("transmit flit without a credit");
         tx_bank_credits--;
         tx_returns.push_back(longint'(cycle) + tx_delay);
-        if (tx_count == 0) tx_header_ns = $realtime;
-        tx_words[tx_count] = nav_tx_data;
+        if (tx_count == 0) begin
+          tx_header_ns = $realtime;
+          if (s_tx_data[63:60] != 4'd1) fail($sformatf("transmit record starts with %016h, not a header", s_tx_data));
+          check_expected_drops(int'(s_tx_data[52:45]));
+        end
+        tx_words[tx_count] = s_tx_data;
         tx_count++;
-        if (nav_tx_last != (tx_count == 10)) begin
-          fail($sformatf("nav_tx_last is %0d on flit %0d of a record", nav_tx_last, tx_count));
+        if (s_tx_last != (tx_count == 10)) begin
+          fail($sformatf("nav_tx_last is %0d on flit %0d of a record", s_tx_last, tx_count));
           tx_count = 0;
         end else if (tx_count == 10) begin
           tx_count = 0;
@@ -250,8 +367,21 @@ module spadefish_corr_tb;
     end
   end
 
+  // The dropped count that the next header must carry: exactly or at least a value
+  function automatic void check_expected_drops(int carried);
+    if (expect_drops_mode == 0) return;
+    $display("%0.1f ns: header carries %0d dropped records, %s %0d expected", $realtime, carried,
+             (expect_drops_mode == 1) ? "exactly" : "at least", expect_drops_value);
+    if (expect_drops_mode == 1 && carried != expect_drops_value)
+      fail($sformatf("header carries %0d dropped records, exactly %0d expected", carried, expect_drops_value));
+    if (expect_drops_mode == 2 && carried < expect_drops_value)
+      fail($sformatf("header carries %0d dropped records, at least %0d expected", carried, expect_drops_value));
+    expect_drops_mode = 0;
+  endfunction
+
   // Calibration of the sample index
   bit calibrating;
+  int calibrations_open;
   int calibration_id;
   bit calibration_done;
   logic [63:0] calibration_words [10];
@@ -260,6 +390,7 @@ module spadefish_corr_tb;
   longint release_smp;
   longint release_core;
   real release_smp_ns;
+  real smp_fall_ns;
   real release_core_ns;
   longint word_grid;
   bit epoch_core_type;
@@ -283,6 +414,7 @@ module spadefish_corr_tb;
       calibration_done = 1;
       return;
     end
+    if (check_forbidden(id, words)) return;
     if (!set_armed[id] && !old_present[id]) begin
       fail($sformatf("record from cluster %0d slot %0d, which the bench never started", id / 128, id % 128));
       report_mismatch(id, words);
@@ -291,9 +423,10 @@ module spadefish_corr_tb;
     matched = 0;
     e = -1;
     if (set_armed[id] && match_set(id, 0, words, header_ns, 0, skipped, entry)) begin
+      // Records dropped on the way count as passed, so that waits go by the slot's place in its track
       matched = 1;
       e = set_epoch[id];
-      set_matched[id]++;
+      set_matched[id] += 1 + skipped;
       old_present[id] = 0;
       measure_record(id, words[0][29:0], header_ns);
     end else if (old_present[id] && match_set(id, 1, words, header_ns, 0, skipped, entry)) begin
@@ -301,6 +434,8 @@ module spadefish_corr_tb;
       e = old_epoch[id];
     end
     if (!matched) begin
+      // A record that failed still counts for the waits, so that one fault gives one error
+      if (set_armed[id]) set_failed[id]++;
       fail($sformatf("record from cluster %0d slot %0d matches no expected record", id / 128, id % 128));
       report_mismatch(id, words);
       return;
@@ -323,7 +458,8 @@ module spadefish_corr_tb;
   endfunction
 
   // Queue a packet toward the bank
-  function automatic void queue_packet(logic [63:0] flits [$], int slot_id, bit race_write, int abort_after);
+  function automatic void queue_packet(logic [63:0] flits [$], int slot_id, bit race_write, int abort_after,
+                                      int abort_low = 0);
     flit_t f;
     for (int i = 0; i < flits.size(); i++) begin
       f.data = flits[i];
@@ -333,6 +469,7 @@ module spadefish_corr_tb;
       f.slot_id = slot_id;
       f.race_write = race_write;
       f.abort_after = abort_after;
+      f.abort_low = abort_low;
       rx_queue.push_back(f);
     end
     packets_queued++;
@@ -388,7 +525,7 @@ module spadefish_corr_tb;
     sum_i = 0;
     sum_q = 0;
     theta = 32'd0;
-    for (int i = 0; i < 1024; i++) begin
+    for (int i = 0; i < CAL_SAMPLES; i++) begin
       nibble = samples[(p0 + i) % STREAM_LENGTH][4 * band +: 4];
       i_value = sample_value(nibble[3:2]);
       q_value = sample_value(nibble[1:0]);
@@ -405,7 +542,9 @@ module spadefish_corr_tb;
     return v[20:0];
   endfunction
 
-  task automatic calibrate(int cluster, int slot, int band);
+  // The calibration slot starts at sample index 0 with its count CAL_SAMPLES short of its length,
+  // so its first record comes after CAL_SAMPLES samples and fixes the stream position of index 0
+  task automatic calibrate(int cluster, int slot, int band, bit stopped);
     logic [63:0] flits [$];
     logic [63:0] part6;
     logic [255:0] expected_a;
@@ -419,10 +558,23 @@ module spadefish_corr_tb;
     longint high;
     int waited;
     int rc;
+    int e;
+    bit core_type;
 
+    e = epoch;
+    core_type = epoch_core_type;
+    if (core_type) begin
+      low = release_core - 48;
+      high = release_core + 16;
+    end else begin
+      low = release_smp;
+      high = release_smp + 24;
+    end
+    if (low < 0) low = 0;
     part6 = {32'd0, CAL_OMEGA};
-    flits.push_back(config_header(cluster, slot, 9'h1FF, 1'b1, 1'b1));
-    for (int p = 0; p < 4; p++) flits.push_back(64'd0);
+    flits.push_back(config_header(cluster, slot, 9'h1FF, !stopped, 1'b1));
+    for (int p = 0; p < 3; p++) flits.push_back(64'd0);
+    flits.push_back(64'(1024 - CAL_SAMPLES) << 18);
     flits.push_back(64'd0);
     flits.push_back(CAL_PART5);
     flits.push_back(part6);
@@ -436,8 +588,9 @@ module spadefish_corr_tb;
     while (!calibration_done) begin
       @(posedge clk);
       waited++;
-      if (waited > wait_limit()) begin
-        fail("no calibration record");
+      if (waited > wait_limit() || epoch != e) begin
+        fail((epoch != e) ? "a reset came before the calibration record" : "no calibration record");
+        calibrating = 0;
         return;
       end
     end
@@ -449,32 +602,27 @@ module spadefish_corr_tb;
     queue_packet(flits, calibration_id, 0, 0);
 
     // Fixed fields of the calibration record
-    expected_part4 = {32'd0, CAL_OMEGA * 32'd1024};
+    expected_part4 = {32'd0, CAL_OMEGA * CAL_SAMPLES};
     expected_part5 = CAL_PART5;
-    expected_part5[63:34] = 30'd1024;
-    if (calibration_words[0][29:0] != 30'd1024 || calibration_words[0][36:30] != slot[6:0] ||
+    expected_part5[63:34] = CAL_SAMPLES;
+    if (calibration_words[0][29:0] != 30'(CAL_SAMPLES) || calibration_words[0][36:30] != slot[6:0] ||
         calibration_words[0][39:37] != cluster[2:0] || calibration_words[0][44] != 1'b0 ||
         calibration_words[0][63:53] != 11'h080 || calibration_words[5] != part6 || calibration_words[6] != 64'd0 ||
         calibration_words[7] != CAL_PART8 || calibration_words[8] != expected_part4 ||
         calibration_words[9] != expected_part5) begin
       fail("calibration record has wrong fixed fields");
       for (int w = 0; w < 10; w++) $display("  word %0d %016h", w, calibration_words[w]);
-      $display("  expected header index 1024, words 5 to 9: %016h %016h %016h %016h %016h", part6, 64'd0,
+      $display("  expected header index %0d, words 5 to 9: %016h %016h %016h %016h %016h", CAL_SAMPLES, part6, 64'd0,
                CAL_PART8, expected_part4, expected_part5);
     end
 
-    // Find the stream position of sample index 0
-    if (epoch_core_type) begin
-      low = release_core - 48;
-      high = release_core + 16;
-    end else begin
-      low = release_smp;
-      high = release_smp + 24;
-    end
-    if (low < 0) low = 0;
+    // Find the stream position of sample index 0: the predicted one, else a word start in the window.
+    // Only on a mismatch is every position of the window tried, to show where the record belongs.
     match_count = 0;
     found = -1;
-    for (longint p0 = low; p0 <= high; p0++) begin
+    for (int pass = 0; pass < 2 && match_count == 0; pass++) for (longint p0 = low; p0 <= high; p0++) begin
+      if (pass == 0 && epoch_p0_known[e] && p0 != epoch_p0[e]) continue;
+      if (pass == 0 && !epoch_p0_known[e] && ((p0 - word_grid) % 16 + 16) % 16 != 0) continue;
       calibration_sums(p0, band, sum_i, sum_q);
       expected_a = 256'd0;
       expected_a[20:0] = acc21(sum_i);
@@ -489,7 +637,8 @@ module spadefish_corr_tb;
       expected_a[209:189] = acc21(-sum_q);
       expected_a[225:210] = 16'd1024;
       if ({calibration_words[4], calibration_words[3], calibration_words[2], calibration_words[1]} == expected_a) begin
-        match_count++;
+        if (pass == 1) $display("  the calibration record fits sample index 0 at stream position %0d", p0);
+        match_count += (pass == 0) ? 1 : 100;
         found = p0;
       end
     end
@@ -499,13 +648,13 @@ module spadefish_corr_tb;
       for (int w = 1; w < 5; w++) $display("  word %0d %016h", w, calibration_words[w]);
       return;
     end
-    if (epoch_p0_known[epoch] && found != epoch_p0[epoch])
-      fail($sformatf("sample index 0 is at stream position %0d, predicted %0d", found, epoch_p0[epoch]));
-    epoch_p0[epoch] = found;
-    epoch_p0_known[epoch] = 1;
+    if (epoch_p0_known[e] && found != epoch_p0[e])
+      fail($sformatf("sample index 0 is at stream position %0d, predicted %0d", found, epoch_p0[e]));
+    epoch_p0[e] = found;
+    epoch_p0_known[e] = 1;
 
     // Check the position against the reset that began the epoch
-    if (epoch_core_type) begin
+    if (core_type) begin
       $display("%0.1f ns: sample index 0 at stream position %0d, %0d after the core reset ended", $realtime, found,
                found - release_core);
       if (((found - word_grid) % 16 + 16) % 16 != 0)
@@ -515,29 +664,22 @@ module spadefish_corr_tb;
     end else begin
       $display("%0.1f ns: sample index 0 at stream position %0d, %0d after the sample reset ended", $realtime, found,
                found - release_smp);
-      if (!d_known) begin
-        d_latency = int'(found - release_smp);
-        d_known = 1;
-        if (d_latency < 1 || d_latency > 16)
-          fail($sformatf("the sample taken %0d cycles after the sample reset ended became index 0", d_latency));
-      end else if (found - release_smp != d_latency) begin
-        fail($sformatf("sample index 0 is %0d samples after the sample reset, earlier %0d", found - release_smp,
-                       d_latency));
-      end
-      word_grid = found;
+      if (found - release_smp != SAMPLE_ZERO_EDGE)
+        fail($sformatf("sample index 0 is %0d samples after the sample reset, %0d expected", found - release_smp,
+                       SAMPLE_ZERO_EDGE));
     end
 
     // Restart count
     rc = int'(calibration_words[0][43:40]);
-    if (epoch_rc_known[epoch]) begin
-      if (rc != epoch_rc[epoch]) fail($sformatf("restart count %0d, expected %0d", rc, epoch_rc[epoch]));
+    if (epoch_rc_known[e]) begin
+      if (rc != epoch_rc[e]) fail($sformatf("restart count %0d, expected %0d", rc, epoch_rc[e]));
     end else begin
-      if (rc < epoch_rc[epoch] || rc > epoch_rc[epoch] + 1)
-        fail($sformatf("restart count %0d, expected %0d or %0d", rc, epoch_rc[epoch], epoch_rc[epoch] + 1));
-      epoch_rc[epoch] = rc;
-      epoch_rc_known[epoch] = 1;
+      if (rc < epoch_rc[e] || rc > epoch_rc[e] + 1)
+        fail($sformatf("restart count %0d, expected %0d or %0d", rc, epoch_rc[e], epoch_rc[e] + 1));
+      epoch_rc[e] = rc;
+      epoch_rc_known[e] = 1;
     end
-    $display("%0.1f ns: epoch %0d calibrated, restart count %0d", $realtime, epoch, epoch_rc[epoch]);
+    $display("%0.1f ns: epoch %0d calibrated, restart count %0d", $realtime, e, epoch_rc[e]);
   endtask
 
   // Resets
@@ -591,6 +733,8 @@ module spadefish_corr_tb;
 
   task automatic sample_reset(int length);
     @(negedge smp_clk);
+    // From power-up the synchronizers' first state is unknown, so no fall is seen there
+    smp_fall_ns = smp_rst_n ? $realtime : -1.0;
     smp_rst_n = 1'b0;
     repeat (length) @(posedge smp_clk);
     @(negedge smp_clk);
@@ -655,6 +799,24 @@ module spadefish_corr_tb;
                  $realtime, word_phase);
       end
     end
+    // With both resets, the marker goes out only if the sample reset reaches the core after the core
+    // reset has ended there. smp_rst_n falls half a period before an smp_clk edge, so it passes the
+    // two smp_clk stages 24 ns later and then the core's own stages, against a core reset path of
+    // about seven clk cycles. Near the boundary either count is accepted.
+    if (core && smp) begin
+      epoch_rc[epoch] = 0;
+      epoch_rc_known[epoch] = 0;
+      if (smp_fall_ns < 0.0) begin
+        epoch_rc_known[epoch] = 0;
+      end else if (smp_fall_ns + 24.0 + 2.0 * period_ns > release_core_ns + 10.0 * period_ns) begin
+        epoch_rc[epoch] = 1;
+        epoch_rc_known[epoch] = 1;
+      end else if (smp_fall_ns + 24.0 + 4.0 * period_ns < release_core_ns + 5.0 * period_ns) begin
+        epoch_rc_known[epoch] = 1;
+      end
+      $display("%0.1f ns: restart count %s after both resets", $realtime,
+               epoch_rc_known[epoch] ? ((epoch_rc[epoch] == 1) ? "1" : "0") : "0 or 1");
+    end
     if (epoch_p0_known[epoch])
       $display("%0.1f ns: epoch %0d, sample index 0 expected at stream position %0d", $realtime, epoch,
                epoch_p0[epoch]);
@@ -697,7 +859,14 @@ module spadefish_corr_tb;
       opcode = int'(command[63:56]);
       pc++;
       case (opcode)
-        OP_END: return;
+        OP_END: begin
+          waited = 0;
+          while (calibrations_open > 0 && waited < wait_limit()) begin
+            @(posedge clk);
+            waited++;
+          end
+          return;
+        end
         OP_PHASE: $display("%0.1f ns: phase %0d", $realtime, command[15:0]);
         OP_WAIT_CYCLES: wait_cycles_task(longint'(command[31:0]));
         OP_WAIT_STREAM: begin
@@ -713,7 +882,26 @@ module spadefish_corr_tb;
           @(posedge clk);
         end
         OP_RESET: do_reset(command);
-        OP_CALIBRATE: calibrate(int'(command[2:0]), int'(command[9:3]), int'(command[11:10]));
+        OP_CALIBRATE: begin
+          // With sample index 0 predicted the script goes on, and the record is checked when it comes.
+          // A calibration slot configured stopped is started later by the script.
+          if (epoch_p0_known[epoch] && !command[13]) begin
+            automatic int cal_cluster = int'(command[2:0]);
+            automatic int cal_slot = int'(command[9:3]);
+            automatic int cal_band = int'(command[11:10]);
+            automatic bit cal_stopped = command[12];
+            calibrations_open++;
+            fork
+              begin
+                calibrate(cal_cluster, cal_slot, cal_band, cal_stopped);
+                calibrations_open--;
+              end
+            join_none
+            @(posedge clk);
+          end else begin
+            calibrate(int'(command[2:0]), int'(command[9:3]), int'(command[11:10]), 1'b0);
+          end
+        end
         OP_BAND: begin
           flits.delete();
           flits.push_back(band_header(int'(command[2:0]), int'(command[4:3])));
@@ -747,7 +935,7 @@ module spadefish_corr_tb;
             n++;
           end
           id = int'(command[2:0]) * 128 + int'(command[9:3]);
-          queue_packet(flits, id, !command[19] && mask != 0, int'(command[37:30]));
+          queue_packet(flits, id, !command[19] && mask != 0, int'(command[37:30]), int'(command[53:38]));
         end
         OP_RAW: begin
           flits.delete();
@@ -763,7 +951,7 @@ module spadefish_corr_tb;
         OP_WAIT_SLOT: begin
           id = int'(command[2:0]) * 128 + int'(command[9:3]);
           waited = 0;
-          while (set_matched[id] < int'(command[25:10])) begin
+          while (set_matched[id] + set_failed[id] < int'(command[25:10])) begin
             @(posedge clk);
             waited++;
             if (waited > wait_limit()) begin
@@ -794,17 +982,75 @@ module spadefish_corr_tb;
         end
         OP_PEER: begin
           @(posedge clk);
-          nav_peer_up <= command[0];
+          r_peer_up <= command[0];
+          peer_hold = 0;
           if (!command[0]) link_drops++;
           $display("%0.1f ns: nav_peer_up %0d", $realtime, command[0]);
         end
+        OP_PEER_PULSE: begin
+          // Low for exactly the given cycles at the router, then on through the wires to the pin
+          rx_quiet_after_up = int'(command[31:16]);
+          peer_pulse_request = int'(command[15:0]);
+          while (peer_pulse_request != 0 || peer_hold != 0) @(posedge clk);
+        end
+        OP_WAIT_RX_STALL: begin
+          // Wait until the router has used every receive credit and still has flits to send, then
+          // until it sends the next flit, so that a drop in the next cycle finds that flit on the wire
+          waited = 0;
+          while (!(rx_credits == 0 && rx_queue.size() > 0 && s_link_up && r_peer_up)) begin
+            @(posedge clk);
+            waited++;
+            if (waited > wait_limit()) begin
+              fail("timed out waiting for the receive credits to run out");
+              break;
+            end
+          end
+          n = rx_flits_sent;
+          while (command[0] && rx_flits_sent == n && waited <= wait_limit()) begin
+            @(posedge clk);
+            waited++;
+          end
+        end
+        OP_WAIT_TX_DRY: begin
+          waited = 0;
+          while (tx_bank_credits != 0 || tx_grants_pending != 0) begin
+            @(posedge clk);
+            waited++;
+            if (waited > wait_limit()) begin
+              fail("timed out waiting for the bank to use its transmit credits");
+              break;
+            end
+          end
+        end
+        OP_TX_GRANT: tx_grants_pending += int'(command[15:0]);
+        OP_EXPECT_DROPS: begin
+          expect_drops_mode = int'(command[17:16]);
+          expect_drops_value = int'(command[15:0]);
+        end
+        OP_RX_COUNT: begin
+          // Every receive credit is back once the buffer is empty, and no more
+          waited = 0;
+          while (rx_queue.size() > 0 || !(s_link_up && r_peer_up)) begin
+            @(posedge clk);
+            waited++;
+            if (waited > wait_limit()) break;
+          end
+          repeat (80) @(posedge clk);
+          $display("%0.1f ns: %0d receive credits granted since the link came up, %0d held by the router", $realtime,
+                   rx_up_pulses, rx_credits);
+          if (rx_credits != RX_CREDITS)
+            fail($sformatf("%0d receive credits held with the buffer empty, %0d expected", rx_credits, RX_CREDITS));
+        end
+        OP_FORBID: forbid_slot(int'(command[2:0]) * 128 + int'(command[9:3]));
+        OP_SHOW: show_outcome(int'(command[2:0]) * 128 + int'(command[9:3]), int'($signed(command[31:16])));
         OP_MEASURE: begin
           measuring = command[0];
           if (!command[0]) report_rate();
         end
         OP_DROPS_CHECK: check_drops(command[0], command[1]);
         OP_REQUIRE_KIND: begin
-          n = count_kind(int'(command[7:0]));
+          n = count_kind(int'(command[7:0]), command[52] ? int'(command[41:32]) : 0,
+                         command[52] ? int'(command[51:42]) : SLOTS - 1);
           $display("slots that ended with outcome %0d: %0d", command[7:0], n);
           if (n < int'(command[23:8]))
             fail($sformatf("outcome %0d seen in %0d slots, at least %0d expected", command[7:0], n, command[23:8]));
@@ -847,7 +1093,9 @@ module spadefish_corr_tb;
     cycle = 0;
     errors = 0;
     calibrating = 0;
-    d_known = 0;
+    calibrations_open = 0;
+    d_known = 1;
+    d_latency = SAMPLE_ZERO_EDGE;
     word_grid = 0;
     core_in_reset = 1;
     core_reset_start = 0;
@@ -879,10 +1127,10 @@ module spadefish_corr_tb;
     repeat (200) @(posedge clk);
 
     // Every receive credit is back once the bank is idle
-    if (nav_link_up && nav_peer_up && rx_queue.size() == 0 && rx_credits != RX_CREDITS)
+    if (s_link_up && r_peer_up && rx_queue.size() == 0 && rx_credits != RX_CREDITS)
       fail($sformatf("%0d receive credits held at the end, %0d expected", rx_credits, RX_CREDITS));
-    $display("%0d records checked, %0d link drops, %0d records cut by a link drop", records_checked, link_drops,
-             truncated_records);
+    $display("%0d records checked, %0d link drops, %0d records cut by a link drop, %0d lost on the wire",
+             records_checked, link_drops, truncated_records, wire_lost_records);
     $display("FIGURE cycles %0d", cycle);
     finished = 1;
     if (errors == 0) $display("BENCH PASS");

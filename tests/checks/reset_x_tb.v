@@ -18,13 +18,13 @@ module reset_x_tb;
   reg         nav_peer_up = 1'b1;
   reg         scan_en = 1'b0;
   reg         test_mode = 1'b0;
-  reg  [34:0] scan_in = 35'd0;
+  reg  [37:0] scan_in = 38'd0;
   wire        nav_rx_credit;
   wire        nav_tx_valid;
   wire        nav_tx_last;
   wire [63:0] nav_tx_data;
   wire        nav_link_up;
-  wire [34:0] scan_out;
+  wire [37:0] scan_out;
 
   spadefish_corr dut (
     .clk           (clk),

@@ -26,13 +26,13 @@ module latency_tb;
   logic        nav_peer_up = 1'b1;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [34:0] scan_in = '0;
+  logic [37:0] scan_in = '0;
   wire         nav_rx_credit;
   wire         nav_tx_valid;
   wire         nav_tx_last;
   wire  [63:0] nav_tx_data;
   wire         nav_link_up;
-  wire  [34:0] scan_out;
+  wire  [37:0] scan_out;
 
   spadefish_corr dut (
     .clk           (clk),

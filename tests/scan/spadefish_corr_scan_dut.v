@@ -4,8 +4,8 @@ module scan_dut (
   input  wire        clk,
   input  wire        scan_en,
   input  wire        test_mode,
-  input  wire [34:0] scan_in,
-  output wire [34:0] scan_out
+  input  wire [37:0] scan_in,
+  output wire [37:0] scan_out
 );
 
   spadefish_corr u_bank (

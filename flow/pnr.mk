@@ -1,0 +1,75 @@
+# Floorplan, power grid and placement of both levels
+
+NUM_THREADS := 4
+PNR_OPENROAD = openroad -threads $(NUM_THREADS) -no_init -no_splash -exit
+PNR_COMMON := flow/pnr_common.tcl
+CLUSTER_DIR := build/corr_cluster
+TOP_DIR := build/spadefish_corr
+
+.PHONY: floorplan pdn place abstract check-floorplan images
+.PHONY: floorplan-cluster pdn-cluster place-cluster check-floorplan-cluster
+.PHONY: floorplan-top pdn-top place-top check-floorplan-top
+
+floorplan: floorplan-cluster floorplan-top
+pdn: pdn-cluster pdn-top
+place: place-cluster place-top
+check-floorplan: check-floorplan-cluster check-floorplan-top
+
+floorplan-cluster: $(CLUSTER_DIR)/2_floorplan.odb
+pdn-cluster: $(CLUSTER_DIR)/2_pdn.odb
+place-cluster: $(CLUSTER_DIR)/3_place.odb
+abstract: $(CLUSTER_DIR)/corr_cluster.lef
+floorplan-top: $(TOP_DIR)/2_floorplan.odb
+pdn-top: $(TOP_DIR)/2_pdn.odb
+place-top: $(TOP_DIR)/3_place.odb
+
+# Run one stage of one level: $(call pnr_stage,level,script,log)
+define pnr_stage
+	PNR_LEVEL=$(1) $(PNR_OPENROAD) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+	@grep -h '^floorplan:\|^before placement:\|^after placement:\|^placement:\|^note:' $(3) || true
+endef
+
+# corr_cluster
+$(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/1_synth.v flow/corr_cluster_floorplan.tcl $(PNR_COMMON) $(wildcard flow/corr_cluster.func.sdc)
+	$(call pnr_stage,corr_cluster,flow/corr_cluster_floorplan.tcl,$(CLUSTER_DIR)/2_floorplan.log)
+
+$(CLUSTER_DIR)/2_pdn.odb: $(CLUSTER_DIR)/2_floorplan.odb flow/corr_cluster_pdn.tcl $(PNR_COMMON)
+	$(call pnr_stage,corr_cluster,flow/corr_cluster_pdn.tcl,$(CLUSTER_DIR)/2_pdn.log)
+
+$(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(PNR_COMMON)
+	$(call pnr_stage,corr_cluster,flow/place.tcl,$(CLUSTER_DIR)/3_place.log)
+
+$(CLUSTER_DIR)/corr_cluster.lef: $(CLUSTER_DIR)/3_place.odb flow/abstract.tcl $(PNR_COMMON)
+	$(call pnr_stage,corr_cluster,flow/abstract.tcl,$(CLUSTER_DIR)/abstract.log)
+
+# spadefish_corr, with the cluster as a block
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(CLUSTER_DIR)/corr_cluster.lef flow/spadefish_corr_floorplan.tcl $(PNR_COMMON) $(wildcard flow/spadefish_corr.func.sdc)
+	$(call pnr_stage,spadefish_corr,flow/spadefish_corr_floorplan.tcl,$(TOP_DIR)/2_floorplan.log)
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/spadefish_corr_pdn.tcl $(PNR_COMMON)
+	$(call pnr_stage,spadefish_corr,flow/spadefish_corr_pdn.tcl,$(TOP_DIR)/2_pdn.log)
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(PNR_COMMON)
+	$(call pnr_stage,spadefish_corr,flow/place.tcl,$(TOP_DIR)/3_place.log)
+
+# Floorplan and scan targets on the placed levels
+define check_floorplan
+	@PNR_LEVEL=$(1) $(PNR_OPENROAD) scripts/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL\|^note:\|^  chain\|^check_floorplan\|^Error' build/$(1)/check_floorplan.log; exit $$status
+endef
+
+check-floorplan-cluster: $(CLUSTER_DIR)/3_place.odb
+	$(call check_floorplan,corr_cluster)
+
+check-floorplan-top: $(TOP_DIR)/3_place.odb
+	$(call check_floorplan,spadefish_corr)
+
+# Placement pictures for runs/, drawn off screen. The GUI stays open on an
+# error instead of exiting, hence the time-out.
+images: runs/corr_cluster_place.png runs/spadefish_corr_place.png
+
+runs/%_place.png: build/%/3_place.odb flow/save_image.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PNR_LEVEL=$* PNR_IMAGE=$@ timeout 600 openroad -threads $(NUM_THREADS) -no_init -no_splash -gui \
+	  flow/save_image.tcl > build/$*/image.log 2>&1 || { tail -n 20 build/$*/image.log; exit 1; }
+	convert $@ -strip -colors 32 $@

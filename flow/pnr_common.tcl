@@ -1,0 +1,303 @@
+# Place and route settings
+
+set repo_dir [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set level $::env(PNR_LEVEL)
+if {[info exists ::env(PNR_BUILD_DIR)] && $::env(PNR_BUILD_DIR) ne ""} {
+  set build_dir [file normalize $::env(PNR_BUILD_DIR)]
+} else {
+  set build_dir $repo_dir/build/$level
+}
+file mkdir $build_dir
+set sdc_file $repo_dir/flow/$level.func.sdc
+
+# Cluster outline
+set cluster_utilization 0.52
+set cluster_aspect 1.6
+# Cell area grows from synthesis to the routed block by scan, repair and the
+# clock tree. The SRAM hold buffers are counted apart.
+set cluster_growth 1.30
+set cluster_hold_area 235.0
+# Part of that growth already present after placement, as measured on the
+# last placed run. The check projects the final area from it.
+set cluster_place_growth 1.005
+set cluster_width_step 0.432
+set cluster_height_step 0.27
+set cluster_core_margin {0.432 0.27}
+
+# Cluster macros and channels
+set sample_master fakeram_256x64
+set context_master fakeram7_128x64
+set macro_halo {2.16 1.08}
+set swap_channel 20.0
+set pin_channel 8.0
+set pin_channel_density 0.5
+
+# Cluster pins and layers
+set cluster_pin_layer M5
+set cluster_supply_pin_layer M6
+set cluster_routing_layers {M2 M6}
+set cluster_scan_chains 4
+
+# Bank outline. The channel widths keep the cluster pins on the M5 tracks and
+# the spine on the row grid.
+set bank_channel_x 8.208
+set bank_channel_y 8.1
+set bank_spine_rows 119
+set bank_spine_halo 0.54
+set bank_max_channel 12.0
+set bank_pin_layer M4
+set bank_supply_pin_layer M7
+set bank_routing_layers {M2 M7}
+set bank_scan_chains 38
+
+# Placement
+set place_density 0.60
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Read the technology, the cells of each threshold flavour given (R, L, SL),
+# and the SRAMs. Liberty is the SS corner only.
+proc read_platform {{vts {R L SL}}} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vts {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/fakeram_256x64.lef
+  read_lef $platform_dir/lef/fakeram7_128x64.lef
+
+  set lib_dir $platform_dir/lib/NLDM
+  foreach vt $vts {
+    set vt [dict get {R RVT L LVT SL SLVT} $vt]
+    foreach group {AO_VT_SS_nldm_211120.lib.gz INVBUF_VT_SS_nldm_220122.lib.gz OA_VT_SS_nldm_211120.lib.gz
+                   SIMPLE_VT_SS_nldm_211120.lib.gz SEQ_VT_SS_nldm_220123.lib} {
+      read_liberty $lib_dir/asap7sc7p5t_[string map [list VT $vt] $group]
+    }
+  }
+  read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty $lib_dir/fakeram7_128x64.lib
+}
+
+# Read the cluster's abstract at the top
+proc read_cluster_views {} {
+  global repo_dir
+  set cluster_dir $repo_dir/build/corr_cluster
+  if {[info exists ::env(PNR_CLUSTER_DIR)] && $::env(PNR_CLUSTER_DIR) ne ""} {
+    set cluster_dir $::env(PNR_CLUSTER_DIR)
+  }
+  read_lef $cluster_dir/corr_cluster.lef
+  if {[file exists $cluster_dir/corr_cluster.lib]} {
+    read_liberty $cluster_dir/corr_cluster.lib
+  } else {
+    puts "note: no timing view of corr_cluster in $cluster_dir, the clusters are untimed"
+  }
+}
+
+# Threshold flavours in a saved database, from its cell names
+proc database_vts {odb_file} {
+  set vts {R}
+  set channel [open $odb_file rb]
+  set text [read $channel]
+  close $channel
+  foreach vt {L SL} {
+    if {[string first "_ASAP7_75t_$vt\0" $text] >= 0} {
+      lappend vts $vt
+    }
+  }
+  return $vts
+}
+
+# Open a saved stage with its libraries and constraints
+proc open_stage {stage} {
+  global build_dir level
+  read_platform
+  if {$level eq "spadefish_corr"} {
+    read_cluster_views
+  }
+  read_db $build_dir/$stage.odb
+  read_constraints
+}
+
+proc read_constraints {} {
+  global sdc_file platform_dir
+  if {[file exists $sdc_file]} {
+    read_sdc $sdc_file
+  } else {
+    puts "note: $sdc_file does not exist yet, placement is not timing-driven"
+  }
+  source $platform_dir/setRC.tcl
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Instances of a master, in name order (numbers inside names sort by value)
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set insts {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend insts [lindex $entry 1]
+  }
+  return $insts
+}
+
+# Cell area by kind, in um2
+proc cell_areas {} {
+  global tap_master
+  set areas [dict create cells 0.0 taps 0.0 macros 0.0 cell_count 0 tap_count 0 macro_count 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[dbu_um [$master getWidth]] * [dbu_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      dict set areas macros [expr {[dict get $areas macros] + $area}]
+      dict incr areas macro_count
+    } elseif {[$master getName] eq $tap_master} {
+      dict set areas taps [expr {[dict get $areas taps] + $area}]
+      dict incr areas tap_count
+    } elseif {![$master isFiller]} {
+      dict set areas cells [expr {[dict get $areas cells] + $area}]
+      dict incr areas cell_count
+    }
+  }
+  return $areas
+}
+
+proc core_area_um2 {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr {[dbu_um [$core dx]] * [dbu_um [$core dy]]}]
+}
+
+# Keep each bus of the cluster together in bit order. The groups are saved
+# with the database.
+proc group_cluster_pins {} {
+  foreach bus {{sb_valid sb_band sb_data} {sw_valid sw_update sw_last sw_slot sw_part sw_data}
+               {dmp_valid dmp_last dmp_data dmp_credit}} {
+    set pins {}
+    foreach name $bus {
+      set ports [get_ports -quiet $name]
+      if {[llength $ports] == 0} {
+        set ports [get_ports -quiet "${name}\[*\]"]
+      }
+      set names {}
+      foreach port $ports {
+        lappend names [get_full_name $port]
+      }
+      lappend pins {*}[lsort -dictionary $names]
+    }
+    set_io_pin_constraint -pin_names $pins -group -order
+  }
+}
+
+# Place the cluster's signal pins on the south edge between the west macro
+# columns and the east column's pin channel
+proc place_cluster_pins {} {
+  global cluster_pin_layer macro_halo pin_channel
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set low [$core xMin]
+  set high [$core xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box xMax] < $middle} {
+        set low [expr {max($low, [$box xMax])}]
+      } else {
+        set high [expr {min($high, [$box xMin])}]
+      }
+    }
+  }
+  set low [expr {[dbu_um $low] + [lindex $macro_halo 0]}]
+  set high [expr {[dbu_um $high] - $pin_channel}]
+  set width [dbu_um [[$block getDieArea] xMax]]
+  place_pins -hor_layers M4 -ver_layers $cluster_pin_layer \
+    -exclude left:* -exclude right:* -exclude top:* \
+    -exclude [format "bottom:0-%.3f" $low] -exclude [format "bottom:%.3f-%.3f" $high $width]
+}
+
+# Port names matching patterns
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Rows of the bank's spine, in um
+proc spine_extent {} {
+  set low {}
+  set high {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$low eq "" || [$box yMin] < $low} {
+      set low [$box yMin]
+    }
+    if {$high eq "" || [$box yMax] > $high} {
+      set high [$box yMax]
+    }
+  }
+  return [list [dbu_um $low] [dbu_um $high]]
+}
+
+# Put the sample port on the west edge and the navigation link, clk and rst_n
+# on the east edge, within the spine's height. Each cluster's scan pair goes
+# to the edge nearer its column, which halves the longest scan wire, and the
+# spine's chains, scan_en and test_mode go west. The constraints are saved
+# with the database.
+proc constrain_bank_pins {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set west [port_names {smp_clk smp_rst_n smp_data* scan_en test_mode}]
+  set east [port_names {clk rst_n nav_*}]
+  foreach name [port_names {scan_in* scan_out*}] {
+    set side west
+    set net [[$block findBTerm $name] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {[[[$iterm getInst] getMaster] isBlock] && [$box xMin] + [$box xMax] > 2 * $middle} {
+          set side east
+        }
+      }
+    }
+    lappend $side $name
+  }
+  lassign [spine_extent] low high
+  set region [format "%.3f-%.3f" $low $high]
+  set_io_pin_constraint -region left:$region -pin_names $west
+  set_io_pin_constraint -region right:$region -pin_names $east
+}
+
+proc place_bank_pins {} {
+  global bank_pin_layer
+  lassign [spine_extent] low high
+  set die_height [dbu_um [[[ord::get_db_block] getDieArea] yMax]]
+  place_pins -hor_layers $bank_pin_layer -ver_layers M5 -exclude top:* -exclude bottom:* \
+    -exclude [format "left:0-%.3f" $low] -exclude [format "left:%.3f-%.3f" $high $die_height] \
+    -exclude [format "right:0-%.3f" $low] -exclude [format "right:%.3f-%.3f" $high $die_height]
+}
+
+proc report_utilization {label} {
+  set areas [cell_areas]
+  set core [core_area_um2]
+  set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+  puts [format "%s: %d cells %.1f um2, %d taps %.1f um2, %d macros %.1f um2, core %.1f um2, utilization %.2f%%" \
+    $label [dict get $areas cell_count] [dict get $areas cells] [dict get $areas tap_count] [dict get $areas taps] \
+    [dict get $areas macro_count] [dict get $areas macros] $core [expr {100.0 * $used / $core}]]
+}
