@@ -80,8 +80,12 @@
     "plusargs": [
       "+test=workload",
       "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3",
+      "+test=reset +seed=4",
       "+test=link",
-      "+test=race +seed=1"
+      "+test=race +seed=1",
+      "+test=race +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,34 +1,16 @@
-# Placement
+# Scan stitching, repair and detailed placement
 
 source [file join [file dirname [info script]] pnr_common.tcl]
-open_stage 2_pdn
+open_stage 3_place_gp
 set start [clock seconds]
 
 # Keep repairs off the smallest cells
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 
-# Spread the cells without the pins
-report_utilization "before placement"
-global_placement -skip_io -density $place_density
-
-# Place the pins on their edges next to the cells that use them
-if {$level eq "corr_cluster"} {
-  place_cluster_pins
-} else {
-  place_bank_pins
-}
-
-# Place timing-driven once the constraints exist
-set timing_args {}
-if {[file exists $sdc_file]} {
-  set timing_args -timing_driven
-}
-global_placement {*}$timing_args -density $place_density
-write_db $build_dir/3_place_gp.odb
-puts "global placement: [expr {[clock seconds] - $start}] s"
-
 # Stitch the scan chains by location, ahead of repair so that the new scan
-# wires and port nets get buffered and legalized with the rest
+# wires and port nets get buffered and legalized with the rest. This runs in
+# a session of its own: stitched in the session that ran global placement,
+# the bank crashed repair_design (dbModITerm::getParent).
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Repair slew, capacitance and fanout. The functional constraints hold the

@@ -36,7 +36,10 @@ $(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/1_synth.v flow/corr_cluster_floor
 $(CLUSTER_DIR)/2_pdn.odb: $(CLUSTER_DIR)/2_floorplan.odb flow/corr_cluster_pdn.tcl $(PNR_COMMON)
 	$(call pnr_stage,corr_cluster,flow/corr_cluster_pdn.tcl,$(CLUSTER_DIR)/2_pdn.log)
 
-$(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(PNR_COMMON)
+$(CLUSTER_DIR)/3_place_gp.odb: $(CLUSTER_DIR)/2_pdn.odb flow/place_gp.tcl $(PNR_COMMON)
+	$(call pnr_stage,corr_cluster,flow/place_gp.tcl,$(CLUSTER_DIR)/3_place_gp.log)
+
+$(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/3_place_gp.odb flow/place.tcl flow/scan_stitch.tcl $(PNR_COMMON)
 	$(call pnr_stage,corr_cluster,flow/place.tcl,$(CLUSTER_DIR)/3_place.log)
 
 $(CLUSTER_DIR)/corr_cluster.lef: $(CLUSTER_DIR)/3_place.odb flow/abstract.tcl $(PNR_COMMON)
@@ -49,7 +52,10 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(CLUSTER_DIR)/corr_cluster.lef
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/spadefish_corr_pdn.tcl $(PNR_COMMON)
 	$(call pnr_stage,spadefish_corr,flow/spadefish_corr_pdn.tcl,$(TOP_DIR)/2_pdn.log)
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(PNR_COMMON)
+$(TOP_DIR)/3_place_gp.odb: $(TOP_DIR)/2_pdn.odb flow/place_gp.tcl $(PNR_COMMON)
+	$(call pnr_stage,spadefish_corr,flow/place_gp.tcl,$(TOP_DIR)/3_place_gp.log)
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place_gp.odb flow/place.tcl flow/scan_stitch.tcl $(PNR_COMMON)
 	$(call pnr_stage,spadefish_corr,flow/place.tcl,$(TOP_DIR)/3_place.log)
 
 # Floorplan and scan targets on the placed levels

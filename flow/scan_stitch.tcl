@@ -404,8 +404,9 @@ proc stitch_scan_chains {} {
     if {$net ne "NULL"} {
       $bterm disconnect
       if {[$net getName] eq [$bterm getName]} {
+        # Leave the emptied port net in place: destroying it here leaves the
+        # top module's port net behind and crashes repair_design later.
         if {[$net getITermCount] + [$net getBTermCount] == 0} {
-          odb::dbNet_destroy $net
           continue
         }
         scan_free_name $net

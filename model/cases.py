@@ -49,6 +49,15 @@ class Op:
     WAIT_SLOT_WORDS = 0x2A
     WAIT_FED = 0x2B
     CONFIGURE = 0x2C
+    BASE = 0x2D
+    SHOW = 0x2E
+    FORBID = 0x2F
+    PEER_PULSE = 0x30
+    WAIT_RX_STALL = 0x31
+    WAIT_TX_DRY = 0x32
+    TX_GRANT = 0x33
+    EXPECT_DROPS = 0x34
+    RX_COUNT = 0x36
 
 
 class Kind:
@@ -57,6 +66,8 @@ class Kind:
     BEFORE_DUMP = 1
     DISCARD = 2
     AFTER_UPDATE = 3
+    BEFORE_VISIT = 4
+    IN_VISIT = 5
 
 
 # Record entry: ten record words, the update parts 6 and 7, flags

@@ -78,22 +78,39 @@ class ClusterScenario:
         self.epoch = Epoch(self.table, base)
         self.epochs.append(self.epoch)
 
-    def write(self, slot, part, data, update=False, last=False, race=False):
+    def write(self, slot, part, data, update=False, last=False, race=False, gap=0, offset=None):
+        """A slot write; `gap` cycles after the word before it, or at `offset` cycles from the base cycle."""
         fields = slot | (part << 7) | (int(update) << 11) | (int(last) << 13) | (int(race) << 14)
+        if offset is not None:
+            fields |= (1 << 15) | ((offset & 0xFFFF) << 16)
+        else:
+            fields |= gap << 16
         self.cases.op(Op.WRITE, fields, data)
 
-    def command(self, slot, start):
-        self.write(slot, PART_COMMAND, int(start))
+    def command(self, slot, start, gap=0, offset=None):
+        self.write(slot, PART_COMMAND, int(start), gap=gap, offset=offset)
+
+    def base(self, lead):
+        """Set the base cycle of timed writes and credits `lead` cycles from now."""
+        self.cases.op(Op.BASE, lead)
+
+    def show(self, slot, label):
+        self.cases.op(Op.SHOW, slot | ((label & 0xFFFF) << 16))
+
+    def forbid(self, slot):
+        """No record may come from the slot until a track is armed for it again."""
+        self.cases.op(Op.FORBID, slot)
 
     def select_band(self):
         self.write(int(self.rng.integers(0, 128)), PART_BAND, self.band | (int(self.rng.integers(0, 1 << 20)) << 2))
 
-    def configure(self, slot, ctx, parts=range(9), start=True, stop=True):
-        """A stop command, the parts in ascending order and a start command, on consecutive writes."""
+    def configure(self, slot, ctx, parts=range(9), start=True, stop=True, gap=0):
+        """A stop command, the parts in ascending order and a start command, on consecutive writes,
+        the first of them `gap` cycles after the word before."""
         mask = 0
         for p in parts:
             mask |= 1 << p
-        fields = slot | (mask << 7) | (int(stop) << 16) | (int(start) << 17)
+        fields = slot | (mask << 7) | (int(stop) << 16) | (int(start) << 17) | (gap << 32)
         self.cases.op(Op.CONFIGURE, fields, *[ctx.parts[p] for p in sorted(parts)])
 
     def arm(self, track, alternative=False):
@@ -115,8 +132,13 @@ class ClusterScenario:
     def release_update(self, slot, if_held=False):
         self.cases.op(Op.RELEASE_UPDATE, slot | (int(if_held) << 8))
 
-    def credit(self, withhold=False, return_one=False, delay=2):
-        self.cases.op(Op.CREDIT, int(withhold) | (int(return_one) << 1) | (delay << 16))
+    def credit(self, withhold=False, return_one=False, delay=2, fill_to=0, at=None):
+        """Dump credits: withheld or returned, one returned now or at `at` cycles from the base cycle, or
+        withheld ones returned until the record in progress has `fill_to` words out."""
+        fields = int(withhold) | (int(return_one) << 1) | (fill_to << 4) | (delay << 16)
+        if at is not None:
+            fields |= (1 << 2) | ((at & 0xFFFF) << 32)
+        self.cases.op(Op.CREDIT, fields)
 
     def wait_words(self, count, exact=False):
         self.cases.op(Op.WAIT_WORDS, count | (int(exact) << 32))
@@ -124,8 +146,12 @@ class ClusterScenario:
     def wait_slot_words(self, slot, headers):
         self.cases.op(Op.WAIT_SLOT_WORDS, slot | (headers << 8))
 
-    def require_kind(self, kind, minimum):
-        self.cases.op(Op.REQUIRE_KIND, kind | (minimum << 8))
+    def require_kind(self, kind, minimum, slots=None):
+        """At least `minimum` slots, of `slots` (first, last) or of all, ended with this outcome."""
+        fields = kind | (minimum << 8)
+        if slots is not None:
+            fields |= (slots[0] << 32) | (slots[1] << 42) | (1 << 52)
+        self.cases.op(Op.REQUIRE_KIND, fields)
 
     # Model side
 
@@ -655,4 +681,221 @@ def credits(table, seed=1):
     sc.credit(withhold=False)
     for slot in slots[:4]:
         sc.wait_slot(slot, 1)
+    return sc.finish()
+
+
+def landed_runs(sc, slot, ctx, part, value, landings):
+    """Records of a slot whose part is written after `n` samples of its integration, for each n.
+
+    The visit stops there, skips the written part in its write-back and goes on later from the
+    same sample with the written value, so n = 0 is a write that lands before the first cycle.
+    """
+    runs = []
+    for n in landings:
+        landed = m.integrate(ctx, sc.epoch.stream, sc.band, ctx.sample_index(), n)
+        landed.parts[part] = value
+        run = sc.slot_run(slot, landed)
+        run.step()
+        runs.append(run)
+    return runs
+
+
+def arm_landings(sc, slot, runs):
+    for n, run in enumerate(runs):
+        kind = Kind.BEFORE_VISIT if n == 0 else Kind.IN_VISIT
+        sc.arm(sc.track(slot, run, kind, flags=[0]), alternative=n > 0)
+
+
+def start(table, seed=1, sweep=32, landings=36):
+    """Writes and stops swept cycle by cycle from a slot's start command through its first cycles.
+
+    Each trial starts one slot on a quiet cluster and writes it a fixed number of cycles after its
+    start command, so the trials together hit every cycle from before the swap read to after the
+    lane's first four-sample cycle: the read grant, the read data, the full shadow and the start.
+    The second variant starts the slot behind a short visit of another slot in lane 0.
+    """
+    sc = ClusterScenario("cluster_start_%d" % seed, table, seed, band=1)
+    rng = sc.rng
+    sc.phase(1)
+    sc.select_band()
+    sc.feed(300, pace=3)
+    sc.wait_feed()
+    index = 2003
+    busy = 0
+
+    def busy_context():
+        accumulators = [int(rng.integers(-20000, 20000)) for _ in range(10)]
+        return sc.random_context(1500 + int(rng.integers(0, 400)), 1024, count=960, accumulators=accumulators)
+
+    def start_busy():
+        ctx = busy_context()
+        run = sc.slot_run(busy, ctx)
+        run.step()
+        sc.arm(sc.track(busy, run, flags=[0]))
+        sc.update_mode(busy, UPDATE_HOLD)
+        sc.configure(busy, ctx)
+
+    def end_busy():
+        sc.wait_slot(busy, 1)
+        sc.command(busy, False)
+        sc.release_update(busy)
+        sc.close(busy, stopped=True)
+
+    # A carrier phase write that moves the table entry, with both rates zero, so the record tells
+    # after how many samples the write landed
+    for variant in range(2):
+        sc.phase(10 + variant)
+        first = 1 + variant * sweep
+        for k in range(1, sweep + 1):
+            slot = first + k - 1
+            ctx = sc.random_context(index, 1024, still=True)
+            theta = (ctx.carrier_phase() + 0x50000000 + int(rng.integers(0, 1 << 28))) & m.MASK32
+            new4 = m.make_part4(theta, ctx.code_phase())
+            arm_landings(sc, slot, landed_runs(sc, slot, ctx, 4, new4, range(0, 4 * landings, 4)))
+            sc.update_mode(slot, UPDATE_HOLD)
+            if variant:
+                start_busy()
+            sc.configure(slot, ctx, gap=12 if variant else 0)
+            sc.write(slot, 4, new4, gap=k)
+            sc.wait_slot(slot, 1)
+            sc.command(slot, False)
+            sc.release_update(slot)
+            sc.close(slot, stopped=True)
+            if variant:
+                end_busy()
+            sc.show(slot, k)
+            sc.wait_cycles(30)
+        sc.require_kind(Kind.BEFORE_VISIT, 1, (first, first + sweep - 1))
+        sc.require_kind(Kind.IN_VISIT, 1, (first, first + sweep - 1))
+
+    # A stop swept over the same cycles: the slot may send no record, and a later start runs it
+    # from where it stopped
+    for variant in range(2):
+        sc.phase(20 + variant)
+        first = 1 + 2 * sweep + variant * sweep
+        count = min(sweep, 128 - first)
+        stopped = []
+        for k in range(1, count + 1):
+            slot = first + k - 1
+            ctx = sc.random_context(index, 1024)
+            sc.forbid(slot)
+            if variant:
+                start_busy()
+            sc.configure(slot, ctx, gap=12 if variant else 0)
+            sc.command(slot, False, gap=k)
+            if variant:
+                end_busy()
+            sc.wait_cycles(60)
+            stopped.append((slot, ctx))
+        sc.wait_cycles(600)
+        for slot, ctx in stopped:
+            run = sc.slot_run(slot, ctx)
+            run.step()
+            sc.arm(sc.track(slot, run, flags=[0]))
+            sc.update_mode(slot, UPDATE_HOLD)
+            sc.command(slot, True)
+        for slot, ctx in stopped:
+            sc.wait_slot(slot, 1)
+            sc.command(slot, False)
+            sc.release_update(slot)
+            sc.close(slot, stopped=True)
+    return sc.finish()
+
+
+def handover(table, seed=1):
+    """Writes to a slot whose lane holds a finished dump, swept over the cycle of its handover.
+
+    The dump unit is kept busy with the record of another slot, one word short of its end, so
+    the slot's lane holds its result. One dump credit, in a known cycle, then lets the record out
+    and the handover follows. Writes at fixed offsets from that credit cover the cycles while the
+    lane holds the result, the handover cycle and the cycles after it; every one of them must end
+    with the update discarded and the written part kept.
+    """
+    sc = ClusterScenario("cluster_handover_%d" % seed, table, seed, band=0)
+    rng = sc.rng
+    sc.phase(1)
+    sc.select_band()
+    sc.feed(300, pace=3)
+    sc.wait_feed()
+    blocker = 0
+    trials = [(4, k) for k in range(-6, 10)] + [(6, -200), (6, -2), (6, 12)]
+    for number, (part, offset) in enumerate(trials):
+        sc.phase(10 + number)
+        slot = 10 + number
+        accumulators = [int(rng.integers(-20000, 20000)) for _ in range(10)]
+        ctx_blocker = sc.random_context(1200 + int(rng.integers(0, 800)), 1024, count=960,
+                                        accumulators=accumulators)
+        run = sc.slot_run(blocker, ctx_blocker)
+        run.step()
+        sc.arm(sc.track(blocker, run, flags=[0]))
+
+        ctx = sc.random_context(1000 + int(rng.integers(0, 1500)), 1024)
+        if part == 4:
+            value = m.make_part4(int(rng.integers(0, 1 << 32)), int(rng.integers(0, 1 << 32)))
+        else:
+            value = m.make_part6(int(rng.integers(0, 1 << 32)), NOMINAL_CODE_RATE + int(rng.integers(-6000, 6000)))
+        run = sc.slot_run(slot, ctx)
+        run.step(discard=True, before_update=lambda c, p=part, v=value: c.parts.__setitem__(p, v))
+        run.step()
+        sc.arm(sc.track(slot, run, flags=[0, 0]))
+
+        # The blocker's record goes out to its ninth word and waits there
+        sc.credit(withhold=True)
+        sc.update_mode(blocker, UPDATE_HOLD)
+        sc.configure(blocker, ctx_blocker)
+        sc.update_mode(slot, UPDATE_HOLD)
+        sc.configure(slot, ctx)
+        sc.credit(withhold=True, fill_to=9)
+        sc.wait_cycles(700)
+
+        # The last credit in a known cycle, and the write at its offset from it
+        sc.base(250)
+        sc.credit(withhold=True, at=0)
+        sc.write(slot, part, value, offset=offset)
+        sc.wait_cycles(320)
+        sc.credit(withhold=False)
+        sc.wait_slot(blocker, 1)
+        sc.command(blocker, False)
+        sc.release_update(blocker)
+        sc.close(blocker, stopped=True)
+        sc.wait_slot(slot, 1)
+        sc.release_update(slot)
+        sc.wait_slot(slot, 2)
+        sc.command(slot, False)
+        sc.close(slot, stopped=True)
+        sc.show(slot, offset)
+
+    # A part 6 write swept cycle by cycle over the end of a slot's visit, from its last four-sample
+    # cycles through the drain to the finished result: written before the last cycle it lands in the
+    # integration and the update is applied, written after it the update is discarded
+    sc.phase(40)
+    index = 2003
+    first = 40
+    sweep = range(240, 292)
+    for number, k in enumerate(sweep):
+        slot = first + number
+        ctx = sc.random_context(index, 1024)
+        value = m.make_part6(int(rng.integers(0, 1 << 32)), NOMINAL_CODE_RATE + int(rng.integers(-6000, 6000)))
+        for n, landing in enumerate(range(1024 - 4, 1024 - 4 * 36, -4)):
+            landed = m.integrate(ctx, sc.epoch.stream, sc.band, ctx.sample_index(), landing)
+            landed.parts[6] = value
+            run = sc.slot_run(slot, landed)
+            run.run(2)
+            sc.arm(sc.track(slot, run, Kind.IN_VISIT, flags=[0, 0]), alternative=n > 0)
+        run = sc.slot_run(slot, ctx)
+        run.step(discard=True, before_update=lambda c, v=value: c.parts.__setitem__(6, v))
+        run.step()
+        sc.arm(sc.track(slot, run, Kind.DISCARD, flags=[0, 0]), alternative=True)
+        sc.update_mode(slot, UPDATE_HOLD)
+        sc.configure(slot, ctx)
+        sc.write(slot, 6, value, gap=k)
+        sc.wait_slot(slot, 1)
+        sc.release_update(slot)
+        sc.wait_slot(slot, 2)
+        sc.command(slot, False)
+        sc.close(slot, stopped=True)
+        sc.show(slot, k)
+        sc.wait_cycles(30)
+    sc.require_kind(Kind.IN_VISIT, 1, (first, first + len(sweep) - 1))
+    sc.require_kind(Kind.DISCARD, 1, (first, first + len(sweep) - 1))
     return sc.finish()

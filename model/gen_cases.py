@@ -14,12 +14,13 @@ import cluster_cases  # noqa: E402
 import top_cases  # noqa: E402
 
 
-# Reset sequences by seed; seed 1 is in the sign-off runs, the others cover the remaining word phases
+# Reset sequences by seed: every word phase of a sample reset alone, core resets alone in the middle
+# of a word and in the cycles that a word crosses into the core, and both resets together
 RESET_STEPS = {
-    1: [("smp", 15), ("core",), ("both",)],
-    2: [("smp", 0), ("smp", 1), ("smp", 2), ("smp", 3), ("smp", 4), ("smp", 5), ("core",)],
-    3: [("smp", 6), ("smp", 7), ("smp", 8), ("smp", 9), ("both",)],
-    4: [("smp", 10), ("smp", 11), ("smp", 12), ("smp", 13), ("smp", 14), ("smp_first",)],
+    1: [("smp", 15), ("smp", 0), ("smp", 1), ("core", 7, 2), ("smp", 2), ("both",)],
+    2: [("smp", 3), ("smp", 4), ("smp", 5), ("core", 14, 0), ("smp", 6), ("smp_first",)],
+    3: [("smp", 7), ("smp", 8), ("smp", 9), ("core", 14, 3), ("smp", 10), ("both",)],
+    4: [("smp", 11), ("smp", 12), ("smp", 13), ("core", 14, 6), ("smp", 14), ("smp_first",)],
 }
 
 
@@ -28,7 +29,8 @@ def top_runs(table):
     for seed, steps in RESET_STEPS.items():
         yield lambda seed=seed, steps=steps: top_cases.resets(table, seed, steps)
     yield lambda: top_cases.link(table)
-    yield lambda: top_cases.race(table)
+    for seed in (1, 2):
+        yield lambda seed=seed: top_cases.race(table, seed)
 
 
 def cluster_runs(table):
@@ -39,6 +41,8 @@ def cluster_runs(table):
     yield lambda: cluster_cases.restart(table)
     yield lambda: cluster_cases.overflow(table)
     yield lambda: cluster_cases.credits(table)
+    yield lambda: cluster_cases.start(table)
+    yield lambda: cluster_cases.handover(table)
 
 
 def main():

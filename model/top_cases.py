@@ -46,15 +46,22 @@ class TopScenario:
         self.bands[cluster] = band
         self.cases.op(Op.BAND, cluster | (band << 3))
 
-    def calibrate(self, cluster, slot):
-        self.cases.op(Op.CALIBRATE, cluster | (slot << 3) | (self.bands[cluster] << 10))
+    def calibrate(self, cluster, slot, stopped=False, wait=False):
+        """A calibration slot from sample index 0; configured stopped, the script starts it once its samples
+        are in. The script waits for its record only with `wait`, or when index 0 is not predicted."""
+        self.cases.op(Op.CALIBRATE, cluster | (slot << 3) | (self.bands[cluster] << 10) | (int(stopped) << 12)
+                      | (int(wait) << 13))
 
-    def config(self, cluster, slot, parts, start=False, stop=True, relative=True, flits=0, abort_after=0):
+    def config(self, cluster, slot, parts, start=False, stop=True, relative=True, flits=0, abort_after=0,
+               abort_low=0):
+        """A slot configuration packet; with abort_after the router drops nav_peer_up after that many flits,
+        for abort_low cycles or, with 0, until the script raises it."""
         mask = 0
         for p in parts:
             mask |= 1 << p
         fields = (cluster | (slot << 3) | (mask << 10) | (int(start) << 19) | (int(stop) << 20)
-                  | (int(relative) << 21) | ((flits & 0xFF) << 22) | ((abort_after & 0xFF) << 30))
+                  | (int(relative) << 21) | ((flits & 0xFF) << 22) | ((abort_after & 0xFF) << 30)
+                  | ((abort_low & 0xFFFF) << 38))
         self.cases.op(Op.CONFIG, fields, *[parts[p] for p in sorted(parts)])
 
     def raw(self, flits):
@@ -100,12 +107,50 @@ class TopScenario:
     def rx_gaps(self, percent):
         self.cases.op(Op.RX_GAPS, percent)
 
+    def peer_pulse(self, cycles, quiet=0):
+        """nav_peer_up low for exactly this many cycles; the script goes on once it is high again. With
+        `quiet`, the router sends nothing for that many cycles after the link is back and reports the
+        receive credits granted in them."""
+        self.cases.op(Op.PEER_PULSE, cycles | (quiet << 16))
+
+    def wait_rx_stall(self, sending=True):
+        """Wait until the router is out of receive credits, and with `sending` until it sends again."""
+        self.cases.op(Op.WAIT_RX_STALL, int(sending))
+
+    def wait_tx_dry(self):
+        self.cases.op(Op.WAIT_TX_DRY)
+
+    def tx_grant(self, credits):
+        self.cases.op(Op.TX_GRANT, credits)
+
+    def expect_drops(self, value, exact=True):
+        """The dropped count that the next transmit header must carry."""
+        self.cases.op(Op.EXPECT_DROPS, value | ((1 if exact else 2) << 16))
+
+    def rx_count(self):
+        self.cases.op(Op.RX_COUNT)
+
+    def forbid(self, cluster, slot):
+        self.cases.op(Op.FORBID, cluster | (slot << 3))
+
+    def show(self, cluster, slot, label):
+        self.cases.op(Op.SHOW, cluster | (slot << 3) | ((label & 0xFFFF) << 16))
+
+    def dry_transmit(self):
+        """Withhold transmit credits and let the link restart with none, so the bank holds no credit."""
+        self.tx_credit(withhold=True, depth=0)
+        self.peer_pulse(8)
+        self.wait_tx_dry()
+
     # Model side
 
-    def random_context(self, position, length, still=False, plain=False):
-        """A slot context in the stream domain, at the start of an integration."""
+    def random_context(self, position, length, still=False, plain=False, first=None):
+        """A slot context in the stream domain; with `first`, its count is that many samples short of the
+        length, so its first integration is short."""
         rng = self.rng
         ctx = m.Context()
+        if first is not None:
+            ctx.set_acc_vector(m.make_acc_vector([0] * 10, length - first))
         if still:
             carrier_rate, code_rate = 0, 0
         else:
@@ -145,62 +190,79 @@ class TopScenario:
         self.config(cluster, slot, {p: ctx.parts[p] for p in range(9)}, start=True, stop=True)
         return track
 
-    def bring_up(self, bands, core_length=32, smp_length=8, calibration=(0, 127)):
+    def bring_up(self, bands, core_length=32, smp_length=8, calibration=(0, 127), wait=False):
+        """Both resets from power-up, the band selects and a calibration of sample index 0."""
         self.reset(core=True, smp=True, core_length=core_length, smp_length=smp_length)
         for cluster in range(8):
             self.set_band(cluster, bands[cluster])
-        self.calibrate(*calibration)
+        self.calibrate(*calibration, wait=wait)
 
 
-def workload(table, seed=1, length=1024, backlog=1680):
-    """Every slot busy from old samples, with the slot rate measured over two dumps of each."""
+def workload(table, seed=1, length=1024, first=64, start_at=1650, saturating=40):
+    """Every slot busy from old samples, with the slot rate measured over one whole integration of each.
+
+    First the slots below `saturating` in every cluster run a short integration while transmit credits
+    are withheld, which saturates the dropped count, and are stopped before the samples of their next
+    integration arrive. All slots are then started behind the write point, and the rate comes from
+    the first two whole integrations of each, so every slot is measured over a full round of all.
+    """
     sc = TopScenario("top_workload_%d" % seed, table, seed)
     bands = [c % 3 for c in range(8)]
     sc.phase(1)
-    sc.bring_up(bands)
+    sc.bring_up(bands, wait=True)
 
     # Configure every slot stopped, starting at old samples
     sc.phase(2)
     contexts = {}
     for band in range(3):
         for slot in range(128):
-            position = 64 + int(sc.rng.integers(0, 256))
-            contexts[(band, slot)] = sc.random_context(position, length, plain=True)
-    tracks = {}
+            short = first if slot < saturating else None
+            position = (96 if short else 16) + int(sc.rng.integers(0, 64))
+            contexts[(band, slot)] = sc.random_context(position, length, plain=True, first=short)
     for cluster in range(8):
         for slot in range(128):
             ctx = contexts[(bands[cluster], slot)]
             run = sc.slot_run(cluster, slot, ctx)
-            run.run(3)
-            tracks[(cluster, slot)] = sc.track(cluster, slot, run)
+            run.run(4 if slot < saturating else 3)
+            sc.arm(sc.track(cluster, slot, run))
             sc.config(cluster, slot, {p: ctx.parts[p] for p in range(9)}, start=False, stop=True)
     sc.wait_rx_idle()
 
-    # Start every slot behind the write point and measure
+    # The short integrations with transmit credits withheld, until the dropped count saturates
     sc.phase(3)
-    sc.wait_stream(64 + 256 + backlog)
+    sc.tx_credit(withhold=True)
+    for slot in range(saturating):
+        for cluster in range(8):
+            sc.config(cluster, slot, {}, start=True, stop=False)
+    sc.wait_cycles(5000)
+    for slot in range(saturating):
+        for cluster in range(8):
+            sc.config(cluster, slot, {}, start=False, stop=True)
+    sc.wait_rx_idle()
+    sc.tx_credit(withhold=False)
+    sc.wait_cycles(600)
+    sc.drops_check(saturated=True)
+
+    # Start every slot behind the write point and measure
+    sc.phase(4)
+    sc.wait_stream(start_at)
     sc.measure(True)
     for slot in range(128):
         for cluster in range(8):
-            sc.arm(tracks[(cluster, slot)])
             sc.config(cluster, slot, {}, start=True, stop=False)
-    sc.wait_all(2)
+    for slot in range(128):
+        for cluster in range(8):
+            sc.wait_slot(cluster, slot, 3 if slot < saturating else 2)
     sc.measure(False)
-    sc.drops_check()
-
-    # Withhold transmit credits while the third records come, so that the dropped count saturates
-    sc.phase(4)
-    sc.tx_credit(withhold=True)
-    sc.wait_cycles(3000)
-    sc.tx_credit(withhold=False)
-    sc.wait_cycles(1000)
     sc.drops_check(saturated=True)
     return sc.cases
 
 
-def start_traffic(sc, slots, position, spread=256, length=1024, records=3):
+def start_traffic(sc, slots, position, spread=32, shortest=32, longest=96, records=1):
+    """Slots whose first integrations end over the next `longest` samples, so records keep coming."""
     for cluster, slot in slots:
-        ctx = sc.random_context(position + int(sc.rng.integers(0, spread)), length)
+        first = 4 * int(sc.rng.integers(shortest // 4, longest // 4 + 1))
+        ctx = sc.random_context(position + int(sc.rng.integers(0, spread)), 1024, first=first)
         sc.start(cluster, slot, ctx, records)
 
 
@@ -209,44 +271,80 @@ def close_traffic(sc, slots):
         sc.close(cluster, slot)
 
 
+# Samples from one reset to the next in the reset runs, and after a reset that leaves sample index 0
+# to the calibration
+RESET_SPACING = 150
+RESET_SPACING_UNPREDICTED = 330
+
+
 def resets(table, seed, steps):
     """Resets alone and together in mid-traffic, each at its minimum length.
 
-    `steps` lists the resets in order: ("smp", word phase), ("core",), ("both",) or ("smp_first",).
-    The sample index after each reset is predicted from the reset's timing, so every
-    record after it checks the alignment.
+    `steps` lists the resets in order: ("smp", word phase), ("core", word phase, cycles after it),
+    ("both",) or ("smp_first",). The sample index after each reset is predicted from the reset's timing
+    where the specification fixes it, so every record after it checks the alignment, and a calibration
+    slot from sample index 0 checks the first word taken. Core resets that end while a word crosses
+    into the core are not predicted, and the calibration finds which word came first.
+
+    After each reset the slots are configured stopped and started once their samples are in, so that
+    none is held back to the next multiple of 8 words, and their records flow when the next reset comes.
     """
     sc = TopScenario("top_reset_%d" % seed, table, seed)
     rng = sc.rng
     bands = [(c + seed) % 3 for c in range(8)]
-    slots = [(cluster, slot) for cluster in range(8) for slot in (3, 40, 77, 114, 9, 50, 88, 120)]
-    early = [(cluster, 3) for cluster in range(8)]
+    slots = [(cluster, slot) for cluster in range(8) for slot in (3, 40, 77, 114)]
     probe = (7, 125)
+    calibration = (0, 127)
+
+    def restart_traffic(position, calibrate=True, wait=False):
+        if calibrate:
+            sc.calibrate(*calibration, stopped=not wait, wait=wait)
+        for cluster, slot in slots:
+            first = 4 * int(rng.integers(8, 17))
+            ctx = sc.random_context(position + 48 + int(rng.integers(0, 8)), 1024, first=first)
+            run = sc.slot_run(cluster, slot, ctx)
+            run.run(1)
+            sc.arm(sc.track(cluster, slot, run))
+            sc.config(cluster, slot, {p: ctx.parts[p] for p in range(9)}, start=False, stop=True)
+        if calibrate and not wait:
+            sc.wait_stream(position + 110)
+            sc.config(calibration[0], calibration[1], {}, start=True, stop=False)
+        sc.wait_stream(position + 48 + 8 + 64 + 8)
+        for cluster, slot in slots:
+            sc.config(cluster, slot, {}, start=True, stop=False)
 
     # Both resets at their minimum lengths from the power-up state
     sc.phase(1)
     sc.bring_up(bands, core_length=16, smp_length=4)
-    sc.tx_credit(depth=10, delay=2)
+    sc.tx_credit(delay=2)
     probe_ctx = sc.random_context(0, 1024)
     sc.config(probe[0], probe[1], {p: probe_ctx.parts[p] for p in range(9)}, start=False, stop=True,
               relative=False)
-    start_traffic(sc, slots, 40, spread=1000)
-    position = 1150
+    position = 16
+    restart_traffic(position, calibrate=False)
+    spacing = RESET_SPACING
 
-    # Each reset comes just after the first records of the traffic before it
+    # Each reset comes while the records of the traffic before it still flow
     for number, step in enumerate(steps):
         sc.phase(10 + number)
         kind = step[0]
-        sc.wait_stream(position + int(rng.integers(0, 16)), on_time=True)
+        position += spacing
+        sc.wait_stream(position + int(rng.integers(0, 8)), on_time=True)
+        spacing = RESET_SPACING
         if kind == "smp":
             sc.wait_phase(step[1])
             sc.wait_cycles(int(rng.integers(0, 17)))
             sc.reset(core=False, smp=True, smp_length=4)
         elif kind == "core":
-            # The core reset ends in the middle of a word, so the word taken first is known
-            sc.wait_phase(7)
-            sc.wait_cycles(2)
+            # Receive flits and credits are in flight when the reset starts
+            sc.wait_phase(step[1])
+            sc.wait_cycles(step[2])
+            for _ in range(3):
+                for cluster in range(8):
+                    sc.set_band(cluster, bands[cluster])
             sc.reset(core=True, smp=False, core_length=16, probe=probe)
+            if not 3 <= (step[1] + 1) % 16 <= 12:
+                spacing = RESET_SPACING_UNPREDICTED
         elif kind == "both":
             sc.wait_cycles(int(rng.integers(0, 17)))
             sc.reset(core=True, smp=True, core_length=16, smp_length=4, probe=probe)
@@ -258,69 +356,97 @@ def resets(table, seed, steps):
         if kind != "smp":
             for cluster in range(8):
                 sc.set_band(cluster, bands[cluster])
-        position = position + 48
-        for cluster, slot in slots:
-            offset = 0 if (cluster, slot) in early else int(rng.integers(0, 256))
-            sc.start(cluster, slot, sc.random_context(position + offset, 1024), 3)
-
-        # A slot from sample index 0 checks the first word after the reset against the prediction
-        sc.calibrate(0, 127)
-        for cluster, slot in early:
-            sc.wait_slot(cluster, slot, 1)
-        position += 1024 + 120
+        restart_traffic(position + (spacing - RESET_SPACING), wait=spacing != RESET_SPACING)
     sc.wait_all(1)
     sc.drops_check()
     return sc.cases
 
 
 def link(table, seed=1):
-    """Link drops in both directions, withheld transmit credits and malformed packets."""
+    """Link drops at their minimum length with traffic in flight, drop counts, and withheld credits."""
     sc = TopScenario("top_link_%d" % seed, table, seed)
+    rng = sc.rng
     bands = [(c * 2) % 3 for c in range(8)]
     sc.phase(1)
     sc.bring_up(bands)
-    sc.rx_gaps(20)
 
-    # Slots spread over a whole integration, so that records arrive all the time
+    # A full receive buffer of stop-and-start packets when nav_peer_up drops for 8 cycles: every
+    # complete packet is applied, and the credits come back to 16 once the buffer empties
     sc.phase(2)
-    slots = [(cluster, slot) for cluster in range(8) for slot in range(0, 128, 8)]
-    spare = [(cluster, 5) for cluster in range(8)]
-    for cluster, slot in slots:
-        ctx = sc.random_context(40 + int(sc.rng.integers(0, 1024)), 1024)
-        sc.start(cluster, slot, ctx, 5)
-    for cluster, slot in spare:
-        ctx = sc.random_context(200, 1024)
+    fill = [(cluster, slot) for cluster in range(8) for slot in (10, 11, 12)]
+    for cluster, slot in fill:
+        ctx = sc.random_context(16 + int(rng.integers(0, 64)), 1024, first=64)
+        run = sc.slot_run(cluster, slot, ctx)
+        run.run(1)
+        sc.arm(sc.track(cluster, slot, run))
         sc.config(cluster, slot, {p: ctx.parts[p] for p in range(9)}, start=False, stop=True)
     sc.wait_rx_idle()
-    sc.wait_cycles(2000)
+    for cluster, slot in fill:
+        sc.config(cluster, slot, {}, start=True, stop=True)
+    sc.wait_rx_stall()
+    sc.peer_pulse(8, quiet=40)
+    sc.rx_count()
+    for cluster, slot in fill:
+        sc.wait_slot(cluster, slot, 1)
+    for cluster, slot in fill:
+        sc.config(cluster, slot, {}, start=False, stop=True)
+        sc.close(cluster, slot, stopped=True)
 
-    # Drop the link in the middle of a transmit record
+    # A packet cut after its header, and one cut before its last flit, each by an 8-cycle drop; the
+    # packet after each is applied whole, and the cut one sends no start
     sc.phase(3)
-    sc.wait_tx_partial(4)
-    sc.peer(False)
-    sc.wait_cycles(1500)
-    sc.peer(True)
+    for cut, (cluster, slot) in ((1, (2, 20)), (9, (5, 20))):
+        ctx = sc.random_context(200, 1024, first=64)
+        sc.forbid(cluster, slot)
+        sc.config(cluster, slot, {p: ctx.parts[p] for p in range(9)}, start=True, stop=True, abort_after=cut,
+                  abort_low=8)
+        ctx = sc.random_context(120 + int(rng.integers(0, 64)), 1024, first=64)
+        sc.start(cluster, slot + 1, ctx, 1)
+        sc.wait_slot(cluster, slot + 1, 1)
+        sc.config(cluster, slot + 1, {}, start=False, stop=True)
+        sc.close(cluster, slot + 1, stopped=True)
 
-    # Withhold transmit credits for longer than the transmit buffer holds
+    # One transmit credit lets a header out before a drop: the next record starts with a header and
+    # carries the cut one. With a record dropped before, the cut header carries 1 and the next 2.
     sc.phase(4)
-    sc.wait_cycles(500)
-    sc.tx_credit(withhold=True)
-    sc.wait_cycles(6000)
-    sc.tx_credit(withhold=False)
+    position = 420
+    for number, group in enumerate(([(1, 30), (6, 30)], [(2, 31), (3, 31), (4, 31)])):
+        sc.dry_transmit()
+        sc.wait_stream(position + 160 * number)
+        for cluster, slot in group:
+            ctx = sc.random_context(position + 160 * number - 100 + int(rng.integers(0, 8)), 1024, first=64)
+            sc.start(cluster, slot, ctx, 2)
+        sc.wait_cycles(800)
+        dropped = len(group) - 2
+        sc.expect_drops(dropped)
+        sc.tx_grant(1)
+        sc.wait_tx_partial(1)
+        sc.tx_credit(withhold=True, depth=32)
+        sc.peer_pulse(8)
+        sc.tx_credit(withhold=False, depth=32)
+        sc.expect_drops(dropped + 1)
+        sc.wait_cycles(400)
 
-    # Drop the link in the middle of a receive packet; the slot must not start
+    # Drops in the middle of transmit records and receive packets, and malformed packets
     sc.phase(5)
-    ctx = sc.random_context(300, 1024)
-    sc.config(3, 5, {p: ctx.parts[p] for p in range(9)}, start=True, stop=True, abort_after=4)
-    sc.wait_cycles(400)
+    spare = [(cluster, 5) for cluster in range(8)]
+    for cluster, slot in spare:
+        sc.forbid(cluster, slot)
+    busy = [(cluster, slot) for cluster in range(8) for slot in (40, 48, 56, 64)]
+    start_traffic(sc, busy, 560, spread=60, shortest=64, longest=128, records=2)
+    sc.wait_rx_idle()
+    sc.rx_gaps(20)
+    sc.wait_tx_partial(4)
+    sc.peer_pulse(8)
+    sc.wait_tx_partial(7)
+    sc.peer(False)
+    sc.wait_cycles(200)
     sc.peer(True)
-
-    # Malformed packets: unknown type, extra flit, missing flit
-    sc.phase(6)
+    ctx = sc.random_context(300, 1024)
+    sc.config(3, 5, {p: ctx.parts[p] for p in range(9)}, start=True, stop=True, abort_after=4, abort_low=100)
     unknown = m.config_packet(1, 5, {}, start=True)[0] | (3 << 60)
     sc.raw([unknown, m.config_packet(2, 5, {}, start=True)[0], 0x123456789ABCDEF0,
             m.config_packet(4, 5, {}, start=True)[0]])
-    ctx = sc.random_context(300, 1024)
     sc.config(1, 5, {5: ctx.parts[5], 8: ctx.parts[8]}, start=True, stop=True, flits=3)
     sc.config(2, 5, {5: ctx.parts[5], 8: ctx.parts[8]}, start=True, stop=True, flits=1)
     sc.config(4, 5, {p: ctx.parts[p] for p in range(9)}, start=True, stop=True, flits=10)
@@ -328,21 +454,48 @@ def link(table, seed=1):
     sc.raw([unknown])
     sc.raw(m.band_packet(5, bands[5]) + [m.config_packet(5, 5, {}, start=True)[0]])
     sc.wait_rx_idle()
-    sc.wait_cycles(2000)
-
-    # Proper starts of the spare slots, and every slot dumps again
-    sc.phase(7)
-    sc.mark()
+    sc.rx_gaps(0)
+    sc.wait_cycles(600)
     for cluster, slot in spare:
-        ctx = sc.random_context(400 + int(sc.rng.integers(0, 64)), 1024)
-        sc.start(cluster, slot, ctx, 3)
-    sc.wait_all(1, since_mark=True)
+        ctx = sc.random_context(760 + int(rng.integers(0, 32)), 1024, first=64)
+        sc.start(cluster, slot, ctx, 1)
+    for cluster, slot in spare:
+        sc.wait_slot(cluster, slot, 1)
+        sc.config(cluster, slot, {}, start=False, stop=True)
+        sc.close(cluster, slot, stopped=True)
+
+    # Transmit credits withheld for good while every slot dumps: the records are dropped, but the
+    # updates land, so each slot's next record carries the rates its dropped one led to
+    sc.phase(6)
+    hold = [(cluster, slot) for cluster in range(8) for slot in (90, 91)]
+    sc.dry_transmit()
+    sc.wait_stream(860)
+    for cluster, slot in hold:
+        ctx = sc.random_context(180 + int(rng.integers(0, 64)), 1024, first=64)
+        sc.start(cluster, slot, ctx, 2)
+    sc.wait_cycles(2500)
+    sc.tx_credit(withhold=False, depth=32)
+    sc.tx_grant(32)
+
+    # Each slot stops after its last expected record, the later ones on whole integrations of live samples
+    for group in (hold, [(1, 30), (6, 30), (2, 31), (3, 31), (4, 31)], busy):
+        for cluster, slot in group:
+            sc.wait_slot(cluster, slot, 2)
+        for cluster, slot in group:
+            sc.config(cluster, slot, {}, start=False, stop=True)
+            sc.close(cluster, slot, stopped=True)
     sc.drops_check(expect_some=True)
     return sc.cases
 
 
-def race(table, seed=1, gain_rounds=20, phase_rounds=12):
-    """Configuration writes racing a dump, and all eight clusters dumping together."""
+def race(table, seed=1, gain_rounds=10, phase_rounds=4, first=128, spacing=30, start_at=200):
+    """Configuration writes racing a dump, and all eight clusters dumping together.
+
+    Each round's slots are started behind the write point with a first integration of `first`
+    samples, so their first records come within a few hundred cycles and the writes swept after the
+    start meet them in the lane, queued, on the chain, in the engine and after the update. Their
+    second records, a whole integration later, tell a discarded update from a late one.
+    """
     sc = TopScenario("top_race_%d" % seed, table, seed)
     rng = sc.rng
     bands = [0] * 8
@@ -351,43 +504,48 @@ def race(table, seed=1, gain_rounds=20, phase_rounds=12):
 
     # The same slots in every cluster dump in the same cycle
     sc.phase(2)
+    sc.wait_stream(start_at, on_time=True)
     together = []
     for slot in range(4):
-        ctx = sc.random_context(1160 + 8 * slot, 1024, plain=True)
+        ctx = sc.random_context(start_at - 150 + 8 * slot, 1024, plain=True, first=64)
         for cluster in range(8):
-            sc.start(cluster, slot, ctx, 2)
+            sc.start(cluster, slot, ctx, 1)
             together.append((cluster, slot))
 
     # Part 8 writes swept over a dump: in the lane, queued, on the chain, in the engine, after the update
     sc.phase(3)
-    position = 20
-    sweep = list(range(100, 600, 2))
+    round_at = start_at
+    sweep = list(range(0, 400, 2))
     rng.shuffle(sweep)
+    racing = []
     for number in range(gain_rounds):
+        round_at += spacing
+        sc.wait_stream(round_at)
         slot = 40 + number
         writes = []
         for cluster in range(8):
-            ctx = sc.random_context(position, 1024, plain=True)
+            ctx = sc.random_context(round_at - first - 40, 1024, plain=True, first=first)
             ctx.parts[8] = (ctx.parts[8] & ~(0xFFFF << 28)) | (0x2121 << 28)
             new8 = (ctx.parts[8] & ~(0xFFFF << 28)) | (0x6363 << 28)
 
             def change(c, new8=new8):
                 c.parts[8] = new8
-            first = ctx.copy()
-            first.parts[8] = new8
-            run_a = sc.slot_run(cluster, slot, first)
-            run_a.run(3)
+            ahead = ctx.copy()
+            ahead.parts[8] = new8
+            run_a = sc.slot_run(cluster, slot, ahead)
+            run_a.run(2)
             run_b = sc.slot_run(cluster, slot, ctx)
             run_b.step(discard=True, before_update=change)
-            run_b.run(2)
+            run_b.run(1)
             run_c = sc.slot_run(cluster, slot, ctx)
             run_c.step(after_update=change)
-            run_c.run(2)
+            run_c.run(1)
             sc.arm(sc.track(cluster, slot, run_a, Kind.BEFORE_DUMP))
             sc.arm(sc.track(cluster, slot, run_b, Kind.DISCARD), alternative=True)
             sc.arm(sc.track(cluster, slot, run_c, Kind.AFTER_UPDATE), alternative=True)
             sc.config(cluster, slot, {p: ctx.parts[p] for p in range(9)}, start=True, stop=True)
-            writes.append((sweep.pop() if sweep else int(rng.integers(0, 700)), cluster, new8))
+            writes.append((sweep.pop() if sweep else int(rng.integers(0, 400)), cluster, new8))
+            racing.append((cluster, slot))
         sc.wait_rx_idle()
         writes.sort()
         elapsed = 0
@@ -406,24 +564,24 @@ def race(table, seed=1, gain_rounds=20, phase_rounds=12):
         sc.config(cluster, slot, {}, start=False, stop=True)
         sc.close(cluster, slot, stopped=True)
 
-    # Carrier phase writes to running slots, swept over their visits
+    # Carrier phase writes within one table entry, with both rates zero, swept over a visit and its dump
     sc.phase(5)
-    length = 1536
-    sc.wait_stream(position + length + 100)
-    sweep = list(range(0, length // 4 + 160))
+    sweep = list(range(0, 320))
     rng.shuffle(sweep)
     for number in range(phase_rounds):
-        slot = 100 + number % 4
+        round_at += spacing
+        sc.wait_stream(round_at)
+        slot = 100 + number
         delays = []
         for cluster in range(8):
-            ctx = sc.random_context(position, length, still=True)
+            ctx = sc.random_context(round_at - 2 * first - 40, 1024, still=True, first=2 * first)
             new4 = m.make_part4((ctx.carrier_phase() & 0xF0000000) | int(rng.integers(0, 1 << 28)), ctx.code_phase())
 
             def write(c, new4=new4):
                 c.parts[4] = new4
-            first = ctx.copy()
-            first.parts[4] = new4
-            run_a = sc.slot_run(cluster, slot, first)
+            ahead = ctx.copy()
+            ahead.parts[4] = new4
+            run_a = sc.slot_run(cluster, slot, ahead)
             run_a.run(2)
             run_b = sc.slot_run(cluster, slot, ctx)
             run_b.step(discard=True, before_update=write)
@@ -434,8 +592,9 @@ def race(table, seed=1, gain_rounds=20, phase_rounds=12):
             sc.arm(sc.track(cluster, slot, run_a, Kind.BEFORE_DUMP))
             sc.arm(sc.track(cluster, slot, run_b, Kind.DISCARD), alternative=True)
             sc.arm(sc.track(cluster, slot, run_c, Kind.AFTER_UPDATE), alternative=True)
-            delays.append((sweep.pop() if sweep else int(rng.integers(0, length // 4 + 160)), cluster, new4))
+            delays.append((sweep.pop() if sweep else int(rng.integers(0, 320)), cluster, new4))
             sc.config(cluster, slot, {p: ctx.parts[p] for p in range(9)}, start=True, stop=True)
+            racing.append((cluster, slot))
         sc.wait_rx_idle()
         delays.sort()
         elapsed = 0
@@ -446,19 +605,14 @@ def race(table, seed=1, gain_rounds=20, phase_rounds=12):
             sc.config(cluster, slot, {4: new4}, start=False, stop=False)
         for cluster in range(8):
             sc.wait_slot(cluster, slot, 1)
-        for cluster in range(8):
-            sc.config(cluster, slot, {}, start=False, stop=True)
-            sc.close(cluster, slot, stopped=True)
 
-    # The gain races need their second records to tell a discard from a late update
+    # The races need their second records to tell a discard from a late update
     sc.phase(6)
-    for number in range(gain_rounds):
-        for cluster in range(8):
-            sc.wait_slot(cluster, 40 + number, 2)
-    for number in range(gain_rounds):
-        for cluster in range(8):
-            sc.config(cluster, 40 + number, {}, start=False, stop=True)
-            sc.close(cluster, 40 + number, stopped=True)
+    for cluster, slot in racing:
+        sc.wait_slot(cluster, slot, 2)
+    for cluster, slot in racing:
+        sc.config(cluster, slot, {}, start=False, stop=True)
+        sc.close(cluster, slot, stopped=True)
     sc.require_kind(Kind.BEFORE_DUMP, 1)
     sc.require_kind(Kind.DISCARD, 1)
     sc.require_kind(Kind.AFTER_UPDATE, 1)

@@ -143,10 +143,28 @@ module corr_cluster_tb;
     logic [3:0] part;
     logic [63:0] data;
     bit race_write;
+    int gap;
+    longint due;
   } write_t;
 
   write_t write_queue[$];
   write_t update_queue[$];
+  longint last_drive_cycle;
+  longint timed_base;
+
+  // A write with a gap goes exactly that many cycles after the word before it, and one with a due
+  // cycle goes in that cycle; either fails if the port is busy then, so that sweeps stay exact.
+  function automatic bit write_due(write_t w);
+    longint due;
+    due = (w.gap > 0) ? last_drive_cycle + longint'(w.gap) : w.due;
+    if (due <= 0 || longint'(cycle) >= due) begin
+      if (due > 0 && longint'(cycle) != due)
+        fail($sformatf("timed write to slot %0d part %0d went out %0d cycles late", w.slot, w.part,
+                       longint'(cycle) - due));
+      return 1;
+    end
+    return 0;
+  endfunction
 
   initial begin
     write_t w;
@@ -156,6 +174,7 @@ module corr_cluster_tb;
     sw_slot = 7'd0;
     sw_part = 4'd0;
     sw_data = 64'd0;
+    last_drive_cycle = 0;
     forever begin
       @(posedge clk);
       sw_valid <= 1'b0;
@@ -168,11 +187,12 @@ module corr_cluster_tb;
       end
       if (update_queue.size() >= 2) begin
         w = update_queue.pop_front();
-      end else if (write_queue.size() > 0) begin
+      end else if (write_queue.size() > 0 && write_due(write_queue[0])) begin
         w = write_queue.pop_front();
       end else begin
         continue;
       end
+      last_drive_cycle = longint'(cycle);
       sw_valid <= 1'b1;
       sw_update <= w.update;
       sw_last <= w.last;
@@ -190,11 +210,13 @@ module corr_cluster_tb;
         sw_slot <= w.slot;
         sw_part <= w.part;
         sw_data <= w.data;
+        last_drive_cycle = longint'(cycle);
       end
     end
   end
 
-  function automatic void queue_write(int slot, int part, logic [63:0] data, bit update, bit last, bit race_write);
+  function automatic void queue_write(int slot, int part, logic [63:0] data, bit update, bit last, bit race_write,
+                                      int gap = 0, longint due = 0);
     write_t w;
     w.update = update;
     w.last = last;
@@ -202,6 +224,8 @@ module corr_cluster_tb;
     w.part = part[3:0];
     w.data = data;
     w.race_write = race_write;
+    w.gap = gap;
+    w.due = due;
     if (update) update_queue.push_back(w);
     else write_queue.push_back(w);
   endfunction
@@ -272,6 +296,9 @@ module corr_cluster_tb;
   int record_count;
   real record_header_ns;
 
+  longint credit_due;
+  int credit_fill_to;
+
   always @(posedge clk) begin
     dmp_credit <= 1'b0;
     if (!rst_n) begin
@@ -279,7 +306,24 @@ module corr_cluster_tb;
       credit_returns.delete();
       record_count = 0;
     end else begin
-      if (credit_single > 0) begin
+      if (credit_due > 0 && longint'(cycle) >= credit_due) begin
+        // One withheld credit in an exact cycle
+        if (longint'(cycle) != credit_due || credit_returns.size() == 0)
+          fail("timed dump credit not given in its cycle");
+        if (credit_returns.size() > 0) begin
+          void'(credit_returns.pop_front());
+          dmp_credit <= 1'b1;
+          credits_held++;
+        end
+        credit_due = 0;
+      end else if (credit_fill_to > 0) begin
+        // Let the record in progress out up to a number of words, one withheld credit at a time
+        if (record_count > 0 && record_count + credits_held < credit_fill_to && credit_returns.size() > 0) begin
+          void'(credit_returns.pop_front());
+          dmp_credit <= 1'b1;
+          credits_held++;
+        end
+      end else if (credit_single > 0) begin
         if (credit_returns.size() > 0) begin
           void'(credit_returns.pop_front());
           dmp_credit <= 1'b1;
@@ -304,6 +348,12 @@ module corr_cluster_tb;
         end
         record_words[record_count] = dmp_data;
         record_count++;
+
+        // Show where records pass a timed credit, to bracket the cycle of the next handover
+        if (timed_base > 0 && longint'(cycle) + 40 >= timed_base && longint'(cycle) <= timed_base + 60 &&
+            (record_count == 1 || record_count == 10))
+          $display("%0.1f ns: dump %s of slot %0d at base %0d", $realtime, (record_count == 1) ? "header" : "last word",
+                   record_words[0][36:30], longint'(cycle) - timed_base);
         if (dmp_last != (record_count == 10)) begin
           fail($sformatf("dmp_last is %0d on word %0d of a record", dmp_last, record_count));
           record_count = 0;
@@ -327,6 +377,7 @@ module corr_cluster_tb;
     if (verbose) $display("%0.1f ns: record slot %0d index %0d", header_ns, id, words[0][29:0]);
     if (words[0][39:37] != 3'd0) fail("cluster field of a dump header is not 0");
     if (words[0][52:45] != 8'd0) fail("dropped field of a dump header is not 0");
+    if (check_forbidden(id, words)) return;
     if (!set_armed[id] && !old_present[id]) begin
       fail($sformatf("record from slot %0d, which the bench never started", id));
       report_mismatch(id, words);
@@ -336,9 +387,10 @@ module corr_cluster_tb;
     e = -1;
     entry = -1;
     if (set_armed[id] && match_set(id, 0, words, header_ns, 0, skipped, entry)) begin
+      // Waits go by the slot's place in its track, dropped records included
       matched = 1;
       e = set_epoch[id];
-      set_matched[id]++;
+      set_matched[id] += 1 + skipped;
       old_present[id] = 0;
       measure_record(id, words[0][29:0], header_ns);
     end else if (old_present[id] && match_set(id, 1, words, header_ns, 0, skipped, entry)) begin
@@ -346,6 +398,8 @@ module corr_cluster_tb;
       e = old_epoch[id];
     end
     if (!matched) begin
+      // A record that failed still counts for the waits, so that one fault gives one error
+      if (set_armed[id]) set_failed[id]++;
       fail($sformatf("record from slot %0d matches no expected record", id));
       report_mismatch(id, words);
       return;
@@ -396,6 +450,7 @@ module corr_cluster_tb;
     int waited;
     int id;
     int last_part;
+    int first_gap;
     feed_t f;
     pc = 2;
     forever begin
@@ -433,21 +488,32 @@ module corr_cluster_tb;
           end
         end
         OP_WRITE: begin
-          queue_write(int'(command[6:0]), int'(command[10:7]), script[pc], command[11], command[13], command[14]);
+          // A gap counts from the word before, an offset from the base cycle
+          queue_write(int'(command[6:0]), int'(command[10:7]), script[pc], command[11], command[13], command[14],
+                      command[15] ? 0 : int'(command[31:16]),
+                      command[15] ? timed_base + longint'($signed(command[31:16])) : 0);
           pc++;
         end
+        OP_BASE: timed_base = longint'(cycle) + longint'(command[15:0]);
+        OP_SHOW: show_outcome(int'(command[6:0]), int'($signed(command[31:16])));
+        OP_FORBID: forbid_slot(int'(command[6:0]));
         OP_CONFIGURE: begin
           id = int'(command[6:0]);
-          if (command[16]) queue_write(id, 9, 64'd0, 0, 0, 0);
+          first_gap = int'(command[47:32]);
+          if (command[16]) begin
+            queue_write(id, 9, 64'd0, 0, 0, 0, first_gap);
+            first_gap = 0;
+          end
           last_part = 0;
           for (int p = 0; p < 9; p++) if (command[7 + p]) last_part = p;
           for (int p = 0; p < 9; p++) begin
             if (command[7 + p]) begin
-              queue_write(id, p, script[pc], 0, p == last_part, 0);
+              queue_write(id, p, script[pc], 0, p == last_part, 0, first_gap);
+              first_gap = 0;
               pc++;
             end
           end
-          if (command[17]) queue_write(id, 9, 64'd1, 0, 0, 0);
+          if (command[17]) queue_write(id, 9, 64'd1, 0, 0, 0, first_gap);
         end
         OP_UPDATE_MODE: begin
           id = int'(command[6:0]);
@@ -457,7 +523,7 @@ module corr_cluster_tb;
         OP_RELEASE_UPDATE: begin
           id = int'(command[6:0]);
           if (!update_held[id]) begin
-            if (!command[8]) fail($sformatf("no held update for slot %0d", id));
+            if (!command[8] && set_failed[id] == 0) fail($sformatf("no held update for slot %0d", id));
           end else begin
             update_held[id] = 0;
             send_update(id, held_part6[id], held_part7[id]);
@@ -468,6 +534,8 @@ module corr_cluster_tb;
           credit_withhold = command[0];
           credit_delay = int'(command[31:16]);
           if (command[1]) credit_single++;
+          credit_fill_to = int'(command[7:4]);
+          if (command[2]) credit_due = timed_base + longint'($signed(command[47:32]));
         end
         OP_WAIT_WORDS: begin
           waited = 0;
@@ -513,7 +581,7 @@ module corr_cluster_tb;
         OP_WAIT_SLOT: begin
           id = int'(command[9:3]);
           waited = 0;
-          while (set_matched[id] < int'(command[25:10])) begin
+          while (set_matched[id] + set_failed[id] < int'(command[25:10])) begin
             @(posedge clk);
             waited++;
             if (waited > wait_limit()) begin
@@ -541,7 +609,8 @@ module corr_cluster_tb;
           if (!command[0]) report_rate();
         end
         OP_REQUIRE_KIND: begin
-          id = count_kind(int'(command[7:0]));
+          id = count_kind(int'(command[7:0]), command[52] ? int'(command[41:32]) : 0,
+                         command[52] ? int'(command[51:42]) : SLOTS - 1);
           $display("slots that ended with outcome %0d: %0d", command[7:0], id);
           if (id < int'(command[23:8]))
             fail($sformatf("outcome %0d seen in %0d slots, at least %0d expected", command[7:0], id, command[23:8]));
@@ -572,6 +641,9 @@ module corr_cluster_tb;
     drops_saturated = 0;
     credit_withhold = 0;
     credit_single = 0;
+    credit_due = 0;
+    credit_fill_to = 0;
+    timed_base = 0;
     credit_delay = 2;
     words_seen = 0;
     finished = 0;

@@ -36,11 +36,22 @@ localparam int OP_CORE_RESET = 8'h28;
 localparam int OP_WAIT_SLOT_WORDS = 8'h2A;
 localparam int OP_WAIT_FED = 8'h2B;
 localparam int OP_CONFIGURE = 8'h2C;
+localparam int OP_BASE = 8'h2D;
+localparam int OP_SHOW = 8'h2E;
+localparam int OP_FORBID = 8'h2F;
+localparam int OP_PEER_PULSE = 8'h30;
+localparam int OP_WAIT_RX_STALL = 8'h31;
+localparam int OP_WAIT_TX_DRY = 8'h32;
+localparam int OP_TX_GRANT = 8'h33;
+localparam int OP_EXPECT_DROPS = 8'h34;
+localparam int OP_RX_COUNT = 8'h36;
 
 localparam int KIND_EXACT = 0;
 localparam int KIND_BEFORE_DUMP = 1;
 localparam int KIND_DISCARD = 2;
 localparam int KIND_AFTER_UPDATE = 3;
+localparam int KIND_BEFORE_VISIT = 4;
+localparam int KIND_IN_VISIT = 5;
 
 localparam int ENTRY_WORDS = 13;
 localparam int CASE_MAGIC = 8'hC5;
@@ -52,8 +63,8 @@ localparam int TRACK_SIZE = 1 << 14;
 localparam int ENTRY_SIZE = 1 << 18;
 localparam int STREAM_LENGTH = 16384;
 localparam int SLOTS = 1024;
-localparam int CANDIDATES = 4;
-localparam int MAX_ERRORS = 8;
+localparam int CANDIDATES = 40;
+localparam int MAX_ERRORS = 16;
 
 logic [63:0] script [0:SCRIPT_SIZE-1];
 logic [63:0] track_words [0:TRACK_SIZE-1];
@@ -82,6 +93,7 @@ int cand_ptr [0:SLOTS-1][0:CANDIDATES-1];
 bit cand_valid [0:SLOTS-1][0:CANDIDATES-1];
 int set_epoch [0:SLOTS-1];
 int set_matched [0:SLOTS-1];
+int set_failed [0:SLOTS-1];
 int set_mark [0:SLOTS-1];
 bit set_armed [0:SLOTS-1];
 bit set_closing [0:SLOTS-1];
@@ -95,6 +107,7 @@ real stop_ns [0:SLOTS-1];
 real stop_bound_ns;
 bit late_check [0:SLOTS-1];
 real late_bound_ns;
+bit forbidden [0:SLOTS-1];
 
 // Measured figures and counts
 longint unsigned records_checked;
@@ -157,11 +170,13 @@ function automatic void init_checker();
     set_closing[s] = 0;
     old_present[s] = 0;
     set_matched[s] = 0;
+    set_failed[s] = 0;
     set_mark[s] = 0;
     have_previous[s] = 0;
     last_write_ns[s] = -1.0;
     stop_ns[s] = -1.0;
     late_check[s] = 0;
+    forbidden[s] = 0;
   end
   for (int e = 0; e < EPOCHS; e++) begin
     epoch_p0[e] = 0;
@@ -222,7 +237,9 @@ function automatic void arm_track(int t, bit alternative);
     for (k = 0; k < CANDIDATES; k++) cand_valid[id][k] = 0;
     set_armed[id] = 1;
     set_closing[id] = 0;
+    forbidden[id] = 0;
     set_matched[id] = 0;
+    set_failed[id] = 0;
     set_mark[id] = 0;
     set_epoch[id] = epoch;
     have_previous[id] = 0;
@@ -246,6 +263,31 @@ endfunction
 function automatic void close_slot(int id, bit stopped);
   set_closing[id] = 1;
   if (stopped) stop_ns[id] = $realtime;
+endfunction
+
+// A slot whose start was stopped or cut off may send no record until it is armed again
+function automatic void forbid_slot(int id);
+  forbidden[id] = 1;
+endfunction
+
+function automatic bit check_forbidden(int id, logic [63:0] words [10]);
+  if (!forbidden[id]) return 0;
+  fail($sformatf("record from cluster %0d slot %0d, which must not run (index %0d)", id / 128,
+                 id % 128, words[0][29:0]));
+  return 1;
+endfunction
+
+// Print which outcome a slot's records took
+function automatic void show_outcome(int id, int label);
+  string kinds;
+  kinds = "";
+  for (int k = 0; k < CANDIDATES; k++) begin
+    if (set_armed[id] && cand_valid[id][k])
+      kinds = {kinds, $sformatf(" kind %0d alternative %0d,", track_kind(cand_track[id][k]), k)};
+  end
+  if (set_matched[id] == 0) kinds = " none";
+  $display("outcome cluster %0d slot %0d (case %0d): %0d records matched, %0d failed, tracks left:%s", id / 128,
+           id % 128, label, set_matched[id], set_failed[id], kinds);
 endfunction
 
 function automatic void check_stopped(int id, real header_ns);
@@ -428,12 +470,12 @@ function automatic void report_rate();
   $display("FIGURE slot_rate_msps %0.2f", rate);
 endfunction
 
-function automatic int count_kind(int kind);
+function automatic int count_kind(int kind, int first = 0, int last = SLOTS - 1);
   int n;
   int survivor;
   int t;
   n = 0;
-  for (int id = 0; id < SLOTS; id++) begin
+  for (int id = first; id <= last; id++) begin
     survivor = -1;
     for (int k = 0; k < CANDIDATES; k++) begin
       if (cand_valid[id][k]) begin
@@ -456,7 +498,7 @@ function automatic bit all_have(int count, bit since_mark, output int waiting_id
   waiting_id = -1;
   for (int id = 0; id < SLOTS; id++) begin
     if (set_armed[id] && !set_closing[id]) begin
-      if (set_matched[id] < count + (since_mark ? set_mark[id] : 0)) begin
+      if (set_matched[id] + set_failed[id] < count + (since_mark ? set_mark[id] : 0)) begin
         waiting_id = id;
         return 0;
       end

@@ -1,10 +1,9 @@
 #!/bin/sh
 # Build a testbench with Verilator and run its cases
 #
-# Usage: tb/run_bench.sh top|top-extra|cluster|cluster-lanes2|cluster-lanes4 [plusargs set ...]
+# Usage: tb/run_bench.sh top|cluster|cluster-lanes2|cluster-lanes3|cluster-lanes4 [plusargs set ...]
 # With no plusargs sets, every run of that bench is made. Run from the project root.
-# top-extra runs the reset seeds that are not in the sign-off list. cluster-lanesN builds a
-# copy of the cluster bench with LANES overridden, outside the sign-off.
+# cluster-lanesN builds a copy of the cluster bench with LANES overridden, outside the sign-off.
 
 set -e
 
@@ -15,17 +14,12 @@ case "$bench" in
   top)
     top=spadefish_corr_tb
     design=design.json
-    runs="+test=workload|+test=reset +seed=1|+test=link|+test=race +seed=1"
+    runs="+test=workload|+test=reset +seed=1|+test=reset +seed=2|+test=reset +seed=3|+test=reset +seed=4|+test=link|+test=race +seed=1|+test=race +seed=2"
     ;;
-  top-extra)
-    top=spadefish_corr_tb
-    design=design.json
-    runs="+test=reset +seed=2|+test=reset +seed=3|+test=reset +seed=4"
-    ;;
-  cluster|cluster-lanes2|cluster-lanes4)
+  cluster|cluster-lanes[234])
     top=corr_cluster_tb
     design=designs/corr_cluster.json
-    runs="+test=basic +seed=1|+test=basic +seed=2|+test=races|+test=swap|+test=restart|+test=overflow|+test=credits"
+    runs="+test=basic +seed=1|+test=basic +seed=2|+test=races|+test=swap|+test=restart|+test=overflow|+test=credits|+test=start|+test=handover"
     ;;
   *)
     echo "unknown bench $bench" >&2

@@ -423,7 +423,7 @@ module spadefish_corr_tb;
     matched = 0;
     e = -1;
     if (set_armed[id] && match_set(id, 0, words, header_ns, 0, skipped, entry)) begin
-      // Records dropped on the way count as passed, so that waits go by the slot's place in its track
+      // Waits go by the slot's place in its track, dropped records included
       matched = 1;
       e = set_epoch[id];
       set_matched[id] += 1 + skipped;
