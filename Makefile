@@ -10,7 +10,7 @@ THREADS := 4
 RTL := $(sort $(wildcard rtl/*.v))
 MODES := func shift
 
-.PHONY: all synth synth-cluster synth-top sdc-check sdc-check-cluster sdc-check-top ci model
+.PHONY: all synth synth-cluster synth-top sdc-check sdc-check-cluster sdc-check-top test ci model
 
 all: synth
 
@@ -44,9 +44,11 @@ sdc-check-top: build/spadefish_corr/1_synth.v
 	  tail -n 1 build/spadefish_corr/check_$$mode.log; \
 	done
 
-# Continuous integration
-ci:
-	.ci/run
+# Checks run on every landing; .ci/run installs what they need and calls this
+test:
+	scripts/ci_checks.sh
+
+ci: test
 
 # Protocol models
 model:

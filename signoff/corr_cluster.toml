@@ -47,5 +47,5 @@ model = ["sim/fakeram_256x64.v"]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis maps every flop to a scan flop on scan_en and stitches the chains between scan_in and scan_out in name order"
+stage = "layout"
+reason = "synthesis maps every flop to a scan flop on scan_en and stitches the chains in name order; placement stitches them again by location"

@@ -22,12 +22,14 @@ sdc = ["flow/spadefish_corr.func.sdc"]
 name = "shift"
 sdc = ["flow/spadefish_corr.shift.sdc"]
 
-# Scan ports in functional mode, 60% of their clock's period outside
+# Scan ports in functional mode, 10% of their clock's period outside. scan_en
+# is held at 0 there, so no scan input is sampled and no scan output carries
+# a result; the budget only keeps the paths timed.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 60.0]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 # SRAMs inside the clusters
 [[macro]]
@@ -72,5 +74,5 @@ reason = "asynchronous at the pins, each taken by corr_sync2 in its own domain. 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis maps every flop to a scan flop on scan_en and stitches the chains between scan_in and scan_out in name order"
+stage = "layout"
+reason = "synthesis maps every flop to a scan flop on scan_en and stitches the chains in name order; placement stitches them again by location"

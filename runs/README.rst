@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of the flow. Setup figures are at SS (0.63 V, 100 C)
+with 5% derates and the setup uncertainty, ideal clocks, placement
+parasitics, functional mode, from ``report_checks`` on the stage's database.
+Hold, overflow and DRC need a clock tree and routing, which no run has
+reached yet. Area is the standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place-1, RTL of 10:10, LANES 3
+     - corr_cluster
+     - placement
+     - -118.4
+     - -33,734
+     - not run
+     - not run
+     - not run
+     - 6,678
+   * - place-1
+     - spadefish_corr
+     - placement
+     - -1,749
+     - -807,439
+     - not run
+     - not run
+     - not run
+     - 5,335
+   * - place-2, RTL of 11:10, LANES 3
+     - corr_cluster
+     - placement
+     - +74.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,082
+   * - place-2
+     - spadefish_corr
+     - placement
+     - -317
+     - -1,221
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - place-3, commit 28ece8d, LANES 2
+     - corr_cluster
+     - placement
+     - +53.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,770
+   * - place-3
+     - spadefish_corr
+     - placement
+     - +114.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,187
+
+The records:
+
+- ``lanes-selection.rst``: the cell count at LANES 2, 3 and 4, and the choice
+  of 2.
+- ``placement-first.rst``: the first placements of both levels, the cluster's
+  update-state decode, the cluster view's clock arcs at the top and the scan
+  ports' functional budget.
+- ``place-3.rst``: both levels placed at LANES 2, with the scan chains stitched
+  by location, and the crash that split placement into two sessions.
+
+The pictures ``corr_cluster_place.png`` and ``spadefish_corr_place.png`` are
+of run place-3.
