@@ -8,8 +8,9 @@ specification (or the reason for none) and the test or run that covers it.
 Rows R1 to R14 come from the review of the first plan. Rows S1 to S5 come from
 the review of the later changes to the architecture.
 
-Tests of the top testbench (``tb/spadefish_corr_tb.sv``) are named by their
-``+test=`` run where the name is fixed, and otherwise by what they do. The
+Bench runs are named by their ``+test=`` argument, in the top bench
+(``tb/spadefish_corr_tb.sv``) or the cluster bench (``tb/corr_cluster_tb.sv``).
+Checks that have not run yet say so. The
 Murphi models run by ``make model``, and each name in brackets is the design
 rule whose counterexample ``make -C models faults`` shows.
 
@@ -32,9 +33,9 @@ rule whose counterexample ``make -C models faults`` shows.
        when the lane hands over the record. A configuration write in the
        same cycle is taken after it. The slot is not scheduled until its
        update returns.
-     - Slot pipeline model, order check (DISCARD_WRITTEN_DUMP). Top bench:
-       configuration write while the dump waits in the dump unit, while it
-       is on the chain and while the update is in the engine.
+     - Slot pipeline model, order check (DISCARD_WRITTEN_DUMP). Top bench
+       ``race`` (writes while the dump waits, is on the chain and is in the
+       engine). Cluster bench ``races`` and ``handover``.
    * - R2
      - An update took effect at a sample that depended on whether a lane was
        idle, so the reference model could not predict the next integration.
@@ -42,8 +43,9 @@ rule whose counterexample ``make -C models faults`` shows.
      - A slot is never scheduled while its update is in flight, so updates
        land in the store and take effect at the sample of their dump. Every
        other race is listed in the interface with its outcome, or as free.
-     - Top bench compares every dump with the reference model at the chosen
-       ``LANES`` and at 2, with idle and busy lanes.
+     - Every run of both benches compares each dump with the reference
+       model, at ``LANES`` = 2. The cluster runs also pass at 3 and 4 in
+       copies of the bench outside the sign-off.
    * - R3
      - Nine 64-bit parts could not hold the context if every writer writes
        whole parts. The 21-bit accumulators need 1 ms of range, and the
@@ -52,8 +54,8 @@ rule whose counterexample ``make -C models faults`` shows.
      - Field map: parts 0 to 5 written by the lane, 6 the rates, 7 the loop
        state, 8 configuration only. A swap-out writes parts 0 to 5.
      - The interface's context map, used by the reference model and the
-       RTL. Top bench: full 1 ms integration at the largest products, with
-       no overflow.
+       RTL. Cluster bench ``overflow``: an integration of 65,532 samples at
+       the largest products, with no overflow.
    * - R4
      - The dump record had no slot or cluster number and no spacings, so
        neither the engine nor the host could place it.
@@ -61,8 +63,8 @@ rule whose counterexample ``make -C models faults`` shows.
      - A header word comes first (slot, sample index, flags, and the cluster
        number written by the column's merge node), then the accumulators,
        then the rates, loop state and configuration that the engine needs.
-     - Top bench checks the slot and cluster of every dump, with all eight
-       clusters dumping in the same cycle.
+     - Top bench ``workload``: the slot and cluster of every dump, with all
+       eight clusters dumping together.
    * - R5
      - A configuration write to a slot in a lane's shadow, or waiting for
        write-back, went to the store and was then overwritten by the
@@ -72,8 +74,8 @@ rule whose counterexample ``make -C models faults`` shows.
        write-back register, writes the store and the copy, and the swap-out
        skips the parts written.
      - Slot pipeline model, data checks (BYPASS_START_HIT, BYPASS_ACK_HIT,
-       BYPASS_READ). Top bench: writes in every cycle of a swap-in and of a
-       swap-out.
+       BYPASS_READ). Cluster bench ``start``, ``handover`` and ``swap``,
+       which sweep writes over every cycle of a swap-in and a swap-out.
    * - R6
      - Withheld transmit credits stopped the dump chain, opened every
        tracking loop and, after 131 us, overran all eight sample buffers.
@@ -83,16 +85,18 @@ rule whose counterexample ``make -C models faults`` shows.
        next record. A slot whose samples were overwritten is flagged in its
        dump.
      - Link model, update path liveness with credits withheld
-       (DROP_WHEN_FULL). Top bench: ``nav_tx_credit`` withheld for longer
-       than the transmit buffer holds.
+       (DROP_WHEN_FULL). Top bench ``link`` and ``workload``, with
+       ``nav_tx_credit`` withheld for longer than the transmit buffer
+       holds. The overrun flag: cluster bench ``overflow``.
    * - R7
      - Reset cleared only flip-flops, so after power-up all 1,024 slots ran
        on whatever the SRAMs held and dumped garbage.
      - high
      - Each slot has an active flag in flip-flops, cleared by reset and by a
        stop, set by a start. Only active slots are visited.
-     - Sign-off gate simulation from random starts and from all ones.
-       Four-state reset run.
+     - ``make check-reset-x`` (four-state Icarus run, passes). Sign-off
+       gate simulation from random starts and from all ones (not run yet:
+       no final netlist).
    * - R8
      - A sample reset alone made a false word and slipped the sample index,
        and a core reset alone could tear a word.
@@ -100,8 +104,9 @@ rule whose counterexample ``make -C models faults`` shows.
      - During a core reset the core's edge detector follows the synchronized
        toggle. The sample reset level is synchronized into the core, which
        takes no word during it (see S5 for the sample index).
-     - Top bench: each reset alone, in every cycle of a word transfer, at its
-       minimum length.
+     - Top bench ``reset`` seeds 1 to 4: each reset alone and both
+       together at their minimum lengths, in all 16 word phases and in the
+       cycles of the word crossing.
    * - R9
      - The throughput goal read the workload's delivered rate, which the
        16 ns sample clock caps below 62.5 MS/s, so even an ideal design
@@ -110,8 +115,8 @@ rule whose counterexample ``make -C models faults`` shows.
      - ``FIGURE slot_rate_msps`` is the sustained rate with every slot
        started behind the buffer's write point, measured from the dumps'
        sample indices.
-     - ``+test=workload``, its figure checked against 4 · LANES · f / 128
-       less the switch cost.
+     - Top bench ``workload``: 65.17 MS/s at ``LANES`` = 2, against
+       67.5 before the switch cost.
    * - R10
      - The SRAM Liberty charges 1.345 pJ a clock edge, which sign-off adds to
        the stated macro power. Free-running SRAM clocks gave about 56 mW per
@@ -119,7 +124,8 @@ rule whose counterexample ``make -C models faults`` shows.
      - high
      - Each SRAM clock is gated on access in its wrapper. The budget is about
        27 mW per cluster and 220 mW for the bank.
-     - Sign-off power and ir at both levels.
+     - Sign-off power and ir at both levels (not run yet: no routed
+       layout).
    * - R11
      - A 15% growth allowance put the final utilization at 53 to 59%, above
        52%.
@@ -127,22 +133,24 @@ rule whose counterexample ``make -C models faults`` shows.
      - Sized with 30% growth and the SRAM hold buffers, about 174 by 109 um
        per cluster and 736 by 266 um at the top. The outline is set from the
        growth measured at placement.
-     - Utilization check at placement and on the final layout.
+     - ``make check-floorplan``: 52.1% projected at placement (run
+       place-3). The check on the final layout has not run yet.
    * - R12
      - The locked cell limits are twice the estimates.
      - none
      - No change. The limit bounds synthesis, whose settings alone move the
        count by half. The size is held by ``LANES`` at the first synthesis
        and by the die-area goal added at RTL freeze.
-     - Sign-off size. Die-area goal.
+     - Sign-off size. Die-area goal (added at RTL freeze, not yet).
    * - R13
      - ``scan_en`` was held constant in both modes, which sign-off rejects,
        and its tree to the SE pins was never timed.
      - high
      - In shift only ``test_mode`` is held. ``scan_en`` is a timed input
        under the shift budget.
-     - Sign-off sdc and constrained in shift. Scan shift simulation through
-       every chain.
+     - Sign-off sdc and constrained in shift (early run in CI).
+       ``scripts/scan_shift_sim.sh`` through every chain of both levels,
+       on placed netlists.
    * - R14
      - A fakeram turned by 90 degrees has its M4 pins on a horizontal edge
        and its M4 supply stripes parallel to M5, so neither pins nor grid
@@ -150,7 +158,8 @@ rule whose counterexample ``make -C models faults`` shows.
      - medium
      - Macros keep orientation N, FN, S or FS. The floorplan uses facing
        columns.
-     - Floorplan check of macro orientations. Sign-off macros and grid.
+     - ``make check-floorplan`` (orientations). Sign-off macros and grid
+       (not run yet).
    * - S1
      - A configuration write to a lane-written part (0 to 5) of a running
        slot was skipped by the swap-out, so the lane's later progress on that
@@ -159,9 +168,9 @@ rule whose counterexample ``make -C models faults`` shows.
      - A configuration write stops the lane's visit at the end of the current
        cycle. The write lands between two visits at the stop sample, and the
        swap-out skips only what was written.
-     - Slot pipeline model, data and order checks. Top bench: configuration
-       writes to running slots, each later dump checked against the model
-       with the write at a visit boundary no earlier than its arrival.
+     - Slot pipeline model, data and order checks. Cluster bench ``start``
+       and ``handover``; top bench ``race``, whose writes to running slots
+       are checked against the model.
    * - S2
      - A core reset alone left the link's credits wrong in both directions.
        The router kept counting credits that the bank no longer owed, and
@@ -171,8 +180,9 @@ rule whose counterexample ``make -C models faults`` shows.
        either is low, and the bank grants its receive credits only when both
        are high.
      - Link model, credit checks (MIN_LOW_TIME, GRANT_FREE_ENTRIES). Top
-       bench: core reset in mid-traffic, and ``nav_peer_up`` dropped in
-       mid-packet and mid-record.
+       bench ``reset`` (core reset with flits and credits in flight) and
+       ``link`` (``nav_peer_up`` dropped for exactly 8 cycles, in
+       mid-packet and mid-record).
    * - S3
      - Balancing the navigation port registers with the clusters used up the
        link's output budget: 296 ps after the ``clk`` pin in revision A,
@@ -190,8 +200,8 @@ rule whose counterexample ``make -C models faults`` shows.
      - high
      - The swap unit schedules a slot only when all samples of its next visit
        are in the buffer.
-     - Top bench: slots started ahead of the write point during the
-       workload, with the other slots' rate checked.
+     - Cluster bench ``ahead``: slots started far ahead of the write point
+       beside slots behind it, whose records and rate are checked.
    * - S5
      - The core could not count the samples lost in a sample reset, so the
        sample index after it was wrong.
@@ -199,9 +209,9 @@ rule whose counterexample ``make -C models faults`` shows.
      - A sample reset stops every slot and restarts the sample index at zero,
        signalled by the restart marker on the sample broadcast, and every
        dump header carries a restart count.
-     - Slot pipeline model, restart marker. Top bench: sample reset alone in
-       mid-traffic and in each cycle of a word transfer, checking the
-       restart count and the indices of the first word.
+     - Slot pipeline model, restart marker. Top bench ``reset`` seeds 1 to
+       4: the sample reset in all 16 word phases, with the restart count and
+       sample index 0 checked. Cluster bench ``restart``.
 
 Smaller points from the first review are in the specification. The update
 latency budget counts the dump record's own words, so the header and the
