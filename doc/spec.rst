@@ -530,10 +530,14 @@ nearest 25,000 cells.
 
    * - Figure
      - Value
+   * - Cluster cells at ``LANES`` = 2, 3 and 4
+     - 28,970, 38,663 and 46,846 (synthesis of the RTL of 11:10, SS)
    * - ``LANES`` chosen
-     - not set yet, to be filled from the first synthesis run
-   * - Cluster cells at that ``LANES``
-     - not set yet, to be filled from the first synthesis run
+     - 2
+   * - Cluster cells at ``LANES`` = 2, committed RTL
+     - 29,809, of which 6,220 flip-flops and 57 clock gates
+   * - Sustained rate at ``LANES`` = 2
+     - 65.17 MS/s (top bench ``workload``)
 
 The workload run of the top testbench measures the sustained rate with every
 slot started behind the buffer's write point, and prints it as
@@ -735,7 +739,8 @@ The cluster grid uses the M1 rails with M5 and M6 straps and reaches the
 SRAMs' M4 supply pins through M5. Its supply pins are on M6. The top grid adds
 M7 straps joined to the clusters' M6 straps and to the spine's grid.
 
-The estimate is taken at TT and 1.08 GHz with ``LANES`` = 3. Each macro access
+The estimate was made at TT and 1.08 GHz with ``LANES`` = 3, before the
+choice of 2, and is an upper bound for two lanes. Each macro access
 costs a clock pulse of two edges.
 
 .. list-table:: Power of one cluster
