@@ -54,7 +54,8 @@
       "+test=overflow",
       "+test=credits",
       "+test=start",
-      "+test=handover"
+      "+test=handover",
+      "+test=ahead"
     ]
   },
   "spec": "doc/spec.rst",

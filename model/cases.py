@@ -58,6 +58,9 @@ class Op:
     TX_GRANT = 0x33
     EXPECT_DROPS = 0x34
     RX_COUNT = 0x36
+    GROUP = 0x37
+    LEAD = 0x38
+    REQUIRE_SLOT = 0x39
 
 
 class Kind:

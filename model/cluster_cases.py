@@ -153,6 +153,22 @@ class ClusterScenario:
             fields |= (slots[0] << 32) | (slots[1] << 42) | (1 << 52)
         self.cases.op(Op.REQUIRE_KIND, fields)
 
+    def group(self, slot, number):
+        """Put a slot in the lead check: 1 behind the write point, 2 ahead of it."""
+        self.cases.op(Op.GROUP, slot | (number << 8))
+
+    def require_lead(self, count):
+        """At the first record of a slot of group 2, every slot of group 1 must have `count` records."""
+        self.cases.op(Op.LEAD, count)
+
+    def confirm_lead(self):
+        """Fail if the lead check was never made."""
+        self.cases.op(Op.LEAD, 1 << 16)
+
+    def require_slot(self, slot, count):
+        """The slot must have `count` records matched by now."""
+        self.cases.op(Op.REQUIRE_SLOT, slot | (count << 8))
+
     # Model side
 
     def random_context(self, index, length, still=False, count=0, accumulators=None):
@@ -898,4 +914,88 @@ def handover(table, seed=1):
         sc.wait_cycles(30)
     sc.require_kind(Kind.IN_VISIT, 1, (first, first + len(sweep) - 1))
     sc.require_kind(Kind.DISCARD, 1, (first, first + len(sweep) - 1))
+    return sc.finish()
+
+
+# Lane throughput at the smallest LANES, for the bounds of the ahead run
+MIN_LANES = 2
+SWITCH_CYCLES = 12
+CONFIGURE_WORDS = 11
+
+
+def ahead(table, seed=1, behind=40, ahead_slots=5, length=1024, pace=96):
+    """Slots started far ahead of the write point beside slots behind it.
+
+    The slots ahead must wait outside the lanes, so the slots behind keep the lanes busy until the
+    first slot ahead has its samples. There are more slots ahead than the largest LANES has
+    shadows, so a design that parked a slot ahead in a shadow would stop every lane.
+    """
+    sc = ClusterScenario("cluster_ahead_%d" % seed, table, seed, band=1)
+    rng = sc.rng
+    sc.phase(1)
+    sc.select_band()
+    sc.feed(300, pace=3)
+    sc.wait_feed()
+    point = 16 * sc.epoch.words
+    feed_words = 452
+    end = point + 16 * feed_words
+
+    # Slots behind by 2,400 to 3,400 samples, and ahead by 4,500 to 6,000
+    slots = [int(s) for s in rng.permutation(128)[:behind + ahead_slots]]
+    late = [point - int(rng.integers(2400, 3401)) for _ in range(behind)]
+    early = sorted(point + int(rng.integers(4500, 6001)) for _ in range(ahead_slots))
+    starts = [(index, 1) for index in late]
+    for number, index in enumerate(early):
+        starts.insert(number * (len(starts) + 1) // ahead_slots, (index, 2))
+
+    # The lanes finish a visit of L samples every L/4 + 12 cycles, so a round of every slot behind
+    # takes behind * (L/4 + 12) / 2 cycles or less. The first slot ahead cannot dump before the word
+    # with its last sample is fed, and every slot behind is started within 11 words of each start.
+    visit_cycles = length // 4 + SWITCH_CYCLES
+    round_cycles = behind * visit_cycles // MIN_LANES
+    ready_word = -(-(early[0] + length) // 16)
+    window = (ready_word - sc.epoch.words) * pace - CONFIGURE_WORDS * len(starts)
+    lane_bound = window // round_cycles - 1
+    sample_bound = min((early[0] + length - index) // length for index in late) - 1
+    lead = min(lane_bound, sample_bound)
+    assert lead >= 4
+
+    # Check that the slots behind keep a visit's samples through the window, so the lanes bound them
+    fast_round = behind * (length // 4) // MIN_LANES
+    gain = length - fast_round * 16 // pace
+    assert min(point - index for index in late) - (window // fast_round + 1) * gain >= length
+    print("  ahead: window %d cycles, round %d cycles, %d records by the lanes, %d by the samples"
+          % (window, round_cycles, lane_bound, sample_bound))
+
+    # A slot ahead that has its samples is read again at the next 8-word crossing and then waits at
+    # most a round of the slots behind, a visit in the lane before it and its own visit
+    serve_cycles = 8 * pace + round_cycles + 2 * visit_cycles + 100
+
+    sc.phase(2)
+    expected = []
+    for (index, number), slot in zip(starts, slots):
+        ctx = sc.random_context(index, length)
+        records = (end - index) // length
+        run = sc.slot_run(slot, ctx)
+        run.run(records)
+        sc.arm(sc.track(slot, run, flags=[0] * records))
+        sc.group(slot, number)
+        sc.configure(slot, ctx)
+        expected.append((slot, records, index, number))
+    sc.require_lead(lead)
+    sc.feed(feed_words, pace=pace)
+
+    # Each slot ahead dumps soon after its samples are in
+    sc.phase(3)
+    for slot, records, index, number in sorted(expected, key=lambda e: e[2]):
+        if number == 2:
+            sc.wait_fed(-(-(index + length) // 16), serve_cycles)
+            sc.require_slot(slot, 1)
+    sc.wait_feed()
+    for slot, records, index, number in expected:
+        sc.wait_slot(slot, records)
+    sc.confirm_lead()
+    sc.wait_cycles(2000)
+    for slot, records, index, number in expected:
+        sc.close(slot)
     return sc.finish()

@@ -43,6 +43,7 @@ def cluster_runs(table):
     yield lambda: cluster_cases.credits(table)
     yield lambda: cluster_cases.start(table)
     yield lambda: cluster_cases.handover(table)
+    yield lambda: cluster_cases.ahead(table)
 
 
 def main():

@@ -400,16 +400,58 @@ module corr_cluster_tb;
     if (!matched) begin
       // A record that failed still counts for the waits, so that one fault gives one error
       if (set_armed[id]) set_failed[id]++;
+      if (set_armed[id] && !old_present[id] && set_epoch[id] == epoch)
+        check_fed(id, words[0][29:0]);
       fail($sformatf("record from slot %0d matches no expected record", id));
       report_mismatch(id, words);
       return;
     end
     if (skipped != 0) fail($sformatf("slot %0d skipped %0d records", id, skipped));
     check_stopped(id, header_ns);
+    if (e == epoch) check_fed(id, words[0][29:0]);
+    if (lead_group[id] == 2 && lead_required > 0 && !lead_checked) check_lead(id);
     rc = int'(words[0][43:40]);
     if (rc != epoch_rc[e] && !(epoch_ended[e] && rc == ((epoch_rc[e] + 1) % 16)))
       fail($sformatf("slot %0d: restart count %0d, expected %0d", id, rc, epoch_rc[e]));
     schedule_update(id, entry_word(entry, 10), entry_word(entry, 11));
+  endfunction
+
+  // Check that a record ends within the samples fed
+  function automatic void check_fed(int id, logic [29:0] index);
+    if (longint'(index) > 16 * words_fed)
+      fail($sformatf("slot %0d dumped at sample %0d with only %0d samples fed", id, index, 16 * words_fed));
+  endfunction
+
+  // Slots started ahead of the write point, and the slots behind it that they must not hold up
+  int lead_group [0:127];
+  int lead_required;
+  bit lead_checked;
+
+  function automatic void check_lead(int id);
+    int least;
+    int most;
+    int slowest;
+    least = -1;
+    most = 0;
+    slowest = -1;
+    for (int s = 0; s < 128; s++) begin
+      if (lead_group[s] != 1) continue;
+      if (least < 0 || set_matched[s] < least) begin
+        least = set_matched[s];
+        slowest = s;
+      end
+      if (set_matched[s] > most) most = set_matched[s];
+    end
+    lead_checked = 1;
+    if (least < 0) begin
+      fail("no slot behind the write point for the lead check");
+      return;
+    end
+    $display("%0.1f ns: first record of slot %0d, started ahead, after %0d to %0d records of each slot behind, %0d required",
+             $realtime, id, least, most, lead_required);
+    if (least < lead_required)
+      fail($sformatf("slot %0d, behind the write point, had %0d records before the first record of a slot ahead, %0d required",
+                     slowest, least, lead_required));
   endfunction
 
   // Resets
@@ -603,6 +645,21 @@ module corr_cluster_tb;
             end
           end
         end
+        OP_GROUP: lead_group[int'(command[6:0])] = int'(command[9:8]);
+        OP_LEAD: begin
+          if (!command[16]) begin
+            lead_required = int'(command[15:0]);
+            lead_checked = 0;
+          end else if (!lead_checked) begin
+            fail("no record came from a slot ahead, so the lead check was not made");
+          end
+        end
+        OP_REQUIRE_SLOT: begin
+          id = int'(command[6:0]);
+          if (set_matched[id] < int'(command[23:8]))
+            fail($sformatf("slot %0d has %0d records, at least %0d expected by now", id, set_matched[id],
+                           command[23:8]));
+        end
         OP_MARK: mark_all();
         OP_MEASURE: begin
           measuring = command[0];
@@ -652,7 +709,10 @@ module corr_cluster_tb;
       update_delay[s] = 0;
       update_held[s] = 0;
       headers_seen[s] = 0;
+      lead_group[s] = 0;
     end
+    lead_required = 0;
+    lead_checked = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");

@@ -45,6 +45,9 @@ localparam int OP_WAIT_TX_DRY = 8'h32;
 localparam int OP_TX_GRANT = 8'h33;
 localparam int OP_EXPECT_DROPS = 8'h34;
 localparam int OP_RX_COUNT = 8'h36;
+localparam int OP_GROUP = 8'h37;
+localparam int OP_LEAD = 8'h38;
+localparam int OP_REQUIRE_SLOT = 8'h39;
 
 localparam int KIND_EXACT = 0;
 localparam int KIND_BEFORE_DUMP = 1;

@@ -4,6 +4,7 @@
 # Usage: tb/run_bench.sh top|cluster|cluster-lanes2|cluster-lanes3|cluster-lanes4 [plusargs set ...]
 # With no plusargs sets, every run of that bench is made. Run from the project root.
 # cluster-lanesN builds a copy of the cluster bench with LANES overridden, outside the sign-off.
+# RTL_DIR takes the design's rtl/ files from another folder, and BUILD_DIR moves the build.
 
 set -e
 
@@ -19,7 +20,7 @@ case "$bench" in
   cluster|cluster-lanes[234])
     top=corr_cluster_tb
     design=designs/corr_cluster.json
-    runs="+test=basic +seed=1|+test=basic +seed=2|+test=races|+test=swap|+test=restart|+test=overflow|+test=credits|+test=start|+test=handover"
+    runs="+test=basic +seed=1|+test=basic +seed=2|+test=races|+test=swap|+test=restart|+test=overflow|+test=credits|+test=start|+test=handover|+test=ahead"
     ;;
   *)
     echo "unknown bench $bench" >&2
@@ -27,9 +28,12 @@ case "$bench" in
     ;;
 esac
 
-build=build/tb/$bench
+build=${BUILD_DIR:-build/tb/$bench}
 mkdir -p "$build"
 files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
+if [ -n "$RTL_DIR" ]; then
+  files=$(echo "$files" | sed "s#\(^\| \)rtl/#\1$RTL_DIR/#g")
+fi
 bench_file=tb/$top.sv
 case "$bench" in
   cluster-lanes*)
