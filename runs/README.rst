@@ -2,10 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow. Setup figures are at SS (0.63 V, 100 C)
-with 5% derates and the setup uncertainty, ideal clocks, placement
-parasitics, functional mode, from ``report_checks`` on the stage's database.
-Hold, overflow and DRC need a clock tree and routing, which no run has
-reached yet. Area is the standard-cell area without taps and macros.
+with 5% derates and the setup uncertainty, placement parasitics and the
+functional mode; placement rows have ideal clocks and the clock-tree row
+propagated clocks. Overflow and DRC need routing, which no run has reached
+yet. Area is the standard-cell area without taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +74,16 @@ reached yet. Area is the standard-cell area without taps and macros.
      - not run
      - 5,187
 
+   * - cts-1, commit of place-3
+     - corr_cluster
+     - clock tree and repair
+     - +10.3
+     - 0
+     - +21.5 SS, +8.0 FF
+     - not run
+     - not run
+     - 5,381
+
 The records:
 
 - ``lanes-selection.rst``: the cell count at LANES 2, 3 and 4, and the choice
@@ -83,6 +93,8 @@ The records:
   ports' functional budget.
 - ``place-3.rst``: both levels placed at LANES 2, with the scan chains stitched
   by location, and the crash that split placement into two sessions.
+- ``cts-1.rst``: the cluster's first clock tree, and the growth that shows the
+  outline is sized for more growth than it gets.
 
 The pictures ``corr_cluster_place.png`` and ``spadefish_corr_place.png`` are
 of run place-3.

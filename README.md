@@ -14,9 +14,10 @@ on the routed revision A database.
 ![The bank after placement: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_place.png)
 
 **Status.** Both levels are placed at full size with every macro (8 clusters,
-88 SRAMs) and meet setup at SS with ideal clocks. Nothing is routed yet, so
-the design is not signed off: clock trees, routing, GDS, the full sign-off
-runs, revision B and the hand-off views are open. Figures below are from
+88 SRAMs) and meet setup at SS with ideal clocks, and the cluster has a first
+clock tree. Nothing is routed yet, so the design is not signed off: routing,
+GDS, the full sign-off runs, revision B and the hand-off views are open, and
+each open check is listed in `signoff/pending`. Figures below are from
 commit `28ece8d` unless a row names another run.
 
 ## Targets
@@ -25,14 +26,14 @@ commit `28ece8d` unless a row names another run.
 |---|---|---|---|
 | Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | cluster WNS +53.6 ps, bank WNS +114.5 ps, TNS 0 at both, ideal clocks after placement | run place-3 (runs/place-3.rst) |
 | Core clock, revision B | 1.125 GHz by ECO | not started | |
-| Hold | 8 ps uncertainty, SS and FF | not measured (no clock tree) | |
+| Hold | 8 ps uncertainty, SS and FF | cluster after its first clock tree: +21.5 ps SS, +8.0 ps FF, placement parasitics; bank not measured | run cts-1 (runs/cts-1.rst) |
 | Sample clock | 62.5 MHz asynchronous, 7.2 ns input delay | in the functional SDC; crossing bounded at 800 ps | early sign-off in CI |
 | Navigation link | 65% of the period outside each way | in the SDC (601.9 ps); outputs +132 ps, ideal clocks | run place-3 |
 | Throughput | at least 62.5 MS/s per slot | 65.17 MS/s at LANES = 2 (97.7 at LANES = 3) | bench `+test=workload` |
 | Update latency | at most 48 cycles from the farthest cluster | 29 cycles (west-most cluster), 23 (east-most) | `make check-latency` |
 | Code NCO | advances in one cycle | bound assertion passes over every issued cycle | `make check-code-nco` |
 | SLVT share | at most 28% of cells per level | 0% at placement (no SLVT used yet) | `make check-slvt` |
-| Cluster outline | 1.6:1 at 52% utilization | 184.9 x 115.6 um (1.600); 44.45% placed, 52.1% projected to the routed block | `make check-floorplan` |
+| Cluster outline | 1.6:1 at 52% utilization | 184.9 x 115.6 um (1.600); 44.45% placed, 47.31% after the clock tree; the routed block will land near 48%, so the outline must shrink | run cts-1 |
 | Top channels | at most 12 um, two mirrored rows | 8.208 um widest; rows as drawn above, MX below | `make check-floorplan` |
 | Static IR drop | 3% per rail (1.0% cluster, 2.0% top) | not measured | |
 | Cluster size | estimate 25,000 cells | 29,809 at LANES = 2 (38,663 at 3, 46,846 at 4) | runs/lanes-selection.rst |
