@@ -1,0 +1,100 @@
+# Clock tree, routing, fill, GDS and views of both levels
+
+BACK_CPUS ?= 8-11
+BACK_OPENROAD = taskset -c $(BACK_CPUS) openroad -threads 4 -no_init -no_splash -exit
+BACK_CLUSTER_DIR ?= $(CLUSTER_DIR)
+BACK_TOP_DIR ?= $(TOP_DIR)
+PYTHON_EXE ?= python3
+CORNERS := slow typical fast
+BACK_LINES := '^held\|^mean register\|^after \|^global route\|^detailed route\|^tree:\|^cts:\|^route:\|^finish:\|DRT-0199\|GRT-0096\|^note:\|^error:\|^wrote'
+
+CLUSTER_VIEWS := $(foreach corner,$(CORNERS),$(BACK_CLUSTER_DIR)/corr_cluster_$(corner).lib) \
+  $(BACK_CLUSTER_DIR)/corr_cluster_final.lef
+
+.PHONY: cts route finish gds views clock-report
+.PHONY: cts-cluster route-cluster finish-cluster gds-cluster views-cluster clock-report-cluster
+.PHONY: cts-top route-top finish-top gds-top clock-report-top
+
+cts: cts-cluster cts-top
+route: route-cluster route-top
+finish: finish-cluster finish-top
+gds: gds-cluster gds-top
+views: views-cluster
+clock-report: clock-report-cluster clock-report-top
+
+cts-cluster: $(BACK_CLUSTER_DIR)/4_cts.odb
+route-cluster: $(BACK_CLUSTER_DIR)/5_route.odb
+finish-cluster: $(BACK_CLUSTER_DIR)/6_final.odb
+gds-cluster: $(BACK_CLUSTER_DIR)/6_final.gds
+views-cluster: $(CLUSTER_VIEWS)
+clock-report-cluster: $(BACK_CLUSTER_DIR)/clock_report.txt
+cts-top: $(BACK_TOP_DIR)/4_cts.odb
+route-top: $(BACK_TOP_DIR)/5_route.odb
+finish-top: $(BACK_TOP_DIR)/6_final.odb
+gds-top: $(BACK_TOP_DIR)/6_final.gds
+clock-report-top: $(BACK_TOP_DIR)/clock_report.txt
+
+# Run one stage of one level: $(call back_stage,level,script,input,output)
+define back_stage
+	@echo "$(2): $(3) -> $(4)"
+	@start=$$(date +%s); \
+	PNR_LEVEL=$(1) PNR_CLUSTER_DIR=$(BACK_CLUSTER_DIR) STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) \
+	  $(BACK_OPENROAD) $(2) > $(basename $(4)).log 2>&1 || { tail -n 30 $(basename $(4)).log; exit 1; }; \
+	echo "$(notdir $(4)): $$(( $$(date +%s) - start )) s" >> $(dir $(4))stage_times.txt
+	@grep -h $(BACK_LINES) $(basename $(4)).log || true
+endef
+
+# Clock tree
+$(BACK_CLUSTER_DIR)/4_cts.odb: $(BACK_CLUSTER_DIR)/3_place.odb flow/cts.tcl $(PNR_COMMON) flow/corr_cluster.func.sdc
+	$(call back_stage,corr_cluster,flow/cts.tcl,$<,$@)
+
+$(BACK_TOP_DIR)/4_cts.odb: $(BACK_TOP_DIR)/3_place.odb flow/cts.tcl $(PNR_COMMON) flow/spadefish_corr.func.sdc $(CLUSTER_VIEWS)
+	$(call back_stage,spadefish_corr,flow/cts.tcl,$<,$@)
+
+# Global and detailed routing
+$(BACK_CLUSTER_DIR)/5_route.odb: $(BACK_CLUSTER_DIR)/4_cts.odb flow/route.tcl
+	$(call back_stage,corr_cluster,flow/route.tcl,$<,$@)
+
+$(BACK_TOP_DIR)/5_route.odb: $(BACK_TOP_DIR)/4_cts.odb flow/route.tcl
+	$(call back_stage,spadefish_corr,flow/route.tcl,$<,$@)
+
+# Fill, final database, DEF, netlist and parasitics
+$(BACK_CLUSTER_DIR)/6_final.odb: $(BACK_CLUSTER_DIR)/5_route.odb flow/finish.tcl
+	$(call back_stage,corr_cluster,flow/finish.tcl,$<,$@)
+
+$(BACK_TOP_DIR)/6_final.odb: $(BACK_TOP_DIR)/5_route.odb flow/finish.tcl
+	$(call back_stage,spadefish_corr,flow/finish.tcl,$<,$@)
+
+# GDS from the final DEF and the cells' layouts
+$(BACK_CLUSTER_DIR)/6_final.gds: $(BACK_CLUSTER_DIR)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BACK_CLUSTER_DIR)/6_final.def $@ --design corr_cluster > $(basename $@)_gds.log 2>&1 \
+	  || { tail -n 20 $(basename $@)_gds.log; exit 1; }
+	@grep -h $(BACK_LINES) $(basename $@)_gds.log || true
+
+$(BACK_TOP_DIR)/6_final.gds: $(BACK_TOP_DIR)/6_final.odb flow/gds.py $(BACK_CLUSTER_DIR)/6_final.gds
+	$(PYTHON_EXE) flow/gds.py $(BACK_TOP_DIR)/6_final.def $@ --design spadefish_corr \
+	  --lef $(BACK_CLUSTER_DIR)/corr_cluster_final.lef --gds $(BACK_CLUSTER_DIR)/6_final.gds > $(basename $@)_gds.log 2>&1 \
+	  || { tail -n 20 $(basename $@)_gds.log; exit 1; }
+	@grep -h $(BACK_LINES) $(basename $@)_gds.log || true
+
+# Views of the routed cluster for the top, one corner a session
+$(BACK_CLUSTER_DIR)/corr_cluster_%.lib: $(BACK_CLUSTER_DIR)/6_final.odb flow/views.tcl flow/corr_cluster.func.sdc
+	PNR_LEVEL=corr_cluster STAGE_INPUT=$< STAGE_OUTPUT=$@ VIEW_CORNER=$* VIEW_SPEF=$(BACK_CLUSTER_DIR)/6_final.spef \
+	  $(BACK_OPENROAD) flow/views.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+$(BACK_CLUSTER_DIR)/corr_cluster_final.lef: $(BACK_CLUSTER_DIR)/6_final.odb flow/views.tcl
+	PNR_LEVEL=corr_cluster STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  $(BACK_OPENROAD) flow/views.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+# Clock insertion, skew and slew on the final layout, in both modes
+$(BACK_CLUSTER_DIR)/clock_report.txt $(BACK_TOP_DIR)/clock_report.txt: %/clock_report.txt: %/6_final.odb scripts/clock_report.tcl
+	@rm -f $@.part
+	for mode in $(MODES); do \
+	  PNR_LEVEL=$(if $(filter $(BACK_TOP_DIR),$*),spadefish_corr,corr_cluster) PNR_CLUSTER_DIR=$(BACK_CLUSTER_DIR) \
+	    REPORT_INPUT=$< REPORT_SPEF=$*/6_final.spef REPORT_MODE=$$mode \
+	    $(BACK_OPENROAD) scripts/clock_report.tcl > $*/clock_report_$$mode.log 2>&1 \
+	    || { tail -n 20 $*/clock_report_$$mode.log; exit 1; }; \
+	  sed -n '/^clock report:/,$$p' $*/clock_report_$$mode.log >> $@.part; \
+	done
+	mv $@.part $@
+	@cat $@

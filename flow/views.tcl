@@ -1,0 +1,54 @@
+# corr_cluster views for the top
+
+source [file join [file dirname [info script]] pnr_common.tcl]
+set input $::env(STAGE_INPUT)
+set output $::env(STAGE_OUTPUT)
+
+# Write the physical view: pins, supply pins and one obstruction a layer
+if {[file extension $output] eq ".lef"} {
+  read_db $input
+  write_abstract_lef -bloat_occupied_layers $output
+  exit
+}
+
+# Read the cells at one corner only, then the layout. With several corners
+# loaded, every view would get the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+set process [dict get {slow SS typical TT fast FF} $corner]
+foreach vt [database_vts $input] {
+  set tag [dict get {R RVT L LVT SL SLVT} $vt]
+  foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${tag}_${process}_nldm_*.lib*] {
+    if {![string match *FAKE* $file] && ![string match *_250407.* $file]} {
+      read_liberty $file
+    }
+  }
+}
+read_liberty $platform_dir/lib/NLDM/$sample_master.lib
+read_liberty $platform_dir/lib/NLDM/$context_master.lib
+read_db $input
+
+# Read the constraints without the driving cells, which write_timing_model
+# would otherwise count into every arc. The test controls are released, so
+# that the view also carries the scan arcs that the top times in shift.
+set channel [open $sdc_file]
+set text [read $channel]
+close $channel
+set view_sdc [file rootname $output].sdc
+set channel [open $view_sdc w]
+foreach line [split $text "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $channel $line
+  }
+}
+close $channel
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+foreach name {scan_en test_mode} {
+  unset_case_analysis [get_ports $name]
+}
+
+# Write the timing view
+write_timing_model -library_name corr_cluster_$corner -cell_name corr_cluster $output
+report_clock_latency
