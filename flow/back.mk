@@ -1,7 +1,10 @@
 # Clock tree, routing, fill, GDS and views of both levels
 
+# Runs repeat exactly at a fixed thread count: BACK_THREADS is pinned, and
+# BACK_CPUS names as many cores for it
 BACK_CPUS ?= 8-11
-BACK_OPENROAD = taskset -c $(BACK_CPUS) openroad -threads 4 -no_init -no_splash -exit
+BACK_THREADS ?= 4
+BACK_OPENROAD = taskset -c $(BACK_CPUS) openroad -threads $(BACK_THREADS) -no_init -no_splash -exit
 BACK_CLUSTER_DIR ?= $(CLUSTER_DIR)
 BACK_TOP_DIR ?= $(TOP_DIR)
 PYTHON_EXE ?= python3
@@ -11,11 +14,12 @@ BACK_LINES := '^held\|^mean register\|^after \|^global route\|^detailed route\|^
 CLUSTER_VIEWS := $(foreach corner,$(CORNERS),$(BACK_CLUSTER_DIR)/corr_cluster_$(corner).lib) \
   $(BACK_CLUSTER_DIR)/corr_cluster_final.lef
 
-.PHONY: cts route finish gds views clock-report
-.PHONY: cts-cluster route-cluster finish-cluster gds-cluster views-cluster clock-report-cluster
-.PHONY: cts-top route-top finish-top gds-top clock-report-top
+.PHONY: cts grt route finish gds views clock-report
+.PHONY: cts-cluster grt-cluster route-cluster finish-cluster gds-cluster views-cluster clock-report-cluster
+.PHONY: cts-top grt-top route-top finish-top gds-top clock-report-top
 
 cts: cts-cluster cts-top
+grt: grt-cluster grt-top
 route: route-cluster route-top
 finish: finish-cluster finish-top
 gds: gds-cluster gds-top
@@ -23,12 +27,14 @@ views: views-cluster
 clock-report: clock-report-cluster clock-report-top
 
 cts-cluster: $(BACK_CLUSTER_DIR)/4_cts.odb
+grt-cluster: $(BACK_CLUSTER_DIR)/5_1_grt.odb
 route-cluster: $(BACK_CLUSTER_DIR)/5_route.odb
 finish-cluster: $(BACK_CLUSTER_DIR)/6_final.odb
 gds-cluster: $(BACK_CLUSTER_DIR)/6_final.gds
 views-cluster: $(CLUSTER_VIEWS)
 clock-report-cluster: $(BACK_CLUSTER_DIR)/clock_report.txt
 cts-top: $(BACK_TOP_DIR)/4_cts.odb
+grt-top: $(BACK_TOP_DIR)/5_1_grt.odb
 route-top: $(BACK_TOP_DIR)/5_route.odb
 finish-top: $(BACK_TOP_DIR)/6_final.odb
 gds-top: $(BACK_TOP_DIR)/6_final.gds
@@ -48,14 +54,21 @@ endef
 $(BACK_CLUSTER_DIR)/4_cts.odb: $(BACK_CLUSTER_DIR)/3_place.odb flow/cts.tcl $(PNR_COMMON) flow/corr_cluster.func.sdc
 	$(call back_stage,corr_cluster,flow/cts.tcl,$<,$@)
 
-$(BACK_TOP_DIR)/4_cts.odb: $(BACK_TOP_DIR)/3_place.odb flow/cts.tcl $(PNR_COMMON) flow/spadefish_corr.func.sdc $(CLUSTER_VIEWS)
-	$(call back_stage,spadefish_corr,flow/cts.tcl,$<,$@)
+$(BACK_TOP_DIR)/4_cts.odb: $(BACK_TOP_DIR)/3_place.odb flow/cts_top.tcl $(PNR_COMMON) flow/spadefish_corr.func.sdc $(CLUSTER_VIEWS)
+	$(call back_stage,spadefish_corr,flow/cts_top.tcl,$<,$@)
 
-# Global and detailed routing
-$(BACK_CLUSTER_DIR)/5_route.odb: $(BACK_CLUSTER_DIR)/4_cts.odb flow/route.tcl
+# Global routing and repair on the global routes
+$(BACK_CLUSTER_DIR)/5_1_grt.odb: $(BACK_CLUSTER_DIR)/4_cts.odb flow/grt.tcl
+	$(call back_stage,corr_cluster,flow/grt.tcl,$<,$@)
+
+$(BACK_TOP_DIR)/5_1_grt.odb: $(BACK_TOP_DIR)/4_cts.odb flow/grt.tcl
+	$(call back_stage,spadefish_corr,flow/grt.tcl,$<,$@)
+
+# Detailed routing
+$(BACK_CLUSTER_DIR)/5_route.odb: $(BACK_CLUSTER_DIR)/5_1_grt.odb flow/route.tcl
 	$(call back_stage,corr_cluster,flow/route.tcl,$<,$@)
 
-$(BACK_TOP_DIR)/5_route.odb: $(BACK_TOP_DIR)/4_cts.odb flow/route.tcl
+$(BACK_TOP_DIR)/5_route.odb: $(BACK_TOP_DIR)/5_1_grt.odb flow/route.tcl
 	$(call back_stage,spadefish_corr,flow/route.tcl,$<,$@)
 
 # Fill, final database, DEF, netlist and parasitics

@@ -46,7 +46,7 @@ $(CLUSTER_DIR)/corr_cluster.lef: $(CLUSTER_DIR)/3_place.odb flow/abstract.tcl $(
 	$(call pnr_stage,corr_cluster,flow/abstract.tcl,$(CLUSTER_DIR)/abstract.log)
 
 # spadefish_corr, with the cluster as a block
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(CLUSTER_DIR)/corr_cluster.lef flow/spadefish_corr_floorplan.tcl $(PNR_COMMON) $(wildcard flow/spadefish_corr.func.sdc)
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(CLUSTER_DIR)/corr_cluster_final.lef $(CLUSTER_DIR)/corr_cluster_slow.lib flow/spadefish_corr_floorplan.tcl $(PNR_COMMON) $(wildcard flow/spadefish_corr.func.sdc)
 	$(call pnr_stage,spadefish_corr,flow/spadefish_corr_floorplan.tcl,$(TOP_DIR)/2_floorplan.log)
 
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/spadefish_corr_pdn.tcl $(PNR_COMMON)

@@ -80,18 +80,20 @@ proc read_platform {{vts {R L SL}}} {
   read_liberty $lib_dir/fakeram7_128x64.lib
 }
 
-# Read the cluster's abstract at the top
+# Read the cluster's views at the top: those of the routed block, or with
+# PNR_CLUSTER_VIEW=placed the early abstract of the placed block
 proc read_cluster_views {} {
   global repo_dir
   set cluster_dir $repo_dir/build/corr_cluster
   if {[info exists ::env(PNR_CLUSTER_DIR)] && $::env(PNR_CLUSTER_DIR) ne ""} {
     set cluster_dir $::env(PNR_CLUSTER_DIR)
   }
-  read_lef $cluster_dir/corr_cluster.lef
-  if {[file exists $cluster_dir/corr_cluster.lib]} {
+  if {[info exists ::env(PNR_CLUSTER_VIEW)] && $::env(PNR_CLUSTER_VIEW) eq "placed"} {
+    read_lef $cluster_dir/corr_cluster.lef
     read_liberty $cluster_dir/corr_cluster.lib
   } else {
-    puts "note: no timing view of corr_cluster in $cluster_dir, the clusters are untimed"
+    read_lef $cluster_dir/corr_cluster_final.lef
+    read_liberty $cluster_dir/corr_cluster_slow.lib
   }
 }
 

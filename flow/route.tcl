@@ -1,4 +1,4 @@
-# Global and detailed routing
+# Detailed routing of the globally routed and repaired layout
 
 source [file join [file dirname [info script]] pnr_common.tcl]
 set input $::env(STAGE_INPUT)
@@ -36,7 +36,6 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 
 proc report_slack {label} {
   foreach corner {slow fast} {
@@ -49,46 +48,10 @@ proc report_slack {label} {
   }
 }
 
-# Set the routing layers. Signals start on M2, because M1 holds the cells'
-# pins and rails. Clocks start on M4.
-if {$level eq "corr_cluster"} {
-  lassign $cluster_routing_layers bottom_layer top_layer
-} else {
-  lassign $bank_routing_layers bottom_layer top_layer
+# The routing layers and the global routes come with the database
+if {![grt::have_routes]} {
+  error "$input has no global routes"
 }
-set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
-
-# Route globally
-pin_access
-global_route -congestion_report_file $stage_dir/5_1_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_slack "after global route"
-puts "global route: [expr {[clock seconds] - $start}] s"
-
-# Repair on the global routes: slew and capacitance, then setup in the
-# functional mode, then hold with the test controls released. Each round is
-# legalized and its changed nets routed again.
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
-foreach name {scan_en test_mode} {
-  unset_case_analysis [get_ports $name]
-}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_timing.rpt
-check_placement -verbose
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_slack "after global route repair"
-write_db $stage_dir/5_1_grt.odb
-puts "global route and repair: [expr {[clock seconds] - $start}] s"
 
 # Route in detail
 detailed_route -output_drc $stage_dir/5_2_route_drc.rpt -output_maze $stage_dir/5_2_maze.log -verbose 1

@@ -44,7 +44,17 @@ close $channel
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF)
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {[grt::have_routes]} {
+  puts "note: no parasitics given, the view rests on global-route estimates"
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -global_routing
+} else {
+  puts "note: no parasitics given, the view rests on placement estimates"
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 foreach name {scan_en test_mode} {
   unset_case_analysis [get_ports $name]
 }
@@ -52,3 +62,31 @@ foreach name {scan_en test_mode} {
 # Write the timing view
 write_timing_model -library_name corr_cluster_$corner -cell_name corr_cluster $output
 report_clock_latency
+
+# Write the mean clock arrival at the registers beside it, which the top's
+# tree matches with the spine's registers
+sta::worst_slack -max
+set values {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+  if {[string match ICG* $cell] || $cell in [list $sample_master $context_master]} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match {* ^ (clock prop)*} [$path tag]]} {
+      lappend values [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+}
+if {[llength $values] == 0} {
+  error "no register clock arrivals found"
+}
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set channel [open [file rootname $output].latency w]
+puts $channel [format %.1f $mean]
+close $channel
+puts [format "mean register clock arrival %.1f ps over %d registers" $mean [llength $values]]

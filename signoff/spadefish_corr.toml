@@ -43,7 +43,7 @@ model = ["sim/fakeram_256x64.v"]
 # Hardened cluster
 [[macro]]
 name = "corr_cluster"
-lef = "build/corr_cluster/corr_cluster.lef"
+lef = "build/corr_cluster/corr_cluster_final.lef"
 gds = "build/corr_cluster/6_final.gds"
 lib = { slow = "$cluster_slow", typical = "$cluster_typical", fast = "$cluster_fast" }
 

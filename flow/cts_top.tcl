@@ -1,0 +1,504 @@
+# spadefish_corr clock tree
+
+source [file join [file dirname [info script]] pnr_common.tcl]
+set input $::env(STAGE_INPUT)
+set output $::env(STAGE_OUTPUT)
+set start [clock seconds]
+
+set cluster_dir $repo_dir/build/corr_cluster
+if {[info exists ::env(PNR_CLUSTER_DIR)] && $::env(PNR_CLUSTER_DIR) ne ""} {
+  set cluster_dir $::env(PNR_CLUSTER_DIR)
+}
+
+# Read the cells and the cluster's views at the slow and the fast corner,
+# then the layout
+set vts [database_vts $input]
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt $vts {
+    set tag [dict get {R RVT L LVT SL SLVT} $vt]
+    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${tag}_${process}_nldm_*.lib*] {
+      if {![string match *FAKE* $file] && ![string match *_250407.* $file]} {
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+  read_liberty -corner $corner $cluster_dir/corr_cluster_$corner.lib
+}
+read_db $input
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $label $corner \
+      [sta::worst_slack -scene $corner -max] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::worst_slack -scene $corner -min] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# Late arrival of the rising clock at a pin, at one corner, in ps, as last
+# timed
+proc arrival {pin {corner slow}} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
+      set found [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tree_buffer BUFx12_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+
+# Take the cluster clock pins off the clock net. They are hung on the
+# trunk's taps, and the tree builder balances the spine's registers alone.
+set clk_net [[$block findBTerm clk] getNet]
+set cluster_pins {}
+foreach iterm [$clk_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "corr_cluster"} {
+    lappend cluster_pins $iterm
+  }
+}
+foreach iterm $cluster_pins {
+  $iterm disconnect
+}
+puts "held [llength $cluster_pins] cluster clock pins"
+if {[llength $cluster_pins] != 8} {
+  error "the clock net reaches [llength $cluster_pins] cluster clock pins, not 8"
+}
+
+# Place a buffer near a point, in um, and join it between two nets
+proc add_buffer {name master x y input_net output_net} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $inst
+}
+
+proc add_net {name} {
+  global block
+  return [odb::dbNet_create $block $name]
+}
+
+# Build a run of trunk buffers from a net to a point, at most 180 um apart,
+# and return the net of the last
+proc add_run {prefix input_net x0 x1 y} {
+  global trunk_buffer
+  set stages [expr {max(1, int(ceil(abs($x1 - $x0) / 180.0)))}]
+  set net $input_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+    set next [add_net ${prefix}_$stage]
+    add_buffer ${prefix}_buf$stage $trunk_buffer $x $y $net $next
+    set net $next
+  }
+  return $net
+}
+
+# Trunk: from the clk pin to the middle of the taps, then both ways along the
+# spine, splitting once more into a tap at each column. Each tap drives the
+# clock pins of the two clusters of its column and the root of that
+# column's spine tree.
+lassign [spine_extent] spine_bottom spine_top
+set spine_y [expr {($spine_bottom + $spine_top) / 2.0}]
+set die_width [dbu_um [[$block getDieArea] xMax]]
+set columns {}
+foreach iterm $cluster_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend columns [format %.3f [dbu_um $x]] $iterm
+}
+set tap_xs [lsort -real [dict keys $columns]]
+if {[llength $tap_xs] != 4} {
+  error "expected the cluster clock pins in 4 columns, found [llength $tap_xs]"
+}
+lassign $tap_xs tap0 tap1 tap2 tap3
+set middle [expr {($tap0 + $tap3) / 2.0}]
+set west [expr {($tap0 + $tap1) / 2.0}]
+set east [expr {($tap2 + $tap3) / 2.0}]
+set root_x [expr {$die_width - 10.0}]
+
+set root_net [add_net clk_trunk_root]
+add_buffer clk_trunk_root_buf $trunk_buffer $root_x $spine_y $clk_net $root_net
+set middle_net [add_run clk_trunk_in $root_net $root_x $middle $spine_y]
+set west_net [add_run clk_trunk_west $middle_net $middle $west $spine_y]
+set east_net [add_run clk_trunk_east $middle_net $middle $east $spine_y]
+set tap_nets {}
+set column 0
+foreach {branch_net branch_x taps} [list $west_net $west [list $tap0 $tap1] $east_net $east [list $tap2 $tap3]] {
+  foreach tap_x $taps {
+    set tap_net [add_run clk_tap$column $branch_net $branch_x $tap_x $spine_y]
+    foreach iterm [dict get $columns $tap_x] {
+      $iterm connect $tap_net
+    }
+    lappend tap_nets $tap_net
+    incr column
+  }
+}
+
+# Give each column's spine registers and clock gates a root of their own
+# beside the tap, taking each clock pin to the nearest column
+set spine_nets {}
+set spine_roots {}
+for {set column 0} {$column < 4} {incr column} {
+  set net [add_net clk_spine$column]
+  lappend spine_roots [add_buffer clk_spine${column}_buf $tree_buffer [lindex $tap_xs $column] \
+    [expr {$spine_y + 1.0}] [lindex $tap_nets $column] $net]
+  lappend spine_nets $net
+}
+set spine_loads {}
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_trunk_root_buf"} {
+    lappend spine_loads $iterm
+  }
+}
+foreach iterm $spine_loads {
+  lassign [$iterm getAvgXY] found x y
+  set x [dbu_um $x]
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $tap_xs $column]) < abs($x - [lindex $tap_xs $nearest])} {
+      set nearest $column
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $spine_nets $nearest]
+}
+puts "spine roots: [llength $spine_loads] clock pins in 4 columns"
+
+# Build the trees below the column roots, below every clock gate and from
+# the smp_clk pin. The trunk above them is left as drawn.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set smp_net [[$block findBTerm smp_clk] getNet]
+set build_nets [concat $spine_nets $gated_nets [list $smp_net]]
+set names {}
+foreach net $build_nets {
+  lappend names [$net getName]
+}
+clock_tree_synthesis -clk_nets $names -root_buf $tree_buffer -buf_list $tree_buffer \
+  -sink_clustering_enable -repair_clock_nets
+estimate_parasitics -placement
+puts "trees: [llength $build_nets] nets built, [llength $gated_nets] behind clock gates"
+
+# Nets of a column's ungated tree, reached from its root through tree
+# buffers alone
+proc tree_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set out [[[$iterm getInst] getFirstOutput] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_arrival {net} {
+  return [arrival [sta_pin [$net getFirstOutput]]]
+}
+
+proc distance {iterm net} {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    lassign [$other getAvgXY] found other_x other_y
+    set length [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $length < $nearest} {
+      set nearest $length
+    }
+  }
+  return $nearest
+}
+
+# Registers of a net's tree, through buffers and clock gates
+proc tree_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set out [[[$iterm getInst] getFirstOutput] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[tree_registers $out]
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {iterms} {
+  set values {}
+  foreach iterm $iterms {
+    set value [arrival [sta_pin $iterm]]
+    if {$value ne ""} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [mean $values]
+}
+
+# Hang each clock gate where its registers see the clock with the column's
+# ungated registers: move its clock pin up or down the column's tree to the
+# net whose arrival plus the gate's own latency is nearest the column mean.
+# Nets more than 40 um away are not used.
+sta::worst_slack -max
+set reach [um 40.0]
+set moved 0
+for {set column 0} {$column < 4} {incr column} {
+  set nets [tree_nets [lindex $spine_nets $column]]
+  set ungated {}
+  set gates {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates $iterm
+      } elseif {![string match BUF* $master]} {
+        lappend ungated $iterm
+      }
+    }
+  }
+  if {[llength $ungated] == 0} {
+    continue
+  }
+  set column_mean [mean_arrival $ungated]
+  set net_arrivals {}
+  foreach net $nets {
+    lappend net_arrivals [list $net [net_arrival $net]]
+  }
+  foreach pin $gates {
+    set registers [tree_registers [[[$pin getInst] findITerm GCLK] getNet]]
+    set gate_mean [mean_arrival $registers]
+    if {$gate_mean eq ""} {
+      continue
+    }
+    set target [expr {$column_mean - ($gate_mean - [arrival [sta_pin $pin]])}]
+    set best ""
+    foreach entry $net_arrivals {
+      lassign $entry net value
+      if {[distance $pin $net] > $reach} {
+        continue
+      }
+      set error [expr {abs($value - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne "" && $best ne [$pin getNet]} {
+      $pin disconnect
+      $pin connect $best
+      incr moved
+    }
+  }
+}
+estimate_parasitics -placement
+puts "clock gates moved: $moved"
+
+# Delay each column's spine tree to match its clusters: the spine's
+# registers should see the clock when the clusters' own registers do, at
+# the tap's arrival plus the cluster's mean register arrival, which the
+# cluster's view writes beside itself. The delay buffers go between the tap
+# and the column root, one at a time at first to measure a stage.
+proc cluster_latency {corner} {
+  global cluster_dir
+  set channel [open $cluster_dir/corr_cluster_$corner.latency]
+  set value [string trim [read $channel]]
+  close $channel
+  return $value
+}
+
+proc column_registers {column} {
+  global spine_nets
+  set found {}
+  foreach iterm [tree_registers [lindex $spine_nets $column]] {
+    lappend found $iterm
+  }
+  return $found
+}
+
+proc set_delay {column count} {
+  global block delay_buffer tap_nets spine_roots tap_xs spine_y
+  set root [lindex $spine_roots $column]
+  set old_insts {}
+  set old_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match clk_spine${column}_delay*_buf [$inst getName]]} {
+      lappend old_insts $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clk_spine${column}_delay* [$net getName]]} {
+      lappend old_nets $net
+    }
+  }
+  foreach inst $old_insts {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $old_nets {
+    odb::dbNet_destroy $net
+  }
+  set input [$root findITerm A]
+  $input disconnect
+  set net [lindex $tap_nets $column]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set next [add_net clk_spine${column}_delay$stage]
+    add_buffer clk_spine${column}_delay${stage}_buf $delay_buffer \
+      [expr {[lindex $tap_xs $column] - 1.0 - 0.6 * $stage}] [expr {$spine_y - 1.0}] $net $next
+    set net $next
+  }
+  $input connect $net
+}
+
+proc column_error {column} {
+  global columns tap_xs
+  sta::worst_slack -max
+  set target [expr {[mean_arrival [dict get $columns [lindex $tap_xs $column]]] + [cluster_latency slow]}]
+  return [expr {$target - [mean_arrival [column_registers $column]]}]
+}
+
+set errors {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend errors [column_error $column]
+}
+for {set column 0} {$column < 4} {incr column} {
+  set_delay $column 1
+}
+estimate_parasitics -placement
+set counts {}
+for {set column 0} {$column < 4} {incr column} {
+  set step [expr {max(5.0, [lindex $errors $column] - [column_error $column])}]
+  lappend counts [expr {max(0, 1 + int(round([column_error $column] / $step)))}]
+  dict set steps $column $step
+}
+for {set round 0} {$round < 4} {incr round} {
+  for {set column 0} {$column < 4} {incr column} {
+    set_delay $column [lindex $counts $column]
+  }
+  estimate_parasitics -placement
+  set done 1
+  for {set column 0} {$column < 4} {incr column} {
+    set error [column_error $column]
+    set step [dict get $steps $column]
+    puts [format "column %d: %d delay buffers, spine registers %.1f ps from the clusters'" $column [lindex $counts $column] [expr {-$error}]]
+    if {abs($error) >= 0.6 * $step} {
+      lset counts $column [expr {max(0, [lindex $counts $column] + int(round($error / $step)))}]
+      set done 0
+    }
+  }
+  if {$done} {
+    break
+  }
+}
+if {!$done} {
+  for {set column 0} {$column < 4} {incr column} {
+    set_delay $column [lindex $counts $column]
+  }
+  estimate_parasitics -placement
+}
+puts "tree: [expr {[clock seconds] - $start}] s"
+if {[info exists ::env(CTS_STOP_AFTER_TREE)] && $::env(CTS_STOP_AFTER_TREE) ne ""} {
+  write_db [file rootname $output]_tree.odb
+  exit
+}
+
+# Set the port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack -max
+foreach corner {slow fast} {
+  set values {}
+  foreach iterm $cluster_pins {
+    lappend values [arrival [sta_pin $iterm] $corner]
+  }
+  set spine_values {}
+  for {set column 0} {$column < 4} {incr column} {
+    foreach iterm [column_registers $column] {
+      lappend spine_values [arrival [sta_pin $iterm] $corner]
+    }
+  }
+  puts [format "%s: cluster clock pins %.1f to %.1f ps, cluster registers about %.1f ps, spine registers %.1f ps mean (%.1f to %.1f)" \
+    $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[mean $values] + [cluster_latency $corner]}] [mean $spine_values] \
+    [tcl::mathfunc::min {*}$spine_values] [tcl::mathfunc::max {*}$spine_values]]
+}
+report_slack "after tree"
+
+# Legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup in the functional mode at both corners
+repair_timing -setup -setup_margin 5
+report_slack "after setup repair"
+
+# Repair hold with the test controls released, so that the shift paths get
+# hold repair too
+foreach name {scan_en test_mode} {
+  unset_case_analysis [get_ports $name]
+}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+# Report in the functional mode
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_slack "after repair"
+
+report_utilization "after tree"
+puts "cts: [expr {[clock seconds] - $start}] s"
+write_db $output
