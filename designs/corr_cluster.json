@@ -55,7 +55,9 @@
       "+test=credits",
       "+test=start",
       "+test=handover",
-      "+test=ahead"
+      "+test=ahead",
+      "+test=schedule",
+      "+test=drain"
     ]
   },
   "spec": "doc/spec.rst",

@@ -61,6 +61,7 @@ class Op:
     GROUP = 0x37
     LEAD = 0x38
     REQUIRE_SLOT = 0x39
+    FOLLOW = 0x3A
 
 
 class Kind:

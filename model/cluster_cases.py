@@ -169,6 +169,10 @@ class ClusterScenario:
         """The slot must have `count` records matched by now."""
         self.cases.op(Op.REQUIRE_SLOT, slot | (count << 8))
 
+    def follow(self, slot, before, count=1):
+        """The slot's first record must come after `count` records of slot `before`."""
+        self.cases.op(Op.FOLLOW, slot | (before << 8) | (count << 16))
+
     # Model side
 
     def random_context(self, index, length, still=False, count=0, accumulators=None):
@@ -998,4 +1002,184 @@ def ahead(table, seed=1, behind=40, ahead_slots=5, length=1024, pace=96):
     sc.wait_cycles(2000)
     for slot, records, index, number in expected:
         sc.close(slot)
+    return sc.finish()
+
+
+# Wait after two configurations and start commands that sends a restart marker to the cluster in
+# the cycle of the second start command. A marker before it would let that slot run.
+MARKER_SWEEP_FIRST = 21
+
+
+def schedule(table, seed=1, trials=4):
+    """Slots taken round robin, stop commands to slots waiting in each lane's shadow, and a restart
+    marker swept over the start of two slots.
+
+    Every slot needs two visits of 1,024 samples to its first dump, so the first dumps come in the
+    order of the second round of reads. A scheduler that took the lowest slot, or skipped one, would
+    read a slot whose first visit has ended again ahead of the slots after it.
+    """
+    sc = ClusterScenario("cluster_schedule_%d" % seed, table, seed, band=2)
+    rng = sc.rng
+    sc.phase(1)
+    sc.select_band()
+    sc.feed(500, pace=3)
+    sc.wait_feed()
+    point = 16 * sc.epoch.words
+
+    def behind(visits):
+        oldest = max(point - 7000, 0)
+        return point - 1024 * visits - int(rng.integers(0, point - 1024 * visits - oldest + 1))
+
+    # Every slot configured stopped, then started in ascending order on consecutive cycles
+    sc.phase(2)
+    for slot in range(128):
+        length = int(rng.choice([2048, 3000, 4096]))
+        ctx = sc.random_context(behind(2), length, count=length - 2048)
+        run = sc.slot_run(slot, ctx)
+        run.step()
+        sc.arm(sc.track(slot, run, flags=[0]))
+        sc.update_mode(slot, UPDATE_HOLD)
+        sc.configure(slot, ctx, start=False)
+        if slot > 0:
+            sc.follow(slot, slot - 1)
+    for slot in range(128):
+        sc.command(slot, True)
+    for slot in range(128):
+        sc.wait_slot(slot, 1)
+    for slot in range(128):
+        sc.command(slot, False)
+        sc.release_update(slot)
+        sc.close(slot, stopped=True)
+
+    # Two slots that wait in the shadows behind two long visits, stopped there; neither may run
+    # until it is started again
+    sc.phase(3)
+    for trial in range(trials):
+        busy = [8 * trial, 8 * trial + 1]
+        waiting = [8 * trial + 2, 8 * trial + 3]
+        contexts = {}
+        for slot in busy + waiting:
+            contexts[slot] = sc.random_context(behind(1), 1024)
+            if slot in busy:
+                run = sc.slot_run(slot, contexts[slot])
+                run.step()
+                sc.arm(sc.track(slot, run, flags=[0]))
+                sc.update_mode(slot, UPDATE_HOLD)
+            else:
+                sc.forbid(slot)
+            sc.configure(slot, contexts[slot], start=False)
+        sc.command(busy[0], True)
+        sc.command(busy[1], True)
+        sc.command(waiting[0], True, gap=40)
+        sc.command(waiting[1], True)
+        sc.command(waiting[0], False, gap=int(rng.integers(20, 150)))
+        sc.command(waiting[1], False)
+        for slot in busy:
+            sc.wait_slot(slot, 1)
+        sc.wait_cycles(600)
+        for slot in waiting:
+            run = sc.slot_run(slot, contexts[slot])
+            run.step()
+            sc.arm(sc.track(slot, run, flags=[0]))
+            sc.update_mode(slot, UPDATE_HOLD)
+            sc.command(slot, True)
+        for slot in waiting:
+            sc.wait_slot(slot, 1)
+        for slot in busy + waiting:
+            sc.command(slot, False)
+            sc.release_update(slot)
+            sc.close(slot, stopped=True)
+
+    # A restart marker swept over the start of two slots, from the second start command to their
+    # first four-sample cycles in lanes 0 and 1; neither may dump, whatever the cycle
+    sc.phase(4)
+    sc.wait_cycles(100)
+    for number, delay in enumerate(range(MARKER_SWEEP_FIRST, MARKER_SWEEP_FIRST + 40)):
+        pair = [64 + 2 * (number % 16), 65 + 2 * (number % 16)]
+        for slot in pair:
+            sc.forbid(slot)
+            sc.configure(slot, sc.random_context(behind(1), 1024), start=False)
+        sc.command(pair[0], True)
+        sc.command(pair[1], True)
+        sc.wait_cycles(delay)
+        sc.marker()
+        sc.feed(100, pace=3)
+        sc.wait_feed()
+        point = 16 * sc.epoch.words
+
+    # Every slot of the sweep runs again once started on the new samples
+    sc.phase(5)
+    slots = range(64, 96)
+    for slot in slots:
+        ctx = sc.random_context(behind(1), 1024)
+        run = sc.slot_run(slot, ctx)
+        run.step()
+        sc.arm(sc.track(slot, run, flags=[0]))
+        sc.update_mode(slot, UPDATE_HOLD)
+        sc.configure(slot, ctx)
+    for slot in slots:
+        sc.wait_slot(slot, 1)
+    for slot in slots:
+        sc.command(slot, False)
+        sc.release_update(slot)
+        sc.close(slot, stopped=True)
+    return sc.finish()
+
+
+# Cycles from the second start command of a pair to the first cycle after lane 0's last four-sample
+# cycle of a 16-sample visit; lane 1 starts 4 cycles later
+FIRST_DRAIN_GAP = 17
+
+
+def drain(table, seed=1):
+    """A configuration write to every slot in each lane after the last cycle of a visit that ends
+    the integration, and before the lane reports its dump.
+
+    Each pair of slots is started on consecutive cycles, so the first takes lane 0 and the second
+    lane 1, and each pair shifts by one slot, so every slot runs once in each lane. The first visit
+    is 16 samples long and ends the integration. The write gives part 3 a count 16 samples short of
+    the length, so the next record comes soon, and it must show the update of the first dump
+    discarded. Each write goes in one of the four cycles from the lane's last four-sample cycle to
+    the cycle before its dump report, and the pairs use every offset in both lanes.
+    """
+    sc = ClusterScenario("cluster_drain_%d" % seed, table, seed, band=0)
+    rng = sc.rng
+    sc.phase(1)
+    sc.select_band()
+    sc.feed(500, pace=3)
+    sc.wait_feed()
+    point = 16 * sc.epoch.words
+
+    def short_acc():
+        return [int(rng.integers(-30000, 30000)) for _ in range(10)]
+
+    sc.phase(2)
+    for number in range(128):
+        pair = [number, (number + 1) % 128]
+        values = []
+        for slot in pair:
+            ctx = sc.random_context(point - 1100 - int(rng.integers(0, 5000)), 1024, count=1008,
+                                    accumulators=short_acc())
+            value = (m.make_acc_vector(short_acc(), 1008) >> 192) & ((1 << 64) - 1)
+            run = sc.slot_run(slot, ctx)
+            run.step(discard=True, before_update=lambda c, v=value: c.parts.__setitem__(3, v))
+            run.step()
+            sc.arm(sc.track(slot, run, Kind.DISCARD, flags=[0, 0]))
+            sc.configure(slot, ctx, start=False)
+            values.append(value)
+        sc.command(pair[0], True)
+        sc.command(pair[1], True)
+        first = FIRST_DRAIN_GAP + number % 4
+        second = FIRST_DRAIN_GAP + 4 + (number // 4) % 4
+        sc.write(pair[0], 3, values[0], gap=first)
+        sc.write(pair[1], 3, values[1], gap=second - first)
+        for slot in pair:
+            sc.wait_slot(slot, 2)
+
+        # Let the second updates land before the stops, so that both slots are idle for the next pair
+        sc.wait_cycles(40)
+        for slot in pair:
+            sc.command(slot, False)
+            sc.close(slot, stopped=True)
+    sc.require_kind(Kind.DISCARD, 128)
     return sc.finish()

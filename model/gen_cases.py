@@ -44,6 +44,8 @@ def cluster_runs(table):
     yield lambda: cluster_cases.start(table)
     yield lambda: cluster_cases.handover(table)
     yield lambda: cluster_cases.ahead(table)
+    yield lambda: cluster_cases.schedule(table)
+    yield lambda: cluster_cases.drain(table)
 
 
 def main():

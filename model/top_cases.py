@@ -488,6 +488,22 @@ def link(table, seed=1):
     return sc.cases
 
 
+def zero_dump_context(sc, cluster, position, length=1024):
+    """A slot context whose first dump, 4 samples after `position`, has every accumulator zero, so
+    that both discriminators divide by zero. Its own generator leaves the scenario's draws alone."""
+    rng = np.random.default_rng(position)
+    ctx = m.Context()
+    ctx.parts[4] = m.make_part4(int(rng.integers(0, 1 << 32)), int(rng.integers(0, 1 << 32)))
+    ctx.parts[5] = m.make_part5(int(rng.integers(1, 1024)), int(rng.integers(1, 1024)),
+                                int(rng.integers(0, 1023)), int(rng.integers(0, 16)), position)
+    ctx.parts[6] = m.make_part6(0, NOMINAL_CODE_RATE)
+    ctx.parts[7] = m.make_part7(0, NOMINAL_CODE_RATE)
+    ctx.parts[8] = m.make_part8(16, 48, 0, int(rng.integers(0, 1024)), 3, 1, 4, 2, length)
+    last = m.integrate(ctx, sc.stream, sc.bands[cluster], position, 4).accumulators()
+    ctx.set_acc_vector(m.make_acc_vector([-value for value in last], length - 4))
+    return ctx
+
+
 def race(table, seed=1, gain_rounds=10, phase_rounds=4, first=128, spacing=30, start_at=200):
     """Configuration writes racing a dump, and all eight clusters dumping together.
 
@@ -511,6 +527,17 @@ def race(table, seed=1, gain_rounds=10, phase_rounds=4, first=128, spacing=30, s
         for cluster in range(8):
             sc.start(cluster, slot, ctx, 1)
             together.append((cluster, slot))
+
+    # A dump of zero accumulators, whose update divides by zero twice
+    zero = (seed % 8, 8)
+    ctx = zero_dump_context(sc, zero[0], start_at - 100)
+    run = sc.slot_run(zero[0], zero[1], ctx)
+    run.step()
+    assert not any(m.make_context_from_record(run.records[0]).accumulators())
+    assert m.discriminators(run.records[0]) == (0, 0)
+    sc.arm(sc.track(zero[0], zero[1], run))
+    sc.config(zero[0], zero[1], {p: ctx.parts[p] for p in range(9)}, start=True, stop=True)
+    together.append(zero)
 
     # Part 8 writes swept over a dump: in the lane, queued, on the chain, in the engine, after the update
     sc.phase(3)

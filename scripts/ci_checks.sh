@@ -65,6 +65,13 @@ function_checks() {
   wait
 }
 
+# Coverage of the RTL by every bench run, one level per step
+coverage_checks() {
+  step coverage-cluster signoff run signoff/corr_cluster.toml --only coverage --out build/ci/corr_cluster-coverage &
+  step coverage-top signoff run signoff/spadefish_corr.toml --only coverage --out build/ci/spadefish_corr-coverage &
+  wait
+}
+
 # Check the placed cluster's constraints in one mode, and its layout with the
 # first
 placed_check() {
@@ -109,6 +116,7 @@ top_flow() {
 echo "CI of $(git rev-parse --short HEAD 2>/dev/null || echo 'this checkout')"
 if step tools tools; then
   function_checks &
+  coverage_checks &
   cluster_flow &
   top_flow &
   wait

@@ -410,6 +410,7 @@ module corr_cluster_tb;
     check_stopped(id, header_ns);
     if (e == epoch) check_fed(id, words[0][29:0]);
     if (lead_group[id] == 2 && lead_required > 0 && !lead_checked) check_lead(id);
+    if (follow_count[id] > 0) check_follow(id);
     rc = int'(words[0][43:40]);
     if (rc != epoch_rc[e] && !(epoch_ended[e] && rc == ((epoch_rc[e] + 1) % 16)))
       fail($sformatf("slot %0d: restart count %0d, expected %0d", id, rc, epoch_rc[e]));
@@ -452,6 +453,19 @@ module corr_cluster_tb;
     if (least < lead_required)
       fail($sformatf("slot %0d, behind the write point, had %0d records before the first record of a slot ahead, %0d required",
                      slowest, least, lead_required));
+  endfunction
+
+  // Slots whose first record must come after another slot's records, to check the order of reads
+  int follow_slot [0:127];
+  int follow_count [0:127];
+
+  function automatic void check_follow(int id);
+    int leader;
+    leader = follow_slot[id];
+    if (set_matched[leader] < follow_count[id])
+      fail($sformatf("slot %0d sent its first record after %0d records of slot %0d, %0d required", id,
+                     set_matched[leader], leader, follow_count[id]));
+    follow_count[id] = 0;
   endfunction
 
   // Resets
@@ -660,6 +674,11 @@ module corr_cluster_tb;
             fail($sformatf("slot %0d has %0d records, at least %0d expected by now", id, set_matched[id],
                            command[23:8]));
         end
+        OP_FOLLOW: begin
+          id = int'(command[6:0]);
+          follow_slot[id] = int'(command[14:8]);
+          follow_count[id] = int'(command[31:16]);
+        end
         OP_MARK: mark_all();
         OP_MEASURE: begin
           measuring = command[0];
@@ -710,6 +729,7 @@ module corr_cluster_tb;
       update_held[s] = 0;
       headers_seen[s] = 0;
       lead_group[s] = 0;
+      follow_count[s] = 0;
     end
     lead_required = 0;
     lead_checked = 0;

@@ -48,6 +48,7 @@ localparam int OP_RX_COUNT = 8'h36;
 localparam int OP_GROUP = 8'h37;
 localparam int OP_LEAD = 8'h38;
 localparam int OP_REQUIRE_SLOT = 8'h39;
+localparam int OP_FOLLOW = 8'h3A;
 
 localparam int KIND_EXACT = 0;
 localparam int KIND_BEFORE_DUMP = 1;
