@@ -188,12 +188,14 @@ rule whose counterexample ``make -C models faults`` shows.
        link's output budget: 296 ps after the ``clk`` pin in revision A,
        against about 360 ps estimated with a balanced tree.
      - high
-     - The navigation port registers take an early branch of the tree beside
-       the ``clk`` pin, outside the spine's balancing. The transfer between
-       them and the spine's registers is budgeted and timed, with a register
-       stage added where needed.
-     - Sign-off timing at placement and after the clock tree (not built
-       yet).
+     - Still open. The early branch was built: the trunk takes about 570 ps
+       at SS to the column taps, so the port registers would lead the
+       spine's by about 850 ps and leave the transmit path under 80 ps. The
+       port registers stay on the balanced tree, the link's budget holds
+       against the bank's mean register clock as the specification's limit
+       states, and the integration notes give the chip's tree the bank's
+       insertion delay to feed ``clk`` early by.
+     - Top clock tree, run cts-top-1; sign-off timing of the top.
    * - S4
      - A slot started at a future sample held its lane waiting for samples,
        and the other slots starved.

@@ -645,54 +645,49 @@ Clocking
 --------
 
 The top clock tree runs from the ``clk`` pin on the east edge to the middle
-of the spine, then both ways along it, with a tap at each column for the two
-cluster clock pins and that column's spine registers. The spine's registers
-are delayed to match the clusters' own insertion delay, which the top reads
-from the cluster's Liberty view.
+of the spine, then both ways along it, with a tap at each column. The trunk
+is built by script from BUFx16f buffers at most 180 um apart on the spine's
+centre line: a root beside the pin, three stages to the middle of the taps,
+two stages to each half's branch point and one to each tap. All four taps
+are the same number of stages and the same wire length from the pin. Each
+tap stands above its column's cluster clock pins and drives the two of them
+and that column's spine root.
 
-The navigation port registers take an early branch of the tree beside the
-``clk`` pin, outside the spine's balancing. The router's budget is 65% of the
-period, counted from the edge at the ``clk`` pin, which leaves the output path
-296 ps in revision A and 284 ps in revision B after the 3% uncertainty. A
-balanced tree would put the output registers' clock at about the clusters'
-insertion delay, and the estimate of the output arrival was then about
-360 ps. Because the tree is frozen for revision B, the branch is budgeted
-against 284 ps.
+Each column's spine registers and clock gates hang on a tree of their own
+below the column root, which the tree builder makes from BUFx12 buffers. A
+chain of BUFx4 buffers between the tap and the root delays the column's
+registers to the clusters' own: the column's ungated registers should see
+the clock at the tap's arrival plus the cluster's mean register arrival,
+which the cluster's timing view states beside itself (a ``.latency`` file
+a corner). The script sets the chain's length at SS, one to five buffers,
+and reports what is left over. Every clock gate in the spine takes the
+strongest LVT ICG, because the smallest took 180 ps to drive its gated
+tree. The gated branches lag the free ones by about 100 ps at SS; hold
+repair takes up the difference, since moving the gates up the column tree
+loaded its upper nets and made hold worse. ``smp_clk`` gets its own tree
+from its pin.
 
-.. list-table:: Navigation output budget from the ``clk`` pin
+.. list-table:: Top clock tree at SS after the tree, before repair (placement parasitics, cluster views from global routes)
    :header-rows: 1
 
-   * - Part
-     - Budget (ps)
-   * - Clock latency of the early branch
-     - 100
-   * - Clock to output of the port register
-     - 60
-   * - Port register to pin, at most 20 um
-     - 60
-   * - Margin in revision B
-     - 64
-   * - Total, revision B
-     - 284
+   * - Point
+     - Arrival (ps)
+   * - Cluster clock pins
+     - 570 to 573
+   * - Cluster registers (pin plus the cluster's mean)
+     - 881
+   * - Spine registers
+     - 919 mean, 768 to 978
 
-The inputs gain the branch latency, so their path to the port register has
-at least 296 ps in revision A less the register's setup time. Their hold
-needs about the branch latency plus 8 ps of delay from the pin, which the
-hold buffers add.
-
-The transfers between the navigation port registers and the spine's
-registers cross the difference in clock latency. From a port register to the
-spine the late capture helps setup and costs hold. From the spine to an
-output port register the early capture costs setup by the clusters'
-insertion delay less the branch latency. Both transfers are budgeted and
-timed, and a register stage on the early branch is added where a path does
-not fit.
-
-Sign-off counts port budgets from the mean clock arrival at the top's own
-registers, and asks that port registers lie near that mean. The navigation
-port registers are therefore declared in the top's sign-off configuration as
-registers clocked apart for pin timing, and their port delays are written
-against the ``clk`` pin.
+The navigation port registers stay on the balanced tree. An early branch
+beside the ``clk`` pin, as first planned, was built and measured: the
+trunk alone takes about 570 ps at SS to the taps, so the port registers
+would have led the spine's registers by about 850 ps, leaving the transmit
+path from the spine to the port registers under 80 ps of the 925.9 ps
+period. The link's budget therefore holds against the bank's mean register
+clock, as the specification's limit states, and the chip's clock tree must
+deliver the bank's ``clk`` pin early by the bank's insertion delay, which
+the integration notes give.
 
 The cluster ports are budgeted 60% of the period outside the cluster and 40%
 inside (555 and 370 ps in revision A, 533 and 356 ps in revision B), and

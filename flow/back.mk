@@ -23,7 +23,7 @@ grt: grt-cluster grt-top
 route: route-cluster route-top
 finish: finish-cluster finish-top
 gds: gds-cluster gds-top
-views: views-cluster
+views: views-cluster views-top
 clock-report: clock-report-cluster clock-report-top
 
 cts-cluster: $(BACK_CLUSTER_DIR)/4_cts.odb
@@ -99,6 +99,21 @@ $(BACK_CLUSTER_DIR)/corr_cluster_final.lef: $(BACK_CLUSTER_DIR)/6_final.odb flow
 	PNR_LEVEL=corr_cluster STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  $(BACK_OPENROAD) flow/views.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
 
+# Hand-off views of the bank, one corner a session
+TOP_VIEWS := $(foreach corner,$(CORNERS),$(BACK_TOP_DIR)/spadefish_corr_$(corner).lib) \
+  $(BACK_TOP_DIR)/spadefish_corr_final.lef
+.PHONY: views-top
+views-top: $(TOP_VIEWS)
+
+$(BACK_TOP_DIR)/spadefish_corr_%.lib: $(BACK_TOP_DIR)/6_final.odb flow/views.tcl flow/spadefish_corr.func.sdc $(CLUSTER_VIEWS)
+	PNR_LEVEL=spadefish_corr PNR_CLUSTER_DIR=$(BACK_CLUSTER_DIR) STAGE_INPUT=$< STAGE_OUTPUT=$@ VIEW_CORNER=$* \
+	  VIEW_SPEF=$(BACK_TOP_DIR)/6_final.spef \
+	  $(BACK_OPENROAD) flow/views.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+$(BACK_TOP_DIR)/spadefish_corr_final.lef: $(BACK_TOP_DIR)/6_final.odb flow/views.tcl
+	PNR_LEVEL=spadefish_corr STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  $(BACK_OPENROAD) flow/views.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
 # Clock insertion, skew and slew on the final layout, in both modes
 $(BACK_CLUSTER_DIR)/clock_report.txt $(BACK_TOP_DIR)/clock_report.txt: %/clock_report.txt: %/6_final.odb scripts/clock_report.tcl
 	@rm -f $@.part
@@ -111,3 +126,11 @@ $(BACK_CLUSTER_DIR)/clock_report.txt $(BACK_TOP_DIR)/clock_report.txt: %/clock_r
 	done
 	mv $@.part $@
 	@cat $@
+
+# Chip feed points on the top's supply straps, for the sign-off's drop
+# analysis. The file is committed with its generator.
+.PHONY: power-sources
+power-sources: signoff/spadefish_corr.power.toml
+
+signoff/spadefish_corr.power.toml: $(TOP_DIR)/2_pdn.odb scripts/power_sources.tcl
+	SOURCES_INPUT=$< SOURCES_OUTPUT=$@ PNR_LEVEL=spadefish_corr $(BACK_OPENROAD) scripts/power_sources.tcl

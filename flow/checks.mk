@@ -21,3 +21,13 @@ check-code-nco:
 # No unknown control output after reset, in Icarus
 check-reset-x:
 	scripts/check_reset_x.sh
+
+# Floorplan and scan targets on the routed levels
+.PHONY: check-floorplan-final check-floorplan-final-cluster check-floorplan-final-top
+check-floorplan-final: check-floorplan-final-cluster check-floorplan-final-top
+
+check-floorplan-final-cluster check-floorplan-final-top: check-floorplan-final-%:
+	@level=$(if $(filter cluster,$*),corr_cluster,spadefish_corr); \
+	  CHECK_ODB=build/$$level/6_final.odb CHECK_STAGE=final PNR_LEVEL=$$level \
+	  openroad -threads 4 -no_init -no_splash -exit scripts/check_floorplan.tcl > build/$$level/check_floorplan_final.log 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL\|^note:\|^check_floorplan\|^Error' build/$$level/check_floorplan_final.log; exit $$status

@@ -191,10 +191,17 @@ foreach iterm $spine_loads {
 puts "spine roots: [llength $spine_loads] clock pins in 4 columns"
 
 # Build the trees below the column roots, below every clock gate and from
-# the smp_clk pin. The trunk above them is left as drawn.
+# the smp_clk pin. The trunk above them is left as drawn. Synthesis gives
+# every gate the smallest ICG, which took 180 ps to drive its gated tree, so
+# each gate takes the strongest LVT ICG. The gated branches are not
+# balanced against the free ones: moving the gates up the column tree made
+# hold worse (-53 ns against -17 ns before repair), because the moved gates
+# loaded the upper nets, so hold repair takes up the difference.
+set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
@@ -228,26 +235,6 @@ proc tree_nets {root} {
     }
   }
   return $nets
-}
-
-proc net_arrival {net} {
-  return [arrival [sta_pin [$net getFirstOutput]]]
-}
-
-proc distance {iterm net} {
-  lassign [$iterm getAvgXY] found x y
-  set nearest ""
-  foreach other [$net getITerms] {
-    if {$other eq $iterm} {
-      continue
-    }
-    lassign [$other getAvgXY] found other_x other_y
-    set length [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$nearest eq "" || $length < $nearest} {
-      set nearest $length
-    }
-  }
-  return $nearest
 }
 
 # Registers of a net's tree, through buffers and clock gates
@@ -284,67 +271,6 @@ proc mean_arrival {iterms} {
   return [mean $values]
 }
 
-# Hang each clock gate where its registers see the clock with the column's
-# ungated registers: move its clock pin up or down the column's tree to the
-# net whose arrival plus the gate's own latency is nearest the column mean.
-# Nets more than 40 um away are not used.
-sta::worst_slack -max
-set reach [um 40.0]
-set moved 0
-for {set column 0} {$column < 4} {incr column} {
-  set nets [tree_nets [lindex $spine_nets $column]]
-  set ungated {}
-  set gates {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend gates $iterm
-      } elseif {![string match BUF* $master]} {
-        lappend ungated $iterm
-      }
-    }
-  }
-  if {[llength $ungated] == 0} {
-    continue
-  }
-  set column_mean [mean_arrival $ungated]
-  set net_arrivals {}
-  foreach net $nets {
-    lappend net_arrivals [list $net [net_arrival $net]]
-  }
-  foreach pin $gates {
-    set registers [tree_registers [[[$pin getInst] findITerm GCLK] getNet]]
-    set gate_mean [mean_arrival $registers]
-    if {$gate_mean eq ""} {
-      continue
-    }
-    set target [expr {$column_mean - ($gate_mean - [arrival [sta_pin $pin]])}]
-    set best ""
-    foreach entry $net_arrivals {
-      lassign $entry net value
-      if {[distance $pin $net] > $reach} {
-        continue
-      }
-      set error [expr {abs($value - $target)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best ne "" && $best ne [$pin getNet]} {
-      $pin disconnect
-      $pin connect $best
-      incr moved
-    }
-  }
-}
-estimate_parasitics -placement
-puts "clock gates moved: $moved"
-
 # Delay each column's spine tree to match its clusters: the spine's
 # registers should see the clock when the clusters' own registers do, at
 # the tap's arrival plus the cluster's mean register arrival, which the
@@ -360,9 +286,22 @@ proc cluster_latency {corner} {
 
 proc column_registers {column} {
   global spine_nets
+  return [tree_registers [lindex $spine_nets $column]]
+}
+
+proc column_ungated {column} {
+  global spine_nets
   set found {}
-  foreach iterm [tree_registers [lindex $spine_nets $column]] {
-    lappend found $iterm
+  foreach net [tree_nets [lindex $spine_nets $column]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match ICG* $master]} {
+        lappend found $iterm
+      }
+    }
   }
   return $found
 }
@@ -404,7 +343,7 @@ proc column_error {column} {
   global columns tap_xs
   sta::worst_slack -max
   set target [expr {[mean_arrival [dict get $columns [lindex $tap_xs $column]]] + [cluster_latency slow]}]
-  return [expr {$target - [mean_arrival [column_registers $column]]}]
+  return [expr {$target - [mean_arrival [column_ungated $column]]}]
 }
 
 set errors {}
@@ -430,7 +369,7 @@ for {set round 0} {$round < 4} {incr round} {
   for {set column 0} {$column < 4} {incr column} {
     set error [column_error $column]
     set step [dict get $steps $column]
-    puts [format "column %d: %d delay buffers, spine registers %.1f ps from the clusters'" $column [lindex $counts $column] [expr {-$error}]]
+    puts [format "column %d: %d delay buffers, ungated spine registers %.1f ps from the clusters'" $column [lindex $counts $column] [expr {-$error}]]
     if {abs($error) >= 0.6 * $step} {
       lset counts $column [expr {max(0, [lindex $counts $column] + int(round($error / $step)))}]
       set done 0

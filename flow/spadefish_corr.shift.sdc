@@ -44,8 +44,10 @@ set_input_delay {*}$sample -min 0 $sample_inputs
 set_output_delay {*}$sample -max 4000 [get_ports {scan_out[37]}]
 set_output_delay {*}$sample -min 0 [get_ports {scan_out[37]}]
 
-# Bound the sample domain's paths into the core and drop their hold checks,
-# as in functional mode. The shift clocks are not taken as one source, and no
-# scan chain crosses between them.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk]
+# Bound the sample domain's register paths into the core and drop their
+# hold checks, as in functional mode. The shift clocks are not taken as one
+# source, and no scan chain crosses between them. The bound starts at the
+# registers: smp_rst_n, which test_mode takes past its synchronizer, keeps
+# its 40% input budget and the shift period.
+set_max_delay 800 -ignore_clock_latency -from [all_registers -clock smp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk]

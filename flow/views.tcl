@@ -1,4 +1,4 @@
-# corr_cluster views for the top
+# Hand-off views of a level
 
 source [file join [file dirname [info script]] pnr_common.tcl]
 set input $::env(STAGE_INPUT)
@@ -25,6 +25,13 @@ foreach vt [database_vts $input] {
 }
 read_liberty $platform_dir/lib/NLDM/$sample_master.lib
 read_liberty $platform_dir/lib/NLDM/$context_master.lib
+if {$level eq "spadefish_corr"} {
+  set cluster_dir $repo_dir/build/corr_cluster
+  if {[info exists ::env(PNR_CLUSTER_DIR)] && $::env(PNR_CLUSTER_DIR) ne ""} {
+    set cluster_dir $::env(PNR_CLUSTER_DIR)
+  }
+  read_liberty $cluster_dir/corr_cluster_$corner.lib
+}
 read_db $input
 
 # Read the constraints without the driving cells, which write_timing_model
@@ -60,7 +67,7 @@ foreach name {scan_en test_mode} {
 }
 
 # Write the timing view
-write_timing_model -library_name corr_cluster_$corner -cell_name corr_cluster $output
+write_timing_model -library_name ${level}_$corner -cell_name $level $output
 report_clock_latency
 
 # Write the mean clock arrival at the registers beside it, which the top's
@@ -69,7 +76,7 @@ sta::worst_slack -max
 set values {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-  if {[string match ICG* $cell] || $cell in [list $sample_master $context_master]} {
+  if {[string match ICG* $cell] || $cell in [list $sample_master $context_master corr_cluster]} {
     continue
   }
   set vertex [lindex [$pin vertices] 0]

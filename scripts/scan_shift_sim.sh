@@ -107,9 +107,35 @@ done
 yosys -q -l "$work/cells.log" -p "$read_libs write_verilog -noattr $work/cells.v" > /dev/null \
   || fail "yosys could not write the cell models, see $work/cells.log"
 
-# Give physical cells without pins an empty model; any other cell without a
-# model stops the run
+# Copy the netlists without the cells that have no pins. A final netlist
+# holds several hundred thousand taps and fillers, which have no model and
+# would only slow the build.
+copies=()
+for index in "${!netlists[@]}"; do
+  copy=$work/netlist$index.v
+  dropped=$(awk -v copy="$copy" '
+    /^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ *\(\);$/ { dropped++; next }
+    { print > copy }
+    END { print dropped + 0 }
+  ' "${netlists[$index]}") || fail "could not copy ${netlists[$index]}"
+  echo "scan shift: $dropped cells without pins left out of ${netlists[$index]}"
+  copies+=("$copy")
+done
+
+# Model every clock gate of the kit on ICGx1_ASAP7_75t_R, since they differ
+# only in drive and threshold voltage. Repair after the tree resizes gates,
+# and Liberty gives them no function.
 models=("$work/cells.v" "$repo/sim/ICGx1_ASAP7_75t_R.v" "$repo/sim/fakeram7_128x64.v" "$repo/sim/fakeram_256x64.v")
+: > "$work/clock_gates.v"
+for gate in $(awk '$1 ~ /^ICGx[0-9A-Za-z]+_ASAP7_75t_(R|L|SL)$/ { print $1 }' "${copies[@]}" | sort -u); do
+  if [ "$gate" != ICGx1_ASAP7_75t_R ]; then
+    sed "s/ICGx1_ASAP7_75t_R/$gate/g" "$repo/sim/ICGx1_ASAP7_75t_R.v" >> "$work/clock_gates.v"
+    echo "scan shift: $gate takes the model of ICGx1_ASAP7_75t_R"
+  fi
+done
+models+=("$work/clock_gates.v")
+
+# Stop on any cell without a model
 awk '
   FNR == 1 { file++ }
   /^module / { name = $2; sub(/[(;].*/, "", name); defined[name] = 1; next }
@@ -117,24 +143,19 @@ awk '
     cell = $1
     if (cell == "module" || cell == "input" || cell == "output" || cell == "wire" || cell == "assign") next
     used[cell] = 1
-    if ($0 !~ /\(\);/) connected[cell] = 1
   }
   END {
     for (cell in used) {
-      if (cell in defined) continue
-      if (cell in connected) { print "FAIL no model for " cell; bad = 1; continue }
-      print "module " cell ";" > stubs
-      print "endmodule" > stubs
+      if (!(cell in defined)) { print "FAIL no model for " cell; bad = 1 }
     }
     exit bad
   }
-' models=${#models[@]} stubs="$work/stubs.v" "${models[@]}" "${netlists[@]}" || exit 1
-touch "$work/stubs.v"
+' models=${#models[@]} "${models[@]}" "${copies[@]}" || exit 1
 
 # Compile and shift. Verilator builds at -O0, which saves more build time
 # than it costs in the run.
 simulator=${SCAN_SIMULATOR:-verilator}
-sources=("$repo/tests/scan/scan_shift_tb.v" "$repo/tests/scan/${level}_scan_dut.v" "${netlists[@]}" "${models[@]}" "$work/stubs.v")
+sources=("$repo/tests/scan/scan_shift_tb.v" "$repo/tests/scan/${level}_scan_dut.v" "${copies[@]}" "${models[@]}")
 start=$(date +%s)
 case $simulator in
   verilator)

@@ -1,5 +1,5 @@
 # spadefish_corr sign-off configuration
-include = "signoff/spadefish_corr.limits.toml"
+include = ["signoff/spadefish_corr.limits.toml", "signoff/spadefish_corr.power.toml"]
 design = "design.json"
 
 # Timing views of the routed cluster. An early run may name the placed
