@@ -273,6 +273,10 @@ One word is written per cycle with ``sw_valid`` high.
 ``sw_last`` marks the last word of a configuration packet. It carries no
 function in the cluster for configuration words.
 
+A band select applies to sample words that reach the cluster's ports from
+the cycle after it. A word that arrives in the same cycle as the select is
+taken with the band in force before it, which after power-up is undefined.
+
 Dump output
 ~~~~~~~~~~~
 

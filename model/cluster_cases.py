@@ -11,6 +11,7 @@ UPDATE_AUTO = 0
 UPDATE_HOLD = 1
 NOMINAL_CODE_RATE = int(round(1.023e6 / 62.5e6 * (1 << 32)))
 BUFFER_SAMPLES = 512 * 16
+BAND_SELECT_WAIT = 4
 
 
 class Epoch:
@@ -35,6 +36,7 @@ class ClusterScenario:
         self.table = table
         self.rng = np.random.default_rng(seed)
         self.band = band
+        self.band_selected = False
         self.epochs = [Epoch(table)]
         self.epoch = self.epochs[0]
 
@@ -103,6 +105,12 @@ class ClusterScenario:
 
     def select_band(self):
         self.write(int(self.rng.integers(0, 128)), PART_BAND, self.band | (int(self.rng.integers(0, 1 << 20)) << 2))
+
+        # Hold back the first word set until the first select has landed. The band is undefined
+        # from power-up, and a word that reaches the cluster with the select may go by the old band.
+        if not self.band_selected:
+            self.wait_cycles(BAND_SELECT_WAIT)
+        self.band_selected = True
 
     def configure(self, slot, ctx, parts=range(9), start=True, stop=True, gap=0):
         """A stop command, the parts in ascending order and a start command, on consecutive writes,

@@ -43,6 +43,12 @@ model = ["sim/fakeram7_128x64.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# Inputs the cluster leaves unread
+[[allow]]
+what = "unread_input"
+names = ["sw_last", "test_mode"]
+reason = "sw_last marks a packet's last word and carries no function for configuration words in the cluster (see the interface); test_mode selects the reset bypass, which sits in the spine, and the cluster's clock gates take scan_en"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
