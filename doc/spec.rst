@@ -804,6 +804,10 @@ link RTL is written.
      - Benches on RTL and netlists, coverage, mutants, equivalence,
        crossings, timing in both modes, layout, power, IR drop, DRC and LVS.
 
+The RTL is frozen as it stands since commit ``25daf2d``, from which both
+routed layouts were built. A later RTL change needs a reason from a report,
+a review or a failing test, and is recorded in runs/ with that reason.
+
 Model checking
 --------------
 

@@ -9,18 +9,19 @@ BACK_CLUSTER_DIR ?= $(CLUSTER_DIR)
 BACK_TOP_DIR ?= $(TOP_DIR)
 PYTHON_EXE ?= python3
 CORNERS := slow typical fast
-BACK_LINES := '^held\|^mean register\|^after \|^global route\|^detailed route\|^tree:\|^cts:\|^route:\|^finish:\|DRT-0199\|GRT-0096\|^note:\|^error:\|^wrote'
+BACK_LINES := '^hold mend\|^eco\|^before eco\|^held\|^mean register\|^after \|^global route\|^detailed route\|^tree:\|^cts:\|^route:\|^finish:\|DRT-0199\|GRT-0096\|^note:\|^error:\|^wrote'
 
 CLUSTER_VIEWS := $(foreach corner,$(CORNERS),$(BACK_CLUSTER_DIR)/corr_cluster_$(corner).lib) \
   $(BACK_CLUSTER_DIR)/corr_cluster_final.lef
 
-.PHONY: cts grt route finish gds views clock-report
-.PHONY: cts-cluster grt-cluster route-cluster finish-cluster gds-cluster views-cluster clock-report-cluster
-.PHONY: cts-top grt-top route-top finish-top gds-top clock-report-top
+.PHONY: cts grt route eco finish gds views clock-report
+.PHONY: cts-cluster grt-cluster route-cluster eco-cluster finish-cluster gds-cluster views-cluster clock-report-cluster
+.PHONY: cts-top grt-top route-top eco-top finish-top gds-top clock-report-top
 
 cts: cts-cluster cts-top
 grt: grt-cluster grt-top
 route: route-cluster route-top
+eco: eco-cluster eco-top
 finish: finish-cluster finish-top
 gds: gds-cluster gds-top
 views: views-cluster views-top
@@ -29,6 +30,7 @@ clock-report: clock-report-cluster clock-report-top
 cts-cluster: $(BACK_CLUSTER_DIR)/4_cts.odb
 grt-cluster: $(BACK_CLUSTER_DIR)/5_1_grt.odb
 route-cluster: $(BACK_CLUSTER_DIR)/5_route.odb
+eco-cluster: $(BACK_CLUSTER_DIR)/5_3_eco.odb
 finish-cluster: $(BACK_CLUSTER_DIR)/6_final.odb
 gds-cluster: $(BACK_CLUSTER_DIR)/6_final.gds
 views-cluster: $(CLUSTER_VIEWS)
@@ -36,6 +38,7 @@ clock-report-cluster: $(BACK_CLUSTER_DIR)/clock_report.txt
 cts-top: $(BACK_TOP_DIR)/4_cts.odb
 grt-top: $(BACK_TOP_DIR)/5_1_grt.odb
 route-top: $(BACK_TOP_DIR)/5_route.odb
+eco-top: $(BACK_TOP_DIR)/5_3_eco.odb
 finish-top: $(BACK_TOP_DIR)/6_final.odb
 gds-top: $(BACK_TOP_DIR)/6_final.gds
 clock-report-top: $(BACK_TOP_DIR)/clock_report.txt
@@ -71,11 +74,19 @@ $(BACK_CLUSTER_DIR)/5_route.odb: $(BACK_CLUSTER_DIR)/5_1_grt.odb flow/route.tcl
 $(BACK_TOP_DIR)/5_route.odb: $(BACK_TOP_DIR)/5_1_grt.odb flow/route.tcl
 	$(call back_stage,spadefish_corr,flow/route.tcl,$<,$@)
 
+# Timing ECO on the routed layout with extracted parasitics; the top's is
+# timed on the routed cluster's final views
+$(BACK_CLUSTER_DIR)/5_3_eco.odb: $(BACK_CLUSTER_DIR)/5_route.odb flow/eco.tcl
+	$(call back_stage,corr_cluster,flow/eco.tcl,$<,$@)
+
+$(BACK_TOP_DIR)/5_3_eco.odb: $(BACK_TOP_DIR)/5_route.odb flow/eco.tcl $(CLUSTER_VIEWS)
+	$(call back_stage,spadefish_corr,flow/eco.tcl,$<,$@)
+
 # Fill, final database, DEF, netlist and parasitics
-$(BACK_CLUSTER_DIR)/6_final.odb: $(BACK_CLUSTER_DIR)/5_route.odb flow/finish.tcl
+$(BACK_CLUSTER_DIR)/6_final.odb: $(BACK_CLUSTER_DIR)/5_3_eco.odb flow/finish.tcl
 	$(call back_stage,corr_cluster,flow/finish.tcl,$<,$@)
 
-$(BACK_TOP_DIR)/6_final.odb: $(BACK_TOP_DIR)/5_route.odb flow/finish.tcl
+$(BACK_TOP_DIR)/6_final.odb: $(BACK_TOP_DIR)/5_3_eco.odb flow/finish.tcl
 	$(call back_stage,spadefish_corr,flow/finish.tcl,$<,$@)
 
 # GDS from the final DEF and the cells' layouts

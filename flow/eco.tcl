@@ -49,11 +49,11 @@ proc report_slack {label} {
   }
 }
 
-# Time the routed layout on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stem.before.spef
+# Time the routed layout on the parasitics that the routing stage extracted.
+# Extraction in this session would drop the router's patches from the
+# database, and the detailed router then found 500,000 markers.
 foreach corner {slow fast} {
-  read_spef -corner $corner $stem.before.spef
+  read_spef -corner $corner $stage_dir/5_2_route.spef
 }
 report_slack "before eco"
 
@@ -61,17 +61,58 @@ report_slack "before eco"
 # released. Unchanged cells stay where they are.
 set block [ord::get_db_block]
 set held {}
+set before [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend held [$inst getName]
   }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
+
+repair_design
 repair_timing -setup -setup_margin 5
 foreach name {scan_en test_mode} {
   unset_case_analysis [get_ports $name]
 }
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# Mend the hold misses that repair leaves: a buffer before each failing
+# load pin whose setup slack at SS can pay for it, and again while it still
+# fails, up to six rounds
+proc mend_hold {margin_ps} {
+  global block
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $margin_ps]
+    set inserted 0
+    set pins {}
+    foreach path $paths {
+      lappend pins [$path pin]
+    }
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < 60.0} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      incr added
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [dbu_um $x] [dbu_um $y]] -buffer_name eco_hold$added -net_name eco_hold_net$added
+      incr inserted
+    }
+    puts "hold mend round $round: [llength $pins] endpoints under $margin_ps ps, $inserted buffers"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  return $added
+}
+
 proc set_held {status} {
   global block held
   foreach name $held {
@@ -81,9 +122,39 @@ proc set_held {status} {
     }
   }
 }
+puts "hold buffers added by hand in func: [mend_hold 5]"
+
+# Repair hold in shift mode too, where scan_en is a timed input
+read_sdc $repo_dir/flow/$level.shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+puts "hold buffers added by hand in shift: [mend_hold 5]"
 set_held LOCKED
 detailed_placement
 set_held PLACED
+
+# Take the wires off every net of a new, moved or resized cell, so that the
+# router connects them again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco nets to route again: [dict size $touched]"
 global_route -end_incremental
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

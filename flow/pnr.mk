@@ -6,7 +6,7 @@ PNR_COMMON := flow/pnr_common.tcl
 CLUSTER_DIR := build/corr_cluster
 TOP_DIR := build/spadefish_corr
 
-.PHONY: floorplan pdn place abstract check-floorplan images
+.PHONY: floorplan pdn place abstract check-floorplan images final-images
 .PHONY: floorplan-cluster pdn-cluster place-cluster check-floorplan-cluster
 .PHONY: floorplan-top pdn-top place-top check-floorplan-top
 
@@ -73,9 +73,16 @@ check-floorplan-top: $(TOP_DIR)/3_place.odb
 # Placement pictures for runs/, drawn off screen. The GUI stays open on an
 # error instead of exiting, hence the time-out.
 images: runs/corr_cluster_place.png runs/spadefish_corr_place.png
+final-images: runs/corr_cluster_final.png runs/spadefish_corr_final.png
 
 runs/%_place.png: build/%/3_place.odb flow/save_image.tcl
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PNR_LEVEL=$* PNR_IMAGE=$@ timeout 600 openroad -threads $(NUM_THREADS) -no_init -no_splash -gui \
 	  flow/save_image.tcl > build/$*/image.log 2>&1 || { tail -n 20 build/$*/image.log; exit 1; }
+	convert $@ -strip -colors 32 $@
+
+runs/%_final.png: build/%/6_final.odb flow/save_image.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PNR_LEVEL=$* PNR_IMAGE=$@ PNR_IMAGE_STAGE=6_final timeout 600 openroad -threads $(NUM_THREADS) \
+	  -no_init -no_splash -gui flow/save_image.tcl > build/$*/image_final.log 2>&1 || { tail -n 20 build/$*/image_final.log; exit 1; }
 	convert $@ -strip -colors 32 $@

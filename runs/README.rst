@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow. Setup figures are at SS (0.63 V, 100 C)
-with 5% derates and the setup uncertainty, placement parasitics and the
-functional mode; placement rows have ideal clocks and the clock-tree row
-propagated clocks. Overflow and DRC need routing, which no run has reached
-yet. Area is the standard-cell area without taps and macros.
+with 5% derates and the setup uncertainty in the functional mode; placement
+rows have ideal clocks and placement parasitics, clock-tree rows propagated
+clocks and placement parasitics, and routed rows the flow's own extraction.
+Hold is at SS and FF. DRC is the detailed router's marker count. Area is the
+standard-cell area without taps, fill and macros.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +84,42 @@ yet. Area is the standard-cell area without taps and macros.
      - not run
      - not run
      - 5,381
+   * - cts-top-1, commit 964cf6f
+     - spadefish_corr
+     - clock tree and repair
+     - +3.5
+     - 0
+     - -3.5 SS, -30.1 FF
+     - not run
+     - not run
+     - 5,991
+   * - route-cluster-1, from cts-1
+     - corr_cluster
+     - routed, filled, GDS
+     - +7.4
+     - 0
+     - +21.4 SS, -29.2 FF
+     - 0
+     - 8
+     - 5,579
+   * - route-top-1, from cts-top-1
+     - spadefish_corr
+     - routed, filled, GDS
+     - +5.7
+     - 0
+     - +19.9 SS, -9.9 FF
+     - 0
+     - 0
+     - 6,026
+   * - eco-cluster-1, from route-cluster-1
+     - corr_cluster
+     - ECO repair, route stopped
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 445 after part of a pass
+     - not reached
 
 The records:
 
@@ -95,6 +132,16 @@ The records:
   by location, and the crash that split placement into two sessions.
 - ``cts-1.rst``: the cluster's first clock tree, and the growth that shows the
   outline is sized for more growth than it gets.
+- ``cts-top-1.rst``: the top's tree from column roots at the trunk's taps,
+  the three trees built before it, and why the navigation port registers
+  stay on the balanced tree.
+- ``route-cluster-1.rst``: the routed cluster, its 8 remaining markers and
+  the misses of its first sign-off run.
+- ``route-top-1.rst``: the routed bank.
+- ``eco-cluster-1.rst``: the cluster's timing ECO, and why its route was
+  stopped.
+- ``signoff-1.rst``: the first full sign-off runs of both levels.
 
 The pictures ``corr_cluster_place.png`` and ``spadefish_corr_place.png`` are
-of run place-3.
+of run place-3, and ``corr_cluster_final.png`` and
+``spadefish_corr_final.png`` of runs route-cluster-1 and route-top-1.

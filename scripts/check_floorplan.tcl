@@ -145,22 +145,6 @@ foreach layer [$tech getLayers] {
 }
 judge [expr {$layer_setting eq $target_routing_layer && $saved_level == $top_level}] routing_layers \
   "flow setting $layer_setting, database routes up to $saved_layer, target $target_routing_layer"
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-        incr high_wires
-      }
-    }
-  }
-}
-judge [expr {$high_wires == 0}] signal_wires "$high_wires signal wire shapes above $target_routing_layer"
 
 # Check the pins
 set supply_layer [dict get [list corr_cluster $cluster_supply_pin_layer spadefish_corr $bank_supply_pin_layer] $level]

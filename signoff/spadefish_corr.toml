@@ -70,6 +70,15 @@ from = ["rst_n", "smp_rst_n"]
 modes = ["func"]
 reason = "asynchronous at the pins, each taken by corr_sync2 in its own domain. In shift, test_mode bypasses the synchronizers and both pins are timed inputs"
 
+# In shift, test_mode takes smp_rst_n past its smp_clk synchronizer, and
+# the level still reaches the core's synchronizer as in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_west.u_crossing.u_reset_sync.stage1_reg"]
+modes = ["shift"]
+reason = "smp_rst_n is held during a shift, and the core takes its level through the two-register synchronizer u_west.u_crossing.u_reset_sync"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -11,32 +11,39 @@ corrected by the difference between the narrow and wide pairs' slopes.
 Revision A closes at 1.08 GHz; revision B is to reach 1.125 GHz by timing ECO
 on the routed revision A database.
 
-![The bank after placement: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_place.png)
+![The routed bank: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_final.png)
 
-**Status.** Both levels are placed at full size with every macro (8 clusters,
-88 SRAMs) and meet setup at SS with ideal clocks, and the cluster has a first
-clock tree. Nothing is routed yet, so the design is not signed off: routing,
-GDS, the full sign-off runs, revision B and the hand-off views are open, and
-each open check is listed in `signoff/pending`. Figures below are from
-commit `28ece8d` unless a row names another run.
+**Status.** Both levels are routed at full size with every macro (8 clusters,
+88 SRAMs), filled and streamed to GDS, and each has had one full sign-off run
+(runs/signoff-1.rst). The design is **not signed off**: neither run says
+SIGNOFF PASS, and every miss stands in `signoff/pending` with its figure.
+The RTL is frozen as it stands since commit `25daf2d` (see *RTL freeze*
+below). Revision B is
+not started. Figures below are from the runs named in each row.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | cluster WNS +53.6 ps, bank WNS +114.5 ps, TNS 0 at both, ideal clocks after placement | run place-3 (runs/place-3.rst) |
+| Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | setup met: cluster +7.4 ps, bank +5.7 ps (flow extraction) | route-cluster-1, route-top-1 |
+| Hold | 8 ps uncertainty, SS and FF | **missed at FF**: cluster -29.2 ps (17 endpoints, SRAM data inputs), bank -9.9 ps; cluster in shift -30.3 ps at SS | route-cluster-1, route-top-1 |
 | Core clock, revision B | 1.125 GHz by ECO | not started | |
-| Hold | 8 ps uncertainty, SS and FF | cluster after its first clock tree: +21.5 ps SS, +8.0 ps FF, placement parasitics; bank not measured | run cts-1 (runs/cts-1.rst) |
-| Sample clock | 62.5 MHz asynchronous, 7.2 ns input delay | in the functional SDC; crossing bounded at 800 ps | early sign-off in CI |
-| Navigation link | 65% of the period outside each way | in the SDC (601.9 ps); outputs +132 ps, ideal clocks | run place-3 |
-| Throughput | at least 62.5 MS/s per slot | 65.17 MS/s at LANES = 2 (97.7 at LANES = 3) | bench `+test=workload` |
+| Sample clock | 62.5 MHz asynchronous, 7.2 ns input delay | in both SDCs; crossings into the core bounded at 800 ps | sign-off crossings |
+| Navigation link | 65% of the period outside each way, against the mean register clock | met in the bank's sign-off timing; the chip must feed `clk` early by the bank's insertion delay (779 ps at SS) | route-top-1, doc/integration.rst |
+| Throughput | at least 62.5 MS/s per slot | 65.17 MS/s at LANES = 2 | bench `+test=workload` |
 | Update latency | at most 48 cycles from the farthest cluster | 29 cycles (west-most cluster), 23 (east-most) | `make check-latency` |
 | Code NCO | advances in one cycle | bound assertion passes over every issued cycle | `make check-code-nco` |
-| SLVT share | at most 28% of cells per level | 0% at placement (no SLVT used yet) | `make check-slvt` |
-| Cluster outline | 1.6:1 at 52% utilization | 184.9 x 115.6 um (1.600); 44.45% placed, 47.31% after the clock tree; the routed block will land near 48%, so the outline must shrink | run cts-1 |
-| Top channels | at most 12 um, two mirrored rows | 8.208 um widest; rows as drawn above, MX below | `make check-floorplan` |
-| Static IR drop | 3% per rail (1.0% cluster, 2.0% top) | not measured | |
-| Cluster size | estimate 25,000 cells | 29,809 at LANES = 2 (38,663 at 3, 46,846 at 4) | runs/lanes-selection.rst |
+| Four-state reset | no control output unknown after reset | passes in Icarus | `make check-reset-x` |
+| SLVT share | at most 28% of cells per level | 0.84% cluster, 1.16% bank | `make check-slvt` on the final layouts |
+| Cluster outline | 1.6:1 at 52% utilization | 184.9 x 115.6 um (1.600); **48.24% routed, a miss**: the outline was sized for 30% growth from synthesis and the routed block grew 22.9% | `make check-floorplan-final-cluster` |
+| Top floorplan | channels at most 12 um, two mirrored rows, pin sides | 8.208 um widest; rows as drawn above, MX below; pins as specified | `make check-floorplan-final-top` |
+| Static IR drop | 1.0% cluster, 2.0% bank | cluster met (sign-off ir); bank: see runs/signoff-1.rst | signoff-1 |
+| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | cluster **missed**: 118 ps on 21 pins of one gated leaf, one port register 53 ps from the mean | signoff-1 |
+| Coverage | 90% of lines and branches | cluster 100% / 100%, bank 99.66% / 98.98% | CI, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20 | CI |
+| Scan shift | every chain of the final netlists | cluster 4 of 4 chains pass; bank: see runs/signoff-1.rst | `make scan-sim-final` |
+| Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | see runs/signoff-1.rst | `make flat-timing` |
+| Cluster size | estimate 25,000 cells | 29,809 at LANES = 2 | runs/lanes-selection.rst |
 | Spine size | estimate 15,000 cells | 28,274 | runs/lanes-selection.rst |
 
 ## Layout of the repository
@@ -65,9 +72,29 @@ also needs Debian's `rumur`.
 |---|---|
 | `make test` | the test command, which CI runs through `.ci/run`: design, bench and mutant checks of both levels, the cluster flow through placement with its checks, and the early sign-off of both levels; it ends with a line `ci: N passed, M failed` |
 | `make place` | synthesis, floorplan, power grid and placement of both levels into `build/` |
+| `make gds views` | clock trees, routing, ECO, fill, GDS and the hand-off views of both levels |
+| `make signoff` | rebuilds every level from a clean checkout to GDS, runs `signoff` on each level in its own folder, then the project's own checks; it takes hours |
+| `make flat-timing` | times the bank flat from both levels' final netlists and SPEF, per mode and corner |
+| `make scan-sim-final` | shifts through every chain of the final netlists |
+| `make check-floorplan-final` | holds the routed levels to the floorplan and scan targets |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make checks` | update latency, code NCO, SLVT share and the four-state reset run |
 | `make model` | the Murphi models, outside CI |
 
 Every run of a stage writes a checkpoint under `build/<level>/`, and a stage is
-rerun when its inputs change. Thread counts are fixed at 4, so runs repeat.
+rerun when its inputs change. Thread counts are fixed (4, and `BACK_THREADS`
+for the back-end stages), so runs repeat.
+
+`signoff` is the sign-off of this project and is not part of the repository.
+Where a target is not measured by it, the project's own scripts stand in, as
+listed above. The chip-level notes (views, clock insertion, supplies, scan)
+are in doc/integration.rst.
+
+## RTL freeze
+
+The RTL is frozen as it stands since commit `25daf2d`, the last commit that
+changed `rtl/`; both layouts of this README were built from it. From here on an RTL change needs a reason from a report, a review or
+a failing test, and is recorded in runs/ with that reason. The last changes
+before the freeze were bench and case changes, not RTL: the cluster cases now
+wait for the band select before the first sample words, which the
+gate-level runs from random start states called for.
