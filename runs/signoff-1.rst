@@ -91,6 +91,21 @@ Project checks
    * - ``make flat-timing``
      - missed, see below
 
+``make clock-report`` times each level's tree on its final SPEF at every
+corner (func shown; shift gives the same)::
+
+   corr_cluster  clk  slow  registers 6220: min 281.1, mean 327.7, max 459.3, skew 178.2 ps
+                      fast  registers 6220: min 163.0, mean 192.3, max 300.4, skew 137.4 ps
+                      worst slew 318.1 ps at an SRAM clock gate's CLK, 121.8 ps at a sink
+   spadefish_corr clk slow  registers 8303: min 721.6, mean 795.6, max 846.1, skew 124.5 ps
+                      fast  registers 8303: min 479.5, mean 525.1, max 560.1, skew 80.6 ps
+                  smp_clk slow registers 392: mean 208.6, skew 36.6 ps
+                      worst slew 108.7 ps at the trunk's second buffer, 58.0 ps at a sink
+
+The cluster's worst clock slew sits on the wires that hang the SRAM clock
+gates on the register tree (up to 40 um); the SDC sets no clock slew limit,
+so only the 60 ps limit at the sinks at TT is judged.
+
 Flat timing read both final netlists, the bank's SPEF and the cluster's SPEF
 on each of the eight copies (about 25 minutes a session)::
 

@@ -26,10 +26,10 @@ not started. Figures below are from the runs named in each row.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | setup met: cluster +7.4 ps, bank +5.7 ps (flow extraction) | route-cluster-1, route-top-1 |
-| Hold | 8 ps uncertainty, SS and FF | **missed at FF**: cluster -29.2 ps (17 endpoints, SRAM data inputs), bank -9.9 ps; cluster in shift -30.3 ps at SS | route-cluster-1, route-top-1 |
+| Hold | 8 ps uncertainty, SS and FF | **missed**: cluster -29.2 ps at FF (17 endpoints, SRAM data inputs) and -30.3 ps in shift; bank -19.0 ps at SS (cluster dump outputs into the spine), -14.1 ps at FF | signoff-1 |
 | Core clock, revision B | 1.125 GHz by ECO | not started | |
 | Sample clock | 62.5 MHz asynchronous, 7.2 ns input delay | in both SDCs; crossings into the core bounded at 800 ps | sign-off crossings |
-| Navigation link | 65% of the period outside each way, against the mean register clock | met in the bank's sign-off timing; the chip must feed `clk` early by the bank's insertion delay (779 ps at SS) | route-top-1, doc/integration.rst |
+| Navigation link | 65% of the period outside each way, against the mean register clock | setup met; **hold -14.1 ps at FF** from `nav_rx_data`, and 8 of 146 port registers beyond the 46.3 ps window; the chip must feed `clk` early by the bank's insertion delay (779 ps at SS) | signoff-1, doc/integration.rst |
 | Throughput | at least 62.5 MS/s per slot | 65.17 MS/s at LANES = 2 | bench `+test=workload` |
 | Update latency | at most 48 cycles from the farthest cluster | 29 cycles (west-most cluster), 23 (east-most) | `make check-latency` |
 | Code NCO | advances in one cycle | bound assertion passes over every issued cycle | `make check-code-nco` |
@@ -37,12 +37,12 @@ not started. Figures below are from the runs named in each row.
 | SLVT share | at most 28% of cells per level | 0.84% cluster, 1.16% bank | `make check-slvt` on the final layouts |
 | Cluster outline | 1.6:1 at 52% utilization | 184.9 x 115.6 um (1.600); **48.24% routed, a miss**: the outline was sized for 30% growth from synthesis and the routed block grew 22.9% | `make check-floorplan-final-cluster` |
 | Top floorplan | channels at most 12 um, two mirrored rows, pin sides | 8.208 um widest; rows as drawn above, MX below; pins as specified | `make check-floorplan-final-top` |
-| Static IR drop | 1.0% cluster, 2.0% bank | cluster met (sign-off ir); bank: see runs/signoff-1.rst | signoff-1 |
-| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | cluster **missed**: 118 ps on 21 pins of one gated leaf, one port register 53 ps from the mean | signoff-1 |
+| Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.33% (2.3 mV); bank: see runs/signoff-1.rst | signoff-1 |
+| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | cluster **missed**: 118 ps on 21 pins of one gated leaf, one port register 53 ps from the mean; bank sinks 53 ps at TT, 8 port registers beyond the window; skew at SS 178 ps cluster, 125 ps bank | signoff-1, `make clock-report` |
 | Coverage | 90% of lines and branches | cluster 100% / 100%, bank 99.66% / 98.98% | CI, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20 | CI |
-| Scan shift | every chain of the final netlists | cluster 4 of 4 chains pass; bank: see runs/signoff-1.rst | `make scan-sim-final` |
-| Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | see runs/signoff-1.rst | `make flat-timing` |
+| Scan shift | every chain of the final netlists | cluster 4 of 4, bank 38 of 38 chains pass; bank shift setup **-597.7 ps** from `scan_en` (a 100-buffer chain) | `make scan-sim-final`, signoff-1 |
+| Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | func setup met (+9.6 ps SS, +105.7 ps across the boundaries); **hold -26.2 ps at SS** across the boundaries | `make flat-timing`, signoff-1 |
 | Cluster size | estimate 25,000 cells | 29,809 at LANES = 2 | runs/lanes-selection.rst |
 | Spine size | estimate 15,000 cells | 28,274 | runs/lanes-selection.rst |
 
@@ -58,7 +58,7 @@ not started. Figures below are from the runs named in each row.
 | `flow/` | synthesis, constraints by mode, floorplan, power grid, placement, scan and the later stages, one script per stage |
 | `signoff/` | sign-off configurations of both levels, with the specification's limits |
 | `scripts/`, `tests/` | the project's own checks and unit benches |
-| `doc/` | the specification, the interface and the design review |
+| `doc/` | the specification, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building
