@@ -110,7 +110,7 @@ standard-cell area without taps, fill and macros.
      - +19.9 SS, -9.9 FF
      - 0
      - 0
-     - 6,026
+     - 6,004
    * - eco-cluster-1, from route-cluster-1
      - corr_cluster
      - ECO repair, route stopped

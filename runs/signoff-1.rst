@@ -45,20 +45,43 @@ cause.
 spadefish_corr
 --------------
 
-(see the end of this record for the verdict)
+``SIGNOFF FAIL spadefish_corr (not signed off): 23 passed; failed: mutants;
+open: macros, slack, clocks, electrical, levels`` (4,096 s). A first run was
+stopped by the machine's memory limit while flat timing ran beside it; this
+second run followed with the ``smp_rst_n`` crossing of shift mode listed.
 
-Passed: lock, size, structure, design, grid, equivalence, placement,
-coverage, parasitics, corners, bench, exceptions, constraints, SDC, RTL
-proof, power, gatesim (16 of 16) and routing (no opens, shorts or markers).
+Passed: lock, size, structure, design, crossings, grid, equivalence,
+placement, coverage, parasitics, corners, bench (``FIGURE slot_rate_msps``
+65.17, goal 62.5), exceptions, constraints, SDC, RTL proof, power, gatesim
+(16 of 16), routing (no opens, shorts or markers), the drop (1.57%, 11.0 mV,
+against 2.0%, fed at the chip's feed points), LVS and DRC (459 of 2,291
+windows drawn).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack
+     - -597.7 ps (shift, from ``scan_en``); func setup met
+   * - Hold slack
+     - -19.0 ps at SS, -14.1 ps at FF
+   * - Power
+     - 232.8 mW, the clusters' own runs included
+   * - Clock latency, skew, slew
+     - 748 ps, 115 ps, 53 ps
+   * - Cell area
+     - 6,004.2 um2 (spine only)
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Miss
-   * - crossings
-     - in shift, ``smp_rst_n`` reaches the core's reset synchronizer with no
-       entry; the entry was added to the configuration after this run
+   * - mutants
+     - 25 of 30 caught over all modules, against 26; survivors in
+       ``corr_lane_carrier.v``, ``corr_swap_unit.v``, ``corr_loop_filter.v``
+       and ``corr_dump_unit.v`` need better top-bench tests
    * - electrical
      - 8 pins over the slew limit at SS (391 ps); 35 ports meet logic with no
        buffer between
@@ -71,6 +94,8 @@ proof, power, gatesim (16 of 16) and routing (no opens, shorts or markers).
    * - macros
      - the bank was built on the placed cluster's abstract, which differs
        from the final LEF on 12 layers
+   * - levels
+     - the cluster's run says OPEN
 
 Project checks
 --------------

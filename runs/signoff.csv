@@ -12,3 +12,18 @@ corr_cluster,setup_slack_ns,0.007425
 corr_cluster,synth_cells,29809
 corr_cluster,timed_endpoints,32989
 corr_cluster,wire_length_um,332527
+spadefish_corr,bench_cycles,62863
+spadefish_corr,bench_slot_rate_msps,65.17
+spadefish_corr,cell_area_um2,6004.16
+spadefish_corr,core_area_um2,202917
+spadefish_corr,die_area_um2,219958
+spadefish_corr,excepted_endpoints,271
+spadefish_corr,exceptions,9
+spadefish_corr,hold_slack_ns,-0.019025
+spadefish_corr,max_delays_ns,0.8
+spadefish_corr,period_ns,0.9259
+spadefish_corr,power_mw,232.835
+spadefish_corr,setup_slack_ns,-0.597708
+spadefish_corr,synth_cells,28274
+spadefish_corr,timed_endpoints,46436
+spadefish_corr,wire_length_um,329610

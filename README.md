@@ -15,8 +15,10 @@ on the routed revision A database.
 
 **Status.** Both levels are routed at full size with every macro (8 clusters,
 88 SRAMs), filled and streamed to GDS, and each has had one full sign-off run
-(runs/signoff-1.rst). The design is **not signed off**: neither run says
-SIGNOFF PASS, and every miss stands in `signoff/pending` with its figure.
+(runs/signoff-1.rst): corr_cluster SIGNOFF OPEN with 23 checks passed, and
+spadefish_corr SIGNOFF FAIL with 23 passed and its top-bench mutants one
+short. The design is **not signed off**, and every miss stands in
+`signoff/pending` with its figure.
 The RTL is frozen as it stands since commit `25daf2d` (see *RTL freeze*
 below). Revision B is
 not started. Figures below are from the runs named in each row.
@@ -37,10 +39,10 @@ not started. Figures below are from the runs named in each row.
 | SLVT share | at most 28% of cells per level | 0.84% cluster, 1.16% bank | `make check-slvt` on the final layouts |
 | Cluster outline | 1.6:1 at 52% utilization | 184.9 x 115.6 um (1.600); **48.24% routed, a miss**: the outline was sized for 30% growth from synthesis and the routed block grew 22.9% | `make check-floorplan-final-cluster` |
 | Top floorplan | channels at most 12 um, two mirrored rows, pin sides | 8.208 um widest; rows as drawn above, MX below; pins as specified | `make check-floorplan-final-top` |
-| Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.33% (2.3 mV); bank: see runs/signoff-1.rst | signoff-1 |
+| Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.33% (2.3 mV); bank 1.57% (11.0 mV) at the chip's feed points | signoff-1 |
 | Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | cluster **missed**: 118 ps on 21 pins of one gated leaf, one port register 53 ps from the mean; bank sinks 53 ps at TT, 8 port registers beyond the window; skew at SS 178 ps cluster, 125 ps bank | signoff-1, `make clock-report` |
 | Coverage | 90% of lines and branches | cluster 100% / 100%, bank 99.66% / 98.98% | CI, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20 | CI |
+| Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20; bank **25 of 30**, four survivors | CI, signoff-1 |
 | Scan shift | every chain of the final netlists | cluster 4 of 4, bank 38 of 38 chains pass; bank shift setup **-597.7 ps** from `scan_en` (a 100-buffer chain) | `make scan-sim-final`, signoff-1 |
 | Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | func setup met (+9.6 ps SS, +105.7 ps across the boundaries); **hold -26.2 ps at SS** across the boundaries | `make flat-timing`, signoff-1 |
 | Cluster size | estimate 25,000 cells | 29,809 at LANES = 2 | runs/lanes-selection.rst |
