@@ -386,15 +386,9 @@ if {!$done} {
   estimate_parasitics -placement
 }
 # Bring the navigation port registers into the window around the spine's
-# mean clock, aiming 0.4 of the window early: a run of delay buffers goes
-# in front of the driver of each clock leaf whose port registers arrive
-# more than 0.6 of the window early. In the first pass, 8 of them were 52 ps
-# early against a window of 46 ps. Aimed at the mean itself, the
-# navigation receive paths of route-top-2 missed setup at SS by 57 ps with
-# the hold buffers that FF needed: the reference pin of a budget gets no
-# reconvergence credit, so 5% derates on about 800 ps of insertion cost
-# 70 to 80 ps each way, and an earlier port register clock splits that
-# loss between setup and hold.
+# mean clock: a run of delay buffers goes in front of the driver of each
+# clock leaf whose port registers arrive more than half the window early.
+# In the first pass, 8 of them were 52 ps early against a window of 46 ps.
 proc spine_register_pins {} {
   set pins {}
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -418,7 +412,6 @@ proc pin_mean {pins} {
 }
 
 set port_window [expr {0.05 * 925.9}]
-set port_aim [expr {0.4 * $port_window}]
 set nav_registers {}
 foreach port [get_ports {nav_rx_valid nav_rx_last nav_rx_data* nav_tx_credit nav_peer_up}] {
   foreach pin [get_fanout -from $port -endpoints_only -flat] {
@@ -451,14 +444,14 @@ set moved_leaves 0
 dict for {leaf iterms} $port_leaves {
   set early [expr {$spine_mean - [mean_arrival $iterms]}]
   set driver [[$block findNet $leaf] getFirstOutput]
-  if {$early < $port_aim + 0.2 * $port_window || $driver eq "NULL"} {
+  if {$early < 0.5 * $port_window || $driver eq "NULL"} {
     continue
   }
   set root [[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]]
   set upstream [$root getNet]
   lassign [$root getAvgXY] found x y
   set count 0
-  while {$early > $port_aim + 0.1 * $port_window && $count < 8} {
+  while {$early > 0.25 * $port_window && $count < 8} {
     $root disconnect
     set next [add_net clk_port_delay${leaf_index}_$count]
     add_buffer clk_port_delay${leaf_index}_${count}_buf $delay_buffer [expr {[dbu_um $x] - 0.6 * ($count + 1)}] \
