@@ -1,6 +1,7 @@
 # Revision B round settings and steps
 
 source [file join [file dirname [info script]] .. flow pnr_common.tcl]
+source [file join [file dirname [info script]] .. flow trade.tcl]
 set input $::env(ECO_INPUT)
 set spef $::env(ECO_SPEF)
 set output $::env(ECO_OUTPUT)
@@ -229,6 +230,11 @@ proc place_changed {before} {
   set free [dict create]
   foreach name $changed {
     dict set free $name 1
+  }
+  # One free site beside each changed cell, so that it does not take the
+  # access to a routed neighbour's pin (DRT-1231 in revision A's ECO)
+  if {[llength $changed] > 0} {
+    set_placement_padding -instances [get_cells $changed] -left 1 -right 1
   }
   set held {}
   foreach inst [$block getInsts] {

@@ -25,7 +25,11 @@ check_budget "electrical" $before
 set sequential [sequential_cells]
 set_dont_touch $sequential
 
-# Swap the flavour of the cells on the failing paths
+# Trade hold slack for setup first, where a path has hold to spare: its
+# cells go to SLVT one at a time while hold at FF keeps the margin
+trade_setup_vt $setup_margin $hold_margin 0
+
+# Swap the flavour of the cells on the paths that still fail
 swap_failing_paths R L
 swap_failing_paths L SL
 report_slack "after vt swap"

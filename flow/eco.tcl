@@ -49,6 +49,8 @@ proc report_slack {label} {
   }
 }
 
+source [file join [file dirname [info script]] trade.tcl]
+
 # Time the routed layout on the parasitics that the routing stage extracted.
 # Extraction in this session would drop the router's patches from the
 # database, and the detailed router then found 500,000 markers.
@@ -57,7 +59,15 @@ foreach corner {slow fast} {
 }
 report_slack "before eco"
 
-# Repair setup in the functional mode, then hold with the test controls
+# A cell's footprint: its master without the threshold-voltage flavour, and
+# its place. Flavours of one cell share their layout, so a swap between them
+# needs no new wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} master
+  return [list $master {*}[$inst getLocation]]
+}
+
+# Repair setup and hold in the functional mode, with the test controls
 # released. Unchanged cells stay where they are.
 set block [ord::get_db_block]
 set held {}
@@ -66,15 +76,18 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend held [$inst getName]
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [footprint $inst]
 }
 global_route -start_incremental
 
 repair_design
-repair_timing -setup -setup_margin 5
+# The test controls are released first, so that the trade also keeps hold
+# on the scan paths that a register's new flavour launches
 foreach name {scan_en test_mode} {
   unset_case_analysis [get_ports $name]
 }
+set traded [trade_setup_vt 2.5 1.0]
+repair_timing -setup -setup_margin 1
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 # Mend the hold misses that repair leaves: a buffer before each failing
 # load pin whose setup slack at SS can pay for it, and again while it still
@@ -123,17 +136,45 @@ proc set_held {status} {
   }
 }
 puts "hold buffers added by hand in func: [mend_hold 5]"
+# The last slack on extracted parasitics: the shift constraints read next
+# stay loaded, and the new cells' wires are estimated only once routed
+report_slack "after functional repair"
+
 
 # Repair hold in shift mode too, where scan_en is a timed input, only where
 # it misses. With the functional repair's margin, shift repair added one
 # buffer on a scan-enable pin that then lost its access point (DRT-1231).
-read_sdc $repo_dir/flow/$level.shift.sdc
-set_propagated_clock [all_clocks]
-if {[sta::worst_slack -min] < 0.0} {
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 10
-  puts "hold buffers added by hand in shift: [mend_hold 0]"
+#
+# A register that the trade made faster moves the clock arrivals a little,
+# and with them the register at the mean arrival that the port budgets
+# count from. OpenSTA cannot move a budget to another reference pin, so the
+# shift constraints are then not read here, and shift hold is left to the
+# sign-off's shift mode and flat timing: the trade kept hold at FF on every
+# scan path from a swapped register, with the test controls released.
+if {$traded > 0} {
+  puts "shift constraints not read after $traded cells changed flavour: shift hold is judged at sign-off"
 } else {
-  puts "shift hold met, no shift repair"
+  read_sdc $repo_dir/flow/$level.shift.sdc
+  set_propagated_clock [all_clocks]
+  if {[sta::worst_slack -min] < 0.0} {
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+    puts "hold buffers added by hand in shift: [mend_hold 0]"
+  } else {
+    puts "shift hold met, no shift repair"
+  }
+}
+# Keep one site free beside each new or changed cell, so that it does not
+# take the access to a routed neighbour's pin: the router stopped with
+# DRT-1231 on a scan-enable pin beside a new cell.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex [footprint $inst] 0]} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0} {
+  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
 }
 set_held LOCKED
 detailed_placement
@@ -144,7 +185,7 @@ set_held PLACED
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -162,7 +203,7 @@ set reach [um 1.0]
 set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
     set box [$inst getBBox]
     lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
       [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
@@ -196,11 +237,12 @@ foreach net [dict values $touched] {
 }
 puts "eco nets to route again: [dict size $touched]"
 global_route -end_incremental
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_slack "after eco repair"
 puts "eco repair: [expr {[clock seconds] - $start}] s"
+if {[info exists ::env(ECO_STOP_AFTER)] && $::env(ECO_STOP_AFTER) eq "repair"} {
+  write_db $output
+  puts "eco: stopped after repair as asked, [expr {[clock seconds] - $start}] s"
+  exit
+}
 
 # Route the changed nets. A clean layout goes on unchanged, since any run
 # of the detailed router over the whole block takes more than half an hour.
