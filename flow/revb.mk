@@ -4,11 +4,11 @@ REVB_DIR := build/revb
 REVB_CPUS ?= 0-3
 REVB_THREADS ?= 4
 REVB_OPENROAD = taskset -c $(REVB_CPUS) openroad -threads $(REVB_THREADS) -no_init -no_splash -exit
-# A round's detailed route walks the whole block and needs more memory than
-# its repair: the cluster's passed 7.6 GB at 10% of its first pass, with 2
-# threads as with 4. Run the rounds where the routing stage runs.
-REVB_ROUND_CPUS ?= $(REVB_CPUS)
-REVB_ROUND_THREADS ?= $(REVB_THREADS)
+# A round's detailed route walks the whole block and needs the memory of the
+# routing stage (about 17.5 GB in the cluster). It runs on 8 threads, as
+# the routing stage does, on the cores that the bank's stages leave free.
+REVB_ROUND_CPUS ?= 0-7
+REVB_ROUND_THREADS ?= 8
 REVB_ROUND_OPENROAD = taskset -c $(REVB_ROUND_CPUS) openroad -threads $(REVB_ROUND_THREADS) -no_init -no_splash -exit
 REVB_CLUSTER := $(REVB_DIR)/corr_cluster
 REVB_TOP := $(REVB_DIR)/spadefish_corr
