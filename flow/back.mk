@@ -80,10 +80,16 @@ $(BACK_TOP_DIR)/5_route.odb: $(BACK_TOP_DIR)/5_1_grt.odb flow/route.tcl
 
 # Timing ECO on the routed layout with extracted parasitics; the top's is
 # timed on the routed cluster's final views
-$(BACK_CLUSTER_DIR)/5_3_eco.odb: $(BACK_CLUSTER_DIR)/5_route.odb flow/eco.tcl
-	$(call back_stage,corr_cluster,flow/eco.tcl,$<,$@,$(ROUTE_OPENROAD))
+# The scan-enable pin on which the cluster's ECO router stopped with DRT-1231
+# in all four attempts of eco-cluster-2 and eco-cluster-3: its net is routed
+# again in full, so that the router gives the pin an access point. The stage
+# also routes again the net of any further such pin and tries once more.
+CLUSTER_ECO_REROUTE_PINS := u_store.gen_part[3].u_sram.rdata[24]_reg/SE
 
-$(BACK_TOP_DIR)/5_3_eco.odb: $(BACK_TOP_DIR)/5_route.odb flow/eco.tcl $(CLUSTER_VIEWS)
+$(BACK_CLUSTER_DIR)/5_3_eco.odb: $(BACK_CLUSTER_DIR)/5_route.odb flow/eco.tcl flow/trade.tcl
+	$(call back_stage,corr_cluster,flow/eco.tcl,$<,$@,ECO_REROUTE_PINS='$(CLUSTER_ECO_REROUTE_PINS)' $(ROUTE_OPENROAD))
+
+$(BACK_TOP_DIR)/5_3_eco.odb: $(BACK_TOP_DIR)/5_route.odb flow/eco.tcl flow/trade.tcl $(CLUSTER_VIEWS)
 	$(call back_stage,spadefish_corr,flow/eco.tcl,$<,$@,$(ROUTE_OPENROAD))
 
 # Fill, final database, DEF, netlist and parasitics
