@@ -7,6 +7,7 @@ FLAT_TOP_SPEF ?= build/spadefish_corr/6_final.spef
 FLAT_CLUSTER_CHAINS ?= build/corr_cluster/scan_chains.txt
 FLAT_TOP_CHAINS ?= build/spadefish_corr/scan_chains.txt
 FLAT_DIR ?= build/flat
+FLAT_REVISION ?= a
 FLAT_SPEF ?= 1
 FLAT_CPUS ?= 8-11
 FLAT_TIMEOUT ?= 7200
@@ -14,7 +15,14 @@ FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_STA = timeout $(FLAT_TIMEOUT) taskset -c $(FLAT_CPUS) sta -no_init -no_splash -threads 1 -exit
 FINAL_SCAN_DIR := build/scan/final
 
-.PHONY: flat-timing scan-sim-final scan-sim-final-cluster scan-sim-final-top
+.PHONY: flat-timing flat-timing-revb scan-sim-final scan-sim-final-cluster scan-sim-final-top
+
+# Revision B's flat timing, from its own netlists and parasitics with its
+# functional constraints
+flat-timing-revb:
+	$(MAKE) flat-timing FLAT_REVISION=b FLAT_DIR=build/flat-revb \
+	  FLAT_CLUSTER_NETLIST=build/revb/corr_cluster/6_final.v FLAT_TOP_NETLIST=build/revb/spadefish_corr/6_final.v \
+	  FLAT_CLUSTER_SPEF=build/revb/corr_cluster/6_final.spef FLAT_TOP_SPEF=build/revb/spadefish_corr/6_final.spef
 
 # Time the bank flat in four sessions at once, one for each mode and corner.
 # Each session leaves one line in the summary, its own when it ran to the end
@@ -26,6 +34,7 @@ flat-timing:
 	@start=$$(date +%s); \
 	for session in $(FLAT_SESSIONS); do \
 	  { FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_SPEF=$(FLAT_SPEF) FLAT_WORK=$(FLAT_DIR)/$$session \
+	    FLAT_REVISION=$(FLAT_REVISION) \
 	    FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	    FLAT_CLUSTER_SPEF=$(FLAT_CLUSTER_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/$$session.log 2>&1; \

@@ -7,7 +7,7 @@ REVB_OPENROAD = taskset -c $(REVB_CPUS) openroad -threads $(REVB_THREADS) -no_in
 # A round's detailed route walks the whole block and needs the memory of the
 # routing stage (about 17.5 GB in the cluster). It runs on 8 threads, as
 # the routing stage does, on the cores that the bank's stages leave free.
-REVB_ROUND_CPUS ?= 0-7
+REVB_ROUND_CPUS ?= 0-3,12-14
 REVB_ROUND_THREADS ?= 8
 REVB_ROUND_OPENROAD = taskset -c $(REVB_ROUND_CPUS) openroad -threads $(REVB_ROUND_THREADS) -no_init -no_splash -exit
 REVB_CLUSTER := $(REVB_DIR)/corr_cluster
@@ -133,3 +133,16 @@ revb-timing:
 	  grep -h '^\(func\|shift\)[ :]' $(REVB_TIMING_DIR)/$${level}_$$mode.log | sed "s/^/$$level /" \
 	    | tee -a $(REVB_TIMING_DIR)/summary.txt; \
 	done
+
+# Sign-off of both revision B levels, each in its own folder. The bank's
+# run reads the cluster's report, so the cluster goes first.
+.PHONY: signoff-revb signoff-revb-cluster signoff-revb-top
+signoff-revb: signoff-revb-top
+
+signoff-revb-cluster: revb-cluster
+	@mkdir -p $(SIGNOFF_DIR)
+	@$(call SIGNOFF_RUN,corr_cluster_revb)
+
+signoff-revb-top: signoff-revb-cluster
+	@$(MAKE) revb-top power-sources
+	@$(call SIGNOFF_RUN,spadefish_corr_revb)

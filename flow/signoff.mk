@@ -7,18 +7,25 @@ SIGNOFF_RUN = signoff run signoff/$(1).toml --record --out $(SIGNOFF_DIR)/$(1) >
 .PHONY: signoff signoff-build signoff-cluster signoff-top signoff-scripts
 
 # Every level to GDS and its views, then the sign-off of each level in its
-# own folder, then the project's own checks. The cluster's sign-off runs
-# beside the bank's build, and the project's checks beside the bank's
-# sign-off, with two jobs at a time, so that the whole run fits 6 hours. A
-# failing step stops the target only after the rest have run.
+# own folder, then the project's own checks, then revision B. The cluster's
+# sign-off and its revision B round run beside the bank's build, and the
+# project's checks and the revision B bank beside the bank's sign-off, with
+# three jobs at a time, and revision B's own checks come last. A failing
+# step stops the target only after the rest have run.
 signoff:
 	@status=0; start=$$(date +%s); \
-	$(MAKE) -j2 signoff-cluster signoff-top-build || status=1; \
-	$(MAKE) -j2 -k signoff-top signoff-scripts || status=1; \
+	$(MAKE) -j3 signoff-cluster signoff-top-build signoff-revb-early || status=1; \
+	$(MAKE) -j3 -k signoff-top signoff-scripts signoff-revb || status=1; \
+	$(MAKE) -k signoff-revb-scripts || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 signoff-build: gds-cluster views-cluster signoff-top-build
+
+# Revision B's cluster round, once revision A's cluster is finished
+.PHONY: signoff-revb-early
+signoff-revb-early: finish-cluster
+	@$(MAKE) revb-cluster
 
 signoff-top-build: power-sources gds-top views-top
 
@@ -31,3 +38,7 @@ signoff-top: signoff-top-build
 	@$(call SIGNOFF_RUN,spadefish_corr)
 
 signoff-scripts: checks check-floorplan-final clock-report scan-sim-final flat-timing
+
+# Revision B's flat timing runs alone, since four sessions take about 20 GB
+.PHONY: signoff-revb-scripts
+signoff-revb-scripts: flat-timing-revb revb-slvt

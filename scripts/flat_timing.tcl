@@ -37,6 +37,9 @@ set top_spef [setting FLAT_TOP_SPEF $repo_dir/build/spadefish_corr/6_final.spef]
 set with_spef [setting FLAT_SPEF 1]
 set path_count [setting FLAT_PATHS 5]
 set sdc $repo_dir/flow/spadefish_corr.$mode.sdc
+if {[setting FLAT_REVISION a] eq "b" && $mode eq "func"} {
+  set sdc $repo_dir/flow/spadefish_corr_revb.func.sdc
+}
 
 if {![dict exists {slow SS fast FF} $corner]} {
   fail "unknown corner $corner"
