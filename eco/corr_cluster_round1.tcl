@@ -81,7 +81,7 @@ if {$stop_after eq "place"} {
 # Route the changed nets
 unroute_changed $before
 global_route -end_incremental
-detailed_route -output_drc [file rootname $output]_drc.rpt -verbose 1
+route_eco [file rootname $output]_drc.rpt [file rootname $output].log
 if {![design_is_routed]} {
   error "the design has unrouted nets"
 }

@@ -86,10 +86,10 @@ $(BACK_TOP_DIR)/5_route.odb: $(BACK_TOP_DIR)/5_1_grt.odb flow/route.tcl
 # also routes again the net of any further such pin and tries once more.
 CLUSTER_ECO_REROUTE_PINS := u_store.gen_part[3].u_sram.rdata[24]_reg/SE
 
-$(BACK_CLUSTER_DIR)/5_3_eco.odb: $(BACK_CLUSTER_DIR)/5_route.odb flow/eco.tcl flow/trade.tcl
+$(BACK_CLUSTER_DIR)/5_3_eco.odb: $(BACK_CLUSTER_DIR)/5_route.odb flow/eco.tcl flow/trade.tcl flow/eco_route.tcl
 	$(call back_stage,corr_cluster,flow/eco.tcl,$<,$@,ECO_REROUTE_PINS='$(CLUSTER_ECO_REROUTE_PINS)' $(ROUTE_OPENROAD))
 
-$(BACK_TOP_DIR)/5_3_eco.odb: $(BACK_TOP_DIR)/5_route.odb flow/eco.tcl flow/trade.tcl $(CLUSTER_VIEWS)
+$(BACK_TOP_DIR)/5_3_eco.odb: $(BACK_TOP_DIR)/5_route.odb flow/eco.tcl flow/trade.tcl flow/eco_route.tcl $(CLUSTER_VIEWS)
 	$(call back_stage,spadefish_corr,flow/eco.tcl,$<,$@,$(ROUTE_OPENROAD))
 
 # Fill, final database, DEF, netlist and parasitics

@@ -50,6 +50,7 @@ proc report_slack {label} {
 }
 
 source [file join [file dirname [info script]] trade.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 # Time the routed layout on the parasitics that the routing stage extracted.
 # Extraction in this session would drop the router's patches from the
@@ -231,31 +232,7 @@ foreach inst [$block getInsts] {
 puts "eco nets beside the changed cells: [expr {[dict size $touched] - $changed_count}]"
 
 # The nets of pins that lost their access point in an earlier run of this
-# stage (ECO_REROUTE_PINS, inst/pin names), and the nets of the router's
-# DRT-1231 pins below, are routed again in full. The router computes access
-# points for the pins of the nets it routes; an untouched routed net that a
-# later pass rips up had none, and the router stopped on its pin.
-proc pin_net {name} {
-  global block
-  set slash [string last / $name]
-  set inst_name [string range $name 0 [expr {$slash - 1}]]
-  # The name as given, then without and with escaped brackets
-  set plain [string map {\\ {}} $inst_name]
-  foreach form [list $inst_name $plain [string map {[ \\[ ] \\]} $plain]] {
-    set inst [$block findInst $form]
-    if {$inst ne "NULL"} {
-      break
-    }
-  }
-  if {$inst eq "NULL"} {
-    error "no instance $inst_name for pin $name"
-  }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "no net on pin $name"
-  }
-  return [$iterm getNet]
-}
+# stage (ECO_REROUTE_PINS, inst/pin names) are routed again in full
 if {[info exists ::env(ECO_REROUTE_PINS)]} {
   foreach name [regexp -all -inline {\S+} $::env(ECO_REROUTE_PINS)] {
     set net [pin_net $name]
@@ -285,31 +262,7 @@ if {[dict size $touched] == 0} {
   puts "eco: nothing to repair, [expr {[clock seconds] - $start}] s"
   exit
 }
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $stage_dir/5_3_eco_drc.rpt -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  # Find the pins in this stage's log, take the wires off their nets and
-  # route again
-  set channel [open $stem.log]
-  set text [read $channel]
-  close $channel
-  set pins [lsort -unique [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
-  if {[llength $pins] == 0} {
-    error "DRT-1231 without a pin name in $stem.log"
-  }
-  foreach name $pins {
-    set net [pin_net $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: router attempt $attempt stopped on $name, its net [$net getName] is routed again"
-  }
-}
+route_eco $stage_dir/5_3_eco_drc.rpt $stem.log
 if {![design_is_routed]} {
   error "the design has unrouted nets"
 }

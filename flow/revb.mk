@@ -59,12 +59,12 @@ endef
 
 # The cluster's round
 $(REVB_CLUSTER)/5_round1.odb: $(REVB_CLUSTER)/base.odb $(REVB_CLUSTER)/base.spef eco/corr_cluster_round1.tcl \
-  eco/eco_common.tcl flow/corr_cluster_revb.func.sdc flow/corr_cluster.func.sdc flow/corr_cluster.shift.sdc
+  eco/eco_common.tcl flow/trade.tcl flow/eco_route.tcl flow/corr_cluster_revb.func.sdc flow/corr_cluster.func.sdc flow/corr_cluster.shift.sdc
 	$(call revb_round,corr_cluster,1)
 
 # The bank's round, timed on the revision B cluster's views
 $(REVB_TOP)/5_round1.odb: $(REVB_TOP)/base.odb $(REVB_TOP)/base.spef eco/spadefish_corr_round1.tcl \
-  eco/eco_common.tcl flow/spadefish_corr_revb.func.sdc flow/spadefish_corr.func.sdc flow/spadefish_corr.shift.sdc \
+  eco/eco_common.tcl flow/trade.tcl flow/eco_route.tcl flow/spadefish_corr_revb.func.sdc flow/spadefish_corr.func.sdc flow/spadefish_corr.shift.sdc \
   $(REVB_CLUSTER_VIEWS)
 	$(call revb_round,spadefish_corr,1)
 
