@@ -35,7 +35,11 @@ rule whose counterexample ``make -C models faults`` shows.
        update returns.
      - Slot pipeline model, order check (DISCARD_WRITTEN_DUMP). Top bench
        ``race`` (writes while the dump waits, is on the chain and is in the
-       engine). Cluster bench ``races`` and ``handover``.
+       engine). Cluster bench ``races`` and ``handover``. State: passes;
+       top bench ``race`` seeds 1 and 2 and cluster bench ``races`` and
+       ``handover`` run on 2026-12-26 (Verilator), and ``make -C models``
+       the same day, with a counterexample in 9 steps from ``make -C models
+       faults``.
    * - R2
      - An update took effect at a sample that depended on whether a lane was
        idle, so the reference model could not predict the next integration.
@@ -45,7 +49,10 @@ rule whose counterexample ``make -C models faults`` shows.
        other race is listed in the interface with its outcome, or as free.
      - Every run of both benches compares each dump with the reference
        model, at ``LANES`` = 2. The cluster runs also pass at 3 and 4 in
-       copies of the bench outside the sign-off.
+       copies of the bench outside the sign-off. State: passes; all 10 top
+       runs and all 12 cluster runs at ``LANES`` = 2, and the 12 cluster
+       runs of ``tb/run_bench.sh cluster-lanes3`` and ``cluster-lanes4``,
+       run on 2026-12-26 (Verilator).
    * - R3
      - Nine 64-bit parts could not hold the context if every writer writes
        whole parts. The 21-bit accumulators need 1 ms of range, and the
@@ -55,7 +62,8 @@ rule whose counterexample ``make -C models faults`` shows.
        state, 8 configuration only. A swap-out writes parts 0 to 5.
      - The interface's context map, used by the reference model and the
        RTL. Cluster bench ``overflow``: an integration of 65,532 samples at
-       the largest products, with no overflow.
+       the largest products, with no overflow. State: passes; ``overflow``
+       run on 2026-12-26 (Verilator).
    * - R4
      - The dump record had no slot or cluster number and no spacings, so
        neither the engine nor the host could place it.
@@ -64,7 +72,8 @@ rule whose counterexample ``make -C models faults`` shows.
        number written by the column's merge node), then the accumulators,
        then the rates, loop state and configuration that the engine needs.
      - Top bench ``workload``: the slot and cluster of every dump, with all
-       eight clusters dumping together.
+       eight clusters dumping together. State: passes; ``workload`` run on
+       2026-12-26 (Verilator), 2,063 records checked.
    * - R5
      - A configuration write to a slot in a lane's shadow, or waiting for
        write-back, went to the store and was then overwritten by the
@@ -76,6 +85,10 @@ rule whose counterexample ``make -C models faults`` shows.
      - Slot pipeline model, data checks (BYPASS_START_HIT, BYPASS_ACK_HIT,
        BYPASS_READ). Cluster bench ``start``, ``handover`` and ``swap``,
        which sweep writes over every cycle of a swap-in and a swap-out.
+       State: passes; ``start``, ``handover`` and ``swap`` run on
+       2026-12-26 (Verilator), and ``make -C models`` the same day, with a
+       counterexample from ``make -C models faults`` for each of the three
+       rules.
    * - R6
      - Withheld transmit credits stopped the dump chain, opened every
        tracking loop and, after 131 us, overran all eight sample buffers.
@@ -87,16 +100,23 @@ rule whose counterexample ``make -C models faults`` shows.
      - Link model, update path liveness with credits withheld
        (DROP_WHEN_FULL). Top bench ``link`` and ``workload``, with
        ``nav_tx_credit`` withheld for longer than the transmit buffer
-       holds. The overrun flag: cluster bench ``overflow``.
+       holds. The overrun flag: cluster bench ``credits``. State: passes;
+       top bench ``link`` and ``workload`` (255 dropped records reported,
+       the count saturated once) and cluster bench ``credits`` run on
+       2026-12-26 (Verilator), and the link model the same day, with a
+       counterexample in 41 steps without the rule.
    * - R7
      - Reset cleared only flip-flops, so after power-up all 1,024 slots ran
        on whatever the SRAMs held and dumped garbage.
      - high
      - Each slot has an active flag in flip-flops, cleared by reset and by a
        stop, set by a start. Only active slots are visited.
-     - ``make check-reset-x`` (four-state Icarus run, passes). Sign-off
-       gate simulation from random starts and from all ones (not run yet:
-       no final netlist).
+     - ``make check-reset-x`` (four-state Icarus run). Sign-off gate
+       simulation from random starts and from all ones. State: passes; the
+       commands of ``make check-reset-x`` run on 2026-12-26 (Icarus) found
+       no unknown control output in 11,969 ``clk`` edges, and sign-off
+       gatesim passed 24 of 24 at the cluster and 20 of 20 at the bank in
+       signoff-2.
    * - R8
      - A sample reset alone made a false word and slipped the sample index,
        and a core reset alone could tear a word.
@@ -106,7 +126,8 @@ rule whose counterexample ``make -C models faults`` shows.
        takes no word during it (see S5 for the sample index).
      - Top bench ``reset`` seeds 1 to 4: each reset alone and both
        together at their minimum lengths, in all 16 word phases and in the
-       cycles of the word crossing.
+       cycles of the word crossing. State: passes; seeds 1 to 4 run on
+       2026-12-26 (Verilator).
    * - R9
      - The throughput goal read the workload's delivered rate, which the
        16 ns sample clock caps below 62.5 MS/s, so even an ideal design
@@ -116,7 +137,10 @@ rule whose counterexample ``make -C models faults`` shows.
        started behind the buffer's write point, measured from the dumps'
        sample indices.
      - Top bench ``workload``: 65.17 MS/s at ``LANES`` = 2, against
-       67.5 before the switch cost.
+       67.5 before the switch cost. State: passes; ``workload`` gave 65.17
+       again on 2026-12-26 (Verilator), against the goal of 62.5, and the
+       bank's sign-off bench check passed with the same figure in
+       signoff-1.
    * - R10
      - The SRAM Liberty charges 1.345 pJ a clock edge, which sign-off adds to
        the stated macro power. Free-running SRAM clocks gave about 56 mW per
@@ -124,8 +148,11 @@ rule whose counterexample ``make -C models faults`` shows.
      - high
      - Each SRAM clock is gated on access in its wrapper. The budget is about
        27 mW per cluster and 220 mW for the bank.
-     - Sign-off power and ir at both levels (not run yet: no routed
-       layout).
+     - Sign-off power and ir at both levels. State: passes; both checks
+       passed at both levels on the routed layouts in signoff-2. The
+       cluster draws 30.2 mW at TT, above the estimate of 27 mW, with a
+       static drop of 0.50% against 1.0%. The bank's figures are from
+       signoff-1: 232.8 mW and a drop of 1.57% against 2.0%.
    * - R11
      - A 15% growth allowance put the final utilization at 53 to 59%, above
        52%.
@@ -134,14 +161,22 @@ rule whose counterexample ``make -C models faults`` shows.
        per cluster and 736 by 266 um at the top. The outline is set from the
        growth measured at placement.
      - ``make check-floorplan``: 52.1% projected at placement (run
-       place-3). The check on the final layout has not run yet.
+       place-3), 52.14% on the second floorplan (run cts-2). ``make
+       check-floorplan-final`` on the routed layouts. State: open; in
+       signoff-2 the final check passes the bank and fails the cluster's
+       utilization, 53.27% against 52 ± 1%, because the 2,274 hold buffers
+       of the global-route repair were not in the growth that sized the
+       outline (route-cluster-2).
    * - R12
      - The locked cell limits are twice the estimates.
      - none
      - No change. The limit bounds synthesis, whose settings alone move the
        count by half. The size is held by ``LANES`` at the first synthesis
        and by the die-area goal added at RTL freeze.
-     - Sign-off size. Die-area goal (added at RTL freeze, not yet).
+     - Sign-off size. Die-area goal (added at RTL freeze). State: passes;
+       size is among the passed checks of both levels in signoff-1 and of
+       the cluster in signoff-2, where the die of 19,703 um2 meets the goal
+       of at most 20,400 um2.
    * - R13
      - ``scan_en`` was held constant in both modes, which sign-off rejects,
        and its tree to the SE pins was never timed.
@@ -150,7 +185,11 @@ rule whose counterexample ``make -C models faults`` shows.
        under the shift budget.
      - Sign-off sdc and constrained in shift (early run in CI).
        ``scripts/scan_shift_sim.sh`` through every chain of both levels,
-       on placed netlists.
+       on placed and final netlists. State: passes; the SDC and constraints
+       checks passed in signoff-1, shift timing is met at both levels in
+       signoff-2 (the bank's ``scan_en`` is a tree of 546 buffers since
+       route-top-2), and the scan shift runs of signoff-2 pass 4 of 4
+       cluster chains and 38 of 38 bank chains on the final netlists.
    * - R14
      - A fakeram turned by 90 degrees has its M4 pins on a horizontal edge
        and its M4 supply stripes parallel to M5, so neither pins nor grid
@@ -158,8 +197,12 @@ rule whose counterexample ``make -C models faults`` shows.
      - medium
      - Macros keep orientation N, FN, S or FS. The floorplan uses facing
        columns.
-     - ``make check-floorplan`` (orientations). Sign-off macros and grid
-       (not run yet).
+     - ``make check-floorplan`` (orientations). Sign-off macros and grid.
+       State: passes; sign-off grid passed at both levels in signoff-1, and
+       sign-off macros at the cluster in both runs and at the bank in
+       signoff-2, after its signoff-1 run had read the placed cluster's
+       abstract. The final floorplan check passes its macro rules at both
+       levels.
    * - S1
      - A configuration write to a lane-written part (0 to 5) of a running
        slot was skipped by the swap-out, so the lane's later progress on that
@@ -170,7 +213,9 @@ rule whose counterexample ``make -C models faults`` shows.
        swap-out skips only what was written.
      - Slot pipeline model, data and order checks. Cluster bench ``start``
        and ``handover``; top bench ``race``, whose writes to running slots
-       are checked against the model.
+       are checked against the model. State: passes; ``start``,
+       ``handover`` and ``race`` seeds 1 and 2 run on 2026-12-26
+       (Verilator), and ``make -C models`` the same day.
    * - S2
      - A core reset alone left the link's credits wrong in both directions.
        The router kept counting credits that the bank no longer owed, and
@@ -182,7 +227,10 @@ rule whose counterexample ``make -C models faults`` shows.
      - Link model, credit checks (MIN_LOW_TIME, GRANT_FREE_ENTRIES). Top
        bench ``reset`` (core reset with flits and credits in flight) and
        ``link`` (``nav_peer_up`` dropped for exactly 8 cycles, in
-       mid-packet and mid-record).
+       mid-packet and mid-record). State: passes; ``reset`` seeds 1 to 4
+       and ``link`` run on 2026-12-26 (Verilator), and the link model the
+       same day, with counterexamples in 10 and 12 steps without the two
+       rules.
    * - S3
      - Balancing the navigation port registers with the clusters used up the
        link's output budget: 296 ps after the ``clk`` pin in revision A,
@@ -195,7 +243,13 @@ rule whose counterexample ``make -C models faults`` shows.
        against the bank's mean register clock as the specification's limit
        states, and the integration notes give the chip's tree the bank's
        insertion delay to feed ``clk`` early by.
-     - Top clock tree, run cts-top-1; sign-off timing of the top.
+     - Top clock tree, run cts-top-1; sign-off timing of the top. State:
+       open; the bank of route-top-2 misses setup by 56.9 ps at SS on the
+       navigation receive paths, and its signoff-2 run by 55.9 ps on 68
+       endpoints. The input budget counts from a reference register that
+       gets no reconvergence credit against the port registers' clock,
+       although both share the trunk, so the window between setup at SS
+       and hold at FF closes by about 15 ps (route-top-2).
    * - S4
      - A slot started at a future sample held its lane waiting for samples,
        and the other slots starved.
@@ -203,7 +257,9 @@ rule whose counterexample ``make -C models faults`` shows.
      - The swap unit schedules a slot only when all samples of its next visit
        are in the buffer.
      - Cluster bench ``ahead``: slots started far ahead of the write point
-       beside slots behind it, whose records and rate are checked.
+       beside slots behind it, whose records and rate are checked. State:
+       passes; ``ahead`` run on 2026-12-26 (Verilator), with the first
+       record of a slot ahead after 7 records of each slot behind.
    * - S5
      - The core could not count the samples lost in a sample reset, so the
        sample index after it was wrong.
@@ -213,7 +269,9 @@ rule whose counterexample ``make -C models faults`` shows.
        dump header carries a restart count.
      - Slot pipeline model, restart marker. Top bench ``reset`` seeds 1 to
        4: the sample reset in all 16 word phases, with the restart count and
-       sample index 0 checked. Cluster bench ``restart``.
+       sample index 0 checked. Cluster bench ``restart``. State: passes;
+       ``reset`` seeds 1 to 4 and ``restart`` run on 2026-12-26
+       (Verilator), and ``make -C models`` the same day.
 
 Smaller points from the first review are in the specification. The update
 latency budget counts the dump record's own words, so the header and the
