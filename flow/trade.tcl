@@ -55,9 +55,17 @@ proc trade_setup_vt {setup_margin hold_margin {registers 1}} {
     if {$registers} {
       lappend cells [get_cells -of_objects $end]
     }
+    # Walk the data path back from the endpoint and stop at its startpoint,
+    # so that neither the launching register nor a clock buffer changes
+    set start_pin [[[$path path] start_path] pin]
+    set start_cell [get_cells -quiet -of_objects $start_pin]
+    set start_name [expr {[llength $start_cell] == 1 ? [get_name $start_cell] : ""}]
     foreach pin [lreverse [[$path path] pins]] {
+      if {$pin eq $start_pin} {
+        break
+      }
       set cell [get_cells -quiet -of_objects $pin]
-      if {$cell ne "" && [get_name $cell] ni [lmap c $cells {get_name $c}]
+      if {[llength $cell] == 1 && [get_name $cell] ne $start_name && [get_name $cell] ni [lmap c $cells {get_name $c}]
           && ($registers || ![dict exists $sequential [get_full_name $cell]])} {
         lappend cells $cell
       }
