@@ -96,11 +96,21 @@ $(BACK_TOP_DIR)/5_3_eco.odb: $(BACK_TOP_DIR)/5_route.odb flow/eco.tcl flow/trade
 	$(call back_stage,spadefish_corr,flow/eco.tcl,$<,$@,ECO_REROUTE_PINS='$(TOP_ECO_REROUTE_PINS)' $(ROUTE_OPENROAD))
 
 # Fill, final database, DEF, netlist and parasitics
-$(BACK_CLUSTER_DIR)/6_final.odb: $(BACK_CLUSTER_DIR)/5_3_eco.odb flow/finish.tcl
-	$(call back_stage,corr_cluster,flow/finish.tcl,$<,$@)
+# Then the clock slew at TT on the extracted layout, in a session of its own
+# $(call back_clock_slew,level,final database)
+define back_clock_slew
+	PNR_LEVEL=$(1) PNR_CLUSTER_DIR=$(BACK_CLUSTER_DIR) STAGE_INPUT=$(2) $(BACK_OPENROAD) flow/clock_slew.tcl \
+	  > $(basename $(2))_clock_slew.log 2>&1 || { tail -n 30 $(basename $(2))_clock_slew.log; exit 1; }
+	@grep -h '^clock' $(basename $(2))_clock_slew.log || true
+endef
 
-$(BACK_TOP_DIR)/6_final.odb: $(BACK_TOP_DIR)/5_3_eco.odb flow/finish.tcl
+$(BACK_CLUSTER_DIR)/6_final.odb: $(BACK_CLUSTER_DIR)/5_3_eco.odb flow/finish.tcl flow/clock_slew.tcl
+	$(call back_stage,corr_cluster,flow/finish.tcl,$<,$@)
+	$(call back_clock_slew,corr_cluster,$@)
+
+$(BACK_TOP_DIR)/6_final.odb: $(BACK_TOP_DIR)/5_3_eco.odb flow/finish.tcl flow/clock_slew.tcl
 	$(call back_stage,spadefish_corr,flow/finish.tcl,$<,$@)
+	$(call back_clock_slew,spadefish_corr,$@)
 
 # GDS from the final DEF and the cells' layouts
 $(BACK_CLUSTER_DIR)/6_final.gds: $(BACK_CLUSTER_DIR)/6_final.odb flow/gds.py

@@ -69,9 +69,13 @@ $(REVB_TOP)/5_round1.odb: $(REVB_TOP)/base.odb $(REVB_TOP)/base.spef eco/spadefi
 	$(call revb_round,spadefish_corr,1)
 
 # Fill, final database, DEF, netlist and parasitics
-$(REVB_DIR)/%/6_final.odb: $(REVB_DIR)/%/5_round1.odb flow/finish.tcl
+$(REVB_DIR)/%/6_final.odb: $(REVB_DIR)/%/5_round1.odb flow/finish.tcl flow/clock_slew.tcl
 	PNR_LEVEL=$* PNR_BUILD_DIR=$(@D) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  $(REVB_OPENROAD) flow/finish.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+	PNR_LEVEL=$* PNR_BUILD_DIR=$(@D) PNR_CLUSTER_DIR=$(REVB_CLUSTER) STAGE_INPUT=$@ \
+	  $(REVB_OPENROAD) flow/clock_slew.tcl > $(basename $@)_clock_slew.log 2>&1 \
+	  || { tail -n 30 $(basename $@)_clock_slew.log; exit 1; }
+	@grep -h '^clock' $(basename $@)_clock_slew.log || true
 
 # GDS
 $(REVB_CLUSTER)/6_final.gds: $(REVB_CLUSTER)/6_final.odb flow/gds.py
