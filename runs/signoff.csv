@@ -1,17 +1,17 @@
 name,figure,value
 corr_cluster,bench_cycles,25284
-corr_cluster,cell_area_um2,5669.16
+corr_cluster,cell_area_um2,5672.14
 corr_cluster,core_area_um2,19511.7
 corr_cluster,die_area_um2,19702.9
 corr_cluster,excepted_endpoints,0
 corr_cluster,exceptions,3
-corr_cluster,hold_slack_ns,-0.015739
+corr_cluster,hold_slack_ns,0.009525
 corr_cluster,period_ns,0.9259
-corr_cluster,power_mw,30.2468
-corr_cluster,setup_slack_ns,0.030001
+corr_cluster,power_mw,30.2505
+corr_cluster,setup_slack_ns,0.029116
 corr_cluster,synth_cells,29809
 corr_cluster,timed_endpoints,32989
-corr_cluster,wire_length_um,321898
+corr_cluster,wire_length_um,321824
 spadefish_corr,bench_cycles,62863
 spadefish_corr,bench_slot_rate_msps,65.17
 spadefish_corr,cell_area_um2,6004.16
