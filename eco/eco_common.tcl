@@ -223,19 +223,32 @@ proc swap_failing_paths {from to} {
   return $swapped
 }
 
-# Lock every cell that the round left as it was, legalize the rest, and
-# release the lock again
+# Lock every cell but the new and resized ones, legalize those, and release
+# the lock again
 proc place_changed {before} {
   lassign [changed_since $before] changed removed
   set block [ord::get_db_block]
-  set free [dict create]
+  # One free site beside each new or resized cell, so that it does not take
+  # the access to a routed neighbour's pin. A cell that only changed flavour
+  # keeps its place and its wires.
+  set padded {}
   foreach name $changed {
-    dict set free $name 1
+    if {![dict exists $before $name]} {
+      lappend padded $name
+      continue
+    }
+    regsub {_ASAP7_75t_(R|L|SL)$} [lindex [dict get $before $name] 0] {} old_stem
+    regsub {_ASAP7_75t_(R|L|SL)$} [[[$block findInst $name] getMaster] getName] {} new_stem
+    if {$old_stem ne $new_stem} {
+      lappend padded $name
+    }
   }
-  # One free site beside each changed cell, so that it does not take the
-  # access to a routed neighbour's pin (DRT-1231 in revision A's ECO)
-  if {[llength $changed] > 0} {
-    set_placement_padding -instances [get_cells $changed] -left 1 -right 1
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+  }
+  set free [dict create]
+  foreach name $padded {
+    dict set free $name 1
   }
   set held {}
   foreach inst [$block getInsts] {

@@ -165,6 +165,15 @@ standard-cell area without taps, fill and macros.
      - not run
      - 449 after two passes
      - not reached
+   * - eco-cluster-3, from route-cluster-2
+     - corr_cluster
+     - ECO routed (fifth attempt), filled, clock slew step, GDS
+     - +29.1 (signoff-3)
+     - 0
+     - +9.5 FF (signoff-3)
+     - 0
+     - 0
+     - 5,672
    * - route-top-2, on route-cluster-2's views
      - spadefish_corr
      - routed, filled, GDS (no ECO)
@@ -195,6 +204,14 @@ The records:
 - ``eco-cluster-1.rst``: the cluster's timing ECO, and why its route was
   stopped.
 - ``signoff-1.rst``: the first full sign-off runs of both levels.
+- ``cts-2.rst``: the cluster's balanced tree of the second pass, by branch.
+- ``route-cluster-2.rst`` and ``route-top-2.rst``: the second pass's routed
+  levels, and the diagnosis of the navigation receive window.
+- ``eco-cluster-2.rst``: three ECO attempts that the router stopped with
+  DRT-1231.
+- ``signoff-2.rst``: the second pass's sign-off runs.
+- ``eco-cluster-3.rst``: the cluster's ECO routed to the end, and the clock
+  slew step after it.
 
 The pictures ``corr_cluster_place.png`` and ``spadefish_corr_place.png`` are
 of run place-3, and ``corr_cluster_final.png`` and
