@@ -78,12 +78,14 @@ if {$stop_after eq "place"} {
   exit
 }
 
-# Route the changed nets
-unroute_changed $before
+# Route the changed nets, if any
+set rerouted [unroute_changed $before]
 global_route -end_incremental
-route_eco [file rootname $output]_drc.rpt [file rootname $output].log
-if {![design_is_routed]} {
-  error "the design has unrouted nets"
+if {$rerouted > 0} {
+  route_eco [file rootname $output]_drc.rpt [file rootname $output].log
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
 }
 write_db $output
 puts "round: [elapsed]"

@@ -295,6 +295,7 @@ proc unroute_changed {before} {
     }
   }
   puts "nets to route again: [dict size $nets]"
+  return [dict size $nets]
 }
 
 proc elapsed {} {
