@@ -11,22 +11,15 @@ puts "SLVT cells before round: [join [slvt_share] { of }]"
 set before [snapshot]
 puts "instances: [dict size $before]"
 
-# Open the routed layout for changes
-remove_fillers
-global_route -start_incremental
-
-# Repair slew and capacitance first. Run after a resize, repair_design stops
-# on nets whose global routes no longer reach their moved pins (RSZ-0074).
-repair_design
-check_budget "electrical" $before
-
 # Keep every register and clock gate as it is while setup is repaired, so
 # that the clock tree's sinks stay those of revision A
 set sequential [sequential_cells]
 set_dont_touch $sequential
 
 # Trade hold slack for setup first, where a path has hold to spare: its
-# cells go to SLVT one at a time while hold at FF keeps the margin
+# cells go to SLVT one at a time while hold at FF keeps the margin. This
+# and the swaps below come before the incremental global route, which
+# would take the wires off every net of a cell whose master changed.
 trade_setup_vt $setup_margin $hold_margin 0
 
 # Swap the flavour of the cells on the paths that still fail
@@ -34,6 +27,15 @@ swap_failing_paths R L
 swap_failing_paths L SL
 report_slack "after vt swap"
 check_budget "vt swap" $before
+
+# Open the routed layout for changes
+remove_fillers
+global_route -start_incremental
+
+# Repair slew and capacitance. Run after a resize, repair_design stops on
+# nets whose global routes no longer reach their moved pins (RSZ-0074).
+repair_design
+check_budget "electrical" $before
 
 # Size up the cells that still fail
 repair_timing -setup -sequence sizeup -setup_margin $setup_margin \
@@ -81,7 +83,7 @@ if {$stop_after eq "place"} {
 # Route the changed nets, if any
 set rerouted [unroute_changed $before]
 global_route -end_incremental
-if {$rerouted > 0} {
+if {$rerouted > 0 || ![design_is_routed]} {
   route_eco [file rootname $output]_drc.rpt [file rootname $output].log
   if {![design_is_routed]} {
     error "the design has unrouted nets"

@@ -177,23 +177,9 @@ proc swap_failing_paths {from to} {
   global setup_margin slvt_limit_pct
   set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max $setup_margin]
-  set registers [dict create]
-  foreach cell [all_registers -cells] {
-    dict set registers [get_full_name $cell] 1
-  }
   set names {}
   foreach end $ends {
-    set path [$end path]
-    set start_pin [[$path start_path] pin]
-    set end_cell [get_cells -quiet -of_objects [$end pin]]
-    foreach pin [$path pins] {
-      if {$pin eq $start_pin} {
-        break
-      }
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq "" || $cell eq $end_cell || [dict exists $registers [get_full_name $cell]]} {
-        continue
-      }
+    foreach cell [data_path_cells [$end path]] {
       if {[regexp "^(.*_ASAP7_75t_)$from\$" [get_property $cell ref_name] -> stem]
           && ![string match ICG* $stem]} {
         lappend names [get_full_name $cell]

@@ -10,7 +10,7 @@
 # cell reaches still meets hold at FF by the margin. SLVT cells are 4 ps faster in a register's setup and about a third
 # faster in a buffer at SS, and lose only 0.6 ps of hold and a quarter of a
 # buffer's delay at FF, so the trade pays about 2.5 ps of setup for each ps
-# of hold. With registers 0, registers and clock gates keep their flavour.
+# of hold. With registers 0, the capture register keeps its flavour too.
 proc endpoint_slack {pin delay scene} {
   set paths [find_timing_paths -to $pin -path_delay $delay -scenes $scene]
   if {[llength $paths] == 0} {
@@ -34,14 +34,52 @@ proc worst_hold {pins} {
   }
   return $worst
 }
+# The logic cells of a path's data part, from the endpoint back. The walk
+# skips ports and the capture cell, and ends at the launching register or
+# at a clock network cell, so that no clock arrival changes. (The pins of a
+# path begin at the clock source, and its start path's pin is that source.)
+proc data_path_cells {path} {
+  global trade_sequential trade_clock_cells
+  if {![info exists trade_sequential]} {
+    set trade_sequential [dict create]
+    foreach cell [all_registers -cells] {
+      dict set trade_sequential [get_full_name $cell] 1
+    }
+    set trade_clock_cells [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            dict set trade_clock_cells [[$iterm getInst] getName] 1
+          }
+        }
+      }
+    }
+  }
+  set pins [lreverse [$path pins]]
+  set end_cell [get_cells -quiet -of_objects [lindex $pins 0]]
+  set end_name [expr {[llength $end_cell] == 1 ? [get_full_name $end_cell] : ""}]
+  set cells {}
+  foreach pin [lrange $pins 1 end] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1 || [get_full_name $cell] eq $end_name} {
+      continue
+    }
+    set name [get_full_name $cell]
+    if {[dict exists $trade_sequential $name] || [dict exists $trade_clock_cells $name]} {
+      break
+    }
+    if {$name ni [lmap c $cells {get_full_name $c}]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
 proc trade_setup_vt {setup_margin hold_margin {registers 1}} {
   set swaps 0
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $setup_margin]
-  set sequential [dict create]
-  foreach cell [all_registers -cells] {
-    dict set sequential [get_full_name $cell] 1
-  }
   set ends {}
   foreach path $paths {
     lappend ends [$path pin]
@@ -55,18 +93,8 @@ proc trade_setup_vt {setup_margin hold_margin {registers 1}} {
     if {$registers} {
       lappend cells [get_cells -of_objects $end]
     }
-    # Walk the data path back from the endpoint and stop at its startpoint,
-    # so that neither the launching register nor a clock buffer changes
-    set start_pin [[[$path path] start_path] pin]
-    set start_cell [get_cells -quiet -of_objects $start_pin]
-    set start_name [expr {[llength $start_cell] == 1 ? [get_name $start_cell] : ""}]
-    foreach pin [lreverse [[$path path] pins]] {
-      if {$pin eq $start_pin} {
-        break
-      }
-      set cell [get_cells -quiet -of_objects $pin]
-      if {[llength $cell] == 1 && [get_name $cell] ne $start_name && [get_name $cell] ni [lmap c $cells {get_name $c}]
-          && ($registers || ![dict exists $sequential [get_full_name $cell]])} {
+    foreach cell [data_path_cells [$path path]] {
+      if {[get_name $cell] ni [lmap c $cells {get_name $c}]} {
         lappend cells $cell
       }
     }
