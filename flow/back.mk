@@ -89,11 +89,10 @@ CLUSTER_ECO_REROUTE_PINS := u_store.gen_part[3].u_sram.rdata[24]_reg/SE
 $(BACK_CLUSTER_DIR)/5_3_eco.odb: $(BACK_CLUSTER_DIR)/5_route.odb flow/eco.tcl flow/trade.tcl flow/eco_route.tcl
 	$(call back_stage,corr_cluster,flow/eco.tcl,$<,$@,ECO_REROUTE_PINS='$(CLUSTER_ECO_REROUTE_PINS)' $(ROUTE_OPENROAD))
 
-# The bank's such pin, from the first pass of an ECO router run on route-top-2
-TOP_ECO_REROUTE_PINS := u_column3.u_merge.u_upper.entry[3][29]_reg/SE
-
+# The bank's router stopped on two more scan enable pins (eco-top-1), so
+# all its scan enable nets are routed again
 $(BACK_TOP_DIR)/5_3_eco.odb: $(BACK_TOP_DIR)/5_route.odb flow/eco.tcl flow/trade.tcl flow/eco_route.tcl $(CLUSTER_VIEWS)
-	$(call back_stage,spadefish_corr,flow/eco.tcl,$<,$@,ECO_REROUTE_PINS='$(TOP_ECO_REROUTE_PINS)' $(ROUTE_OPENROAD))
+	$(call back_stage,spadefish_corr,flow/eco.tcl,$<,$@,ECO_REROUTE_SCAN_ENABLE=1 $(ROUTE_OPENROAD))
 
 # Fill, final database, DEF, netlist and parasitics
 # Then the clock slew at TT on the extracted layout, in a session of its own

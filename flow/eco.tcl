@@ -79,15 +79,17 @@ foreach inst [$block getInsts] {
   }
   dict set before [$inst getName] [footprint $inst]
 }
-global_route -start_incremental
-
-repair_design
 # The test controls are released first, so that the trade also keeps hold
-# on the scan paths that a register's new flavour launches
+# on the scan paths that a register's new flavour launches. The trade comes
+# before the incremental global route, which would take the wires off every
+# net of a cell whose master changed.
 foreach name {scan_en test_mode} {
   unset_case_analysis [get_ports $name]
 }
 set traded [trade_setup_vt 2.5 1.0]
+global_route -start_incremental
+
+repair_design
 repair_timing -setup -setup_margin 1
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 # Mend the hold misses that repair leaves: a buffer before each failing
@@ -233,6 +235,22 @@ puts "eco nets beside the changed cells: [expr {[dict size $touched] - $changed_
 
 # The nets of pins that lost their access point in an earlier run of this
 # stage (ECO_REROUTE_PINS, inst/pin names) are routed again in full
+# With ECO_REROUTE_SCAN_ENABLE at 1, every net into a scan enable pin is
+# routed again in full: the bank's router stopped on three different such
+# pins in two runs (eco-top-1)
+if {[info exists ::env(ECO_REROUTE_SCAN_ENABLE)] && $::env(ECO_REROUTE_SCAN_ENABLE)} {
+  set enable_nets 0
+  foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set touched [$net getName] $net
+        incr enable_nets
+        break
+      }
+    }
+  }
+  puts "eco scan enable nets routed again: $enable_nets"
+}
 if {[info exists ::env(ECO_REROUTE_PINS)]} {
   foreach name [regexp -all -inline {\S+} $::env(ECO_REROUTE_PINS)] {
     set net [pin_net $name]
