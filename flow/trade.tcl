@@ -36,8 +36,8 @@ proc worst_hold {pins} {
 }
 # The logic cells of a path's data part, from the endpoint back. The walk
 # skips ports and the capture cell, and ends at the launching register or
-# at a clock network cell, so that no clock arrival changes. (The pins of a
-# path begin at the clock source, and its start path's pin is that source.)
+# at a clock network cell, so that no clock arrival changes. A path lists
+# its pins from the endpoint back to the clock source.
 proc data_path_cells {path} {
   global trade_sequential trade_clock_cells
   if {![info exists trade_sequential]} {
@@ -56,7 +56,7 @@ proc data_path_cells {path} {
       }
     }
   }
-  set pins [lreverse [$path pins]]
+  set pins [$path pins]
   set end_cell [get_cells -quiet -of_objects [lindex $pins 0]]
   set end_name [expr {[llength $end_cell] == 1 ? [get_full_name $end_cell] : ""}]
   set cells {}
