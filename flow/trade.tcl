@@ -4,7 +4,7 @@
 # and fast scenes, the functional constraints and extracted parasitics.
 
 # Trade hold slack for setup on the paths that still miss setup at SS: swap
-# the capture register, then the path's cells from the endpoint back, to the
+# the capture register, then the path's cells from its start on, to the
 # SLVT flavour of the same footprint (or LVT, where SLVT costs too much
 # hold), one at a time, and keep a swap only while every endpoint that the
 # cell reaches still meets hold at FF by the margin. SLVT cells are 4 ps faster in a register's setup and about a third
@@ -34,10 +34,11 @@ proc worst_hold {pins} {
   }
   return $worst
 }
-# The logic cells of a path's data part, from the endpoint back. The walk
-# skips ports and the capture cell, and ends at the launching register or
-# at a clock network cell, so that no clock arrival changes. A path lists
-# its pins from the endpoint back to the clock source.
+# The logic cells of a path's data part, in the order of the signal. The
+# walk from the endpoint back skips ports and the capture cell, and ends at
+# the launching register or at a clock network cell, so that no clock
+# arrival changes. A path lists its pins from the endpoint back to the
+# clock source.
 proc data_path_cells {path} {
   global trade_sequential trade_clock_cells
   if {![info exists trade_sequential]} {
@@ -73,7 +74,7 @@ proc data_path_cells {path} {
       lappend cells $cell
     }
   }
-  return $cells
+  return [lreverse $cells]
 }
 
 proc trade_setup_vt {setup_margin hold_margin {registers 1}} {
