@@ -1,16 +1,15 @@
-# Setup for hold: a threshold-voltage trade on the paths that miss setup
-#
-# Sourced by the ECO stage and by the revision B rounds. Expects the slow
-# and fast scenes, the functional constraints and extracted parasitics.
+# Setup for hold by threshold flavour
 
 # Trade hold slack for setup on the paths that still miss setup at SS: swap
 # the capture register, then the path's cells from its start on, to the
 # SLVT flavour of the same footprint (or LVT, where SLVT costs too much
 # hold), one at a time, and keep a swap only while every endpoint that the
-# cell reaches still meets hold at FF by the margin. SLVT cells are 4 ps faster in a register's setup and about a third
-# faster in a buffer at SS, and lose only 0.6 ps of hold and a quarter of a
-# buffer's delay at FF, so the trade pays about 2.5 ps of setup for each ps
-# of hold. With registers 0, the capture register keeps its flavour too.
+# cell reaches still meets hold at FF by the margin. SLVT cells are 4 ps
+# faster in a register's setup and about a third faster in a buffer at SS,
+# and lose only 0.6 ps of hold and a quarter of a buffer's delay at FF, so
+# the trade pays about 2.5 ps of setup for each ps of hold. With registers
+# at 0, the capture register keeps its flavour too. The session needs the
+# slow and fast scenes and extracted parasitics.
 proc endpoint_slack {pin delay scene} {
   set paths [find_timing_paths -to $pin -path_delay $delay -scenes $scene]
   if {[llength $paths] == 0} {
