@@ -1,7 +1,9 @@
 # Whole build and sign-off of both levels, from a clean checkout
 
 SIGNOFF_DIR := build/signoff
-SIGNOFF_RUN = signoff run signoff/$(1).toml --record --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+# Cores for one sign-off run; empty leaves the command's own default
+SIGNOFF_JOBS ?=
+SIGNOFF_RUN = signoff run signoff/$(1).toml --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
   status=$$?; tail -n 3 $(SIGNOFF_DIR)/$(1).log; exit $$status
 
 .PHONY: signoff signoff-build signoff-cluster signoff-top signoff-scripts

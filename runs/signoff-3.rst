@@ -1,0 +1,80 @@
+Third sign-off
+==============
+
+Each level had one whole ``signoff run`` in both modes, with ``--record``
+and a folder of its own (``build/signoff/<configuration>``), on the layouts
+after their ECO stage.
+
+corr_cluster, revision A
+------------------------
+
+``SIGNOFF PASS corr_cluster: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`` (1,132 s to its last long check), on the
+layout of eco-cluster-3 with the clock slew step. An earlier run on the same
+layout without that step failed only the clocks check, on 4 clock pins at
+60.62 ps at TT (runs/eco-cluster-3.rst), and was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2
+     - signoff-3
+   * - Setup slack at SS, func
+     - +30.0 ps
+     - +29.1 ps
+   * - Hold slack at FF, func and shift
+     - -15.7 ps (5 endpoints)
+     - +9.5 ps
+   * - Hold slack at SS
+     - +20.9 ps
+     - +23.1 ps
+   * - Pins over the 320 ps slew limit at SS
+     - 1, 325.1 ps
+     - 0
+   * - Clock slew at TT (limit 60 ps)
+     - 59.9 ps
+     - 59.4 ps
+   * - Clock skew, sign-off's figure
+     - 90.8 ps
+     - 90.7 ps
+   * - Port registers, spread about the mean
+     - 63.8 ps
+     - 63.7 ps
+   * - Cell area
+     - 5,669.2 um2
+     - 5,672.1 um2
+   * - Utilization (sign-off's figure)
+     - 53.27%
+     - 53.28%
+   * - Power at TT
+     - 30.25 mW
+     - 30.25 mW
+   * - Static IR drop
+     - 0.50%
+     - 0.50%
+   * - Router markers, DRC markers judged
+     - 0, 0
+     - 0, 0
+
+The utilization is the only miss of the cluster's project checks: 53.28%
+against the specification's 52% +- 1 (``make check-floorplan-final-cluster``),
+with the die of 19,703 um2 within the goal of 20,400 um2. The scan shift run
+on the final netlist passes all 4 chains (``make scan-sim-final-cluster``).
+
+corr_cluster, revision B
+------------------------
+
+``SIGNOFF PASS corr_cluster_revb: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record``, at 888.9 ps with the revision B
+configuration, whose ``[frozen]`` check (ports, logic, clock tree, pins, pin
+order, outline against revision A's final layout) passed. The round swapped
+27 cells to a faster flavour (0.07% of 38,619 instances) and routed no net
+again. Setup +12.8 ps at SS, hold +9.5 ps at FF, power 30.94 mW at TT.
+
+The first routed attempt of this round failed sign-off on 11 open nets and 8
+changed clock cells: its trade had walked into the launch clock path and
+swapped clock buffers, and the incremental global route had taken the wires
+off those cells' nets while the round skipped the router. Both causes are
+fixed in ``flow/trade.tcl`` and ``eco/eco_common.tcl``, and the run was
+stopped.

@@ -13,19 +13,14 @@ on the routed revision A database.
 
 ![The routed bank: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_final.png)
 
-**Status.** Both levels were rebuilt in a second pass with a balanced
-cluster clock tree, a cluster outline sized from the first pass's routed
-area, fanout trees for the test controls and a buffer at every port. Both
-are routed to 0 router markers, filled and streamed to GDS. corr_cluster's
-sign-off run (signoff-2, runs/signoff-2.rst) passed 24 checks, DRC, LVS, IR,
-equivalence, gatesim and the die-area goal among them, and leaves an FF hold
-miss of 15.7 ps on 5 endpoints and one pin 5 ps over the slew limit. The
-design is **not signed off**, and every miss stands in `signoff/pending`
-with its figure. The RTL is frozen as it stands since commit `25daf2d` (see
-*RTL freeze* below). Revision B's constraints, sign-off configurations and
-ECO rounds are written (doc/revision_b.rst). The rebuilt cluster already
-meets setup at 888.9 ps, and no round has been routed. Figures below are
-from the runs named in each row.
+**Status.** Both levels were rebuilt in a second pass and then taken
+through their ECO stage on the routed databases. **corr_cluster signs off:
+SIGNOFF PASS with 28 checks** (signoff-3, runs/signoff-3.rst), setup +29.1 ps
+at SS and hold +9.5 ps at FF, after its ECO stage was routed to the end
+(runs/eco-cluster-3.rst). @@TOP@@ The RTL is frozen as it stands since
+commit `25daf2d` (see *RTL freeze* below). Every open item stands in
+`signoff/pending` with its figure. Figures below are from the runs named in
+each row.
 
 ## Targets
 
