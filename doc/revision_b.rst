@@ -92,7 +92,9 @@ ever remakes revision A.
 Revision A at 888.9 ps
 ----------------------
 
-@@REVA888@@
+The cluster of eco-cluster-3 at 888.9 ps, on its own extracted SPEF, as the
+round read it: setup -6.6 ps at SS (-58.8 ps in all, 27 endpoints within
+10 ps of a miss), hold +9.5 ps at FF.
 
 Rounds
 ------
@@ -143,9 +145,14 @@ counted against revision A too, so that all rounds of a level share one 4%.
 Results
 -------
 
-@@REVBRESULTS@@
+``corr_cluster``, round 1: 27 cells swapped to a faster flavour (0.07% of
+38,619 instances, against 1,544 allowed), none moved, resized or added, and
+no net routed again. Setup at SS went from -6.6 to +12.8 ps, hold at FF
+stayed at +9.5 ps, and the SLVT share went from 326 to 353 of 38,608 cells
+(0.91%). Its sign-off run passed with 29 checks, the frozen check among
+them (runs/signoff-3.rst).
 
 Open items
 ----------
 
-@@REVBOPEN@@
+- The bank's round waits for revision A's bank to finish its ECO stage.

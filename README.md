@@ -17,7 +17,7 @@ on the routed revision A database.
 through their ECO stage on the routed databases. **corr_cluster signs off:
 SIGNOFF PASS with 28 checks** (signoff-3, runs/signoff-3.rst), setup +29.1 ps
 at SS and hold +9.5 ps at FF, after its ECO stage was routed to the end
-(runs/eco-cluster-3.rst). @@TOP@@ The RTL is frozen as it stands since
+(runs/eco-cluster-3.rst). The bank's ECO stage is in its detailed router, so the bank has no sign-off verdict on its final layout yet, and its misses of signoff-2 stand in the pending list. Revision B's cluster also signs off: **SIGNOFF PASS corr_cluster_revb with 29 checks** at 888.9 ps after one round of 27 flavour swaps (doc/revision_b.rst). The RTL is frozen as it stands since
 commit `25daf2d` (see *RTL freeze* below). Every open item stands in
 `signoff/pending` with its figure. Figures below are from the runs named in
 each row.
