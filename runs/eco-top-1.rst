@@ -85,7 +85,7 @@ the ECO's hold repair (26 buffers) and slew repair (1 buffer):
    * - 3, with the trade before the incremental global route and every
        scan enable net routed again
      - 1,005
-     - @@ATTEMPT3@@
+     - running when this record was written
 
 The router stopped three times on a scan enable pin of an untouched net,
 each time in a pass that rips up a wider area. The third run therefore
