@@ -16,7 +16,9 @@ handoff-revb: $(HANDOFF_DIR)/revb/corr_cluster/SHA256SUMS $(HANDOFF_DIR)/revb/sp
 handoff_files = $(1)/6_final.gds $(1)/$(2)_final.lef $(foreach corner,slow typical fast,$(1)/$(2)_$(corner).lib) \
   $(1)/6_final.v $(1)/6_final.spef
 
-# $(call handoff_copy,source folder,level,functional SDC)
+# $(call handoff_copy,source folder,level,functional SDC[,SDC that it sources])
+# Revision B's functional SDC reads revision A's and then sets the clock and
+# budgets again, so its hand-off copy is the two in one file.
 define handoff_copy
 	@rm -rf $(@D) && mkdir -p $(@D)
 	cp $(1)/6_final.gds $(@D)/$(2).gds
@@ -24,7 +26,7 @@ define handoff_copy
 	for corner in slow typical fast; do cp $(1)/$(2)_$$corner.lib $(@D)/$(2)_$$corner.lib; done
 	cp $(1)/6_final.v $(@D)/$(2).v
 	cp $(1)/6_final.spef $(@D)/$(2).spef
-	cp $(3) $(@D)/$(2).func.sdc
+	$(if $(4),{ cat $(4); grep -v '^source \[file join \[file dirname' $(3); } > $(@D)/$(2).func.sdc,cp $(3) $(@D)/$(2).func.sdc)
 	cp flow/$(2).shift.sdc $(@D)/$(2).shift.sdc
 	cd $(@D) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.part && mv SHA256SUMS.part SHA256SUMS
 	@echo "hand-off: $(@D), $$(ls $(@D) | wc -l) files"
@@ -40,11 +42,11 @@ $(HANDOFF_DIR)/reva/spadefish_corr/SHA256SUMS: $(call handoff_files,build/spadef
 
 $(HANDOFF_DIR)/revb/corr_cluster/SHA256SUMS: $(call handoff_files,build/revb/corr_cluster,corr_cluster) \
   flow/corr_cluster_revb.func.sdc flow/corr_cluster.shift.sdc
-	$(call handoff_copy,build/revb/corr_cluster,corr_cluster,flow/corr_cluster_revb.func.sdc)
+	$(call handoff_copy,build/revb/corr_cluster,corr_cluster,flow/corr_cluster_revb.func.sdc,flow/corr_cluster.func.sdc)
 
 $(HANDOFF_DIR)/revb/spadefish_corr/SHA256SUMS: $(call handoff_files,build/revb/spadefish_corr,spadefish_corr) \
   flow/spadefish_corr_revb.func.sdc flow/spadefish_corr.shift.sdc
-	$(call handoff_copy,build/revb/spadefish_corr,spadefish_corr,flow/spadefish_corr_revb.func.sdc)
+	$(call handoff_copy,build/revb/spadefish_corr,spadefish_corr,flow/spadefish_corr_revb.func.sdc,flow/spadefish_corr.func.sdc)
 
 # The finishing stage writes the routed netlist and the parasitics beside
 # its database
