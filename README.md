@@ -26,24 +26,24 @@ each row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | cluster met, +30.0 ps in sign-off; bank **-56.9 ps** at SS on the navigation receive paths (flow extraction) | signoff-2, route-top-2 |
-| Hold | 8 ps uncertainty, SS and FF | **missed**: cluster -15.7 ps at FF on 5 endpoints; bank -10.0 ps at FF (flow extraction) | signoff-2, route-top-2 |
-| Core clock, revision B | 1.125 GHz by ECO | cluster of revision A meets setup at 888.9 ps (+0.2 ps); rounds written, not routed | doc/revision_b.rst |
+| Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | cluster met, +29.1 ps in sign-off; bank **-55.9 ps** at SS on the navigation receive paths before its ECO stage, +2.8 ps in the ECO stage before routing | signoff-3, signoff-2, eco-top-1 |
+| Hold | 8 ps uncertainty, SS and FF | cluster met, +9.5 ps at FF in sign-off; bank **-10.0 ps** at FF before its ECO stage, +1.3 ps in the ECO stage before routing | signoff-3, signoff-2, eco-top-1 |
+| Core clock, revision B | 1.125 GHz (888.9 ps) by ECO rounds within 4% of the instances | cluster **signed off** (+12.8 ps at SS, 27 flavour swaps, 0.07%); bank round not run, since revision A's bank had not finished its ECO stage | signoff-3, doc/revision_b.rst |
 | Sample clock | 62.5 MHz asynchronous, 7.2 ns input delay | in both SDCs; crossings into the core bounded at 800 ps | sign-off crossings |
-| Navigation link | 65% of the period outside each way, against the mean register clock | **setup -56.9 ps at SS** on `nav_rx_data` with the hold buffers that FF needs; the window closes by about 15 ps because the budget's reference pin gets no reconvergence credit (runs/route-top-2.rst); the chip feeds `clk` early by the bank's insertion delay | route-top-2, doc/integration.rst |
+| Navigation link | 65% of the period outside each way, against the mean register clock | before the ECO stage **setup -55.9 ps at SS** on `nav_rx_data` with the hold buffers that FF needs (the budget's reference pin gets no reconvergence credit, runs/route-top-2.rst); the ECO stage's threshold-voltage trade gives +2.8 ps at SS and +1.3 ps of hold at FF before routing, with 337 swaps (runs/eco-top-1.rst) | signoff-2, eco-top-1, doc/integration.rst |
 | Throughput | at least 62.5 MS/s per slot | 65.17 MS/s at LANES = 2 | bench `+test=workload` |
 | Update latency | at most 48 cycles from the farthest cluster | 29 cycles (west-most cluster), 23 (east-most) | `make check-latency` |
 | Code NCO | advances in one cycle | bound assertion passes over every issued cycle | `make check-code-nco` |
 | Four-state reset | no control output unknown after reset | passes in Icarus | `make check-reset-x` |
-| SLVT share | at most 28% of cells per level | cluster 0.85% (RVT 20.0%, LVT 79.2%); bank 1.22% (RVT 25.8%, LVT 72.9%) | `make check-slvt`, `make vt-share` on route-cluster-2 and route-top-2 |
-| Cluster outline | 1.6:1 at 52% utilization, die at most 20,400 um2 | 177.6 x 111.0 um die (19,703 um2, goal met), core 1.600; **53.27% routed, a miss by 0.27 points**: the 2,274 hold buffers of the global-route repair were not in the growth that sized the outline | signoff-2 goals, `make check-floorplan-final-cluster` |
+| SLVT share | at most 28% of cells per level | cluster 0.85% revision A (RVT 20.0%, LVT 79.2%), 0.91% revision B; bank 1.22% before its ECO stage | `make check-slvt`, `make vt-share`, eco_count |
+| Cluster outline | 1.6:1 at 52% utilization, die at most 20,400 um2 | 177.6 x 111.0 um die (19,703 um2, goal met), core 1.600; **53.28% routed, a miss by 0.28 points**: the 2,274 hold buffers of the global-route repair were not in the growth that sized the outline | signoff-3 goals, `make check-floorplan-final-cluster` |
 | Top floorplan | channels at most 12 um, two mirrored rows, pin sides | 8.208 um widest; rows as drawn above, MX below; pins as specified | `make check-floorplan-final-top` on route-top-2 |
-| Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.50% (3.5 mV) over its M6 pins | signoff-2 |
-| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | cluster passes sign-off's clocks check: clock slew 59.9 ps at TT, port registers within 63.8 ps of one another, skew 90.8 ps on the extracted layout (41 ps on placement parasitics at the tree stage, 178 ps in the first pass) | signoff-2, runs/cts-2.rst |
+| Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.50% (3.5 mV) over its M6 pins; bank passed in signoff-2 | signoff-3, signoff-2 |
+| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | cluster passes sign-off's clocks check: clock slew 59.4 ps at TT after the clock slew step (60.62 ps after the ECO without it), port registers within 63.7 ps of one another, skew 90.7 ps; bank passed in signoff-2 | signoff-3, runs/eco-cluster-3.rst |
 | Coverage | 90% of lines and branches | cluster 100% / 100%, bank 99.66% / 98.98% | CI, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20; bank 28 of 30 and 16 of 20 (two survivors cannot change the bank's outputs, see tb/README.rst) | signoff-2, `signoff run --only mutants` |
-| Scan shift | every chain of the final netlists | cluster 4 of 4 and bank 38 of 38 chains pass; bank shift setup now passes sign-off (`scan_en` is a tree of 546 buffers) | `make scan-sim-final`, signoff-2 |
-| Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | hold across the cluster boundaries met (+43.8 ps SS, +14.2 ps FF; -26.2 ps in the first pass); shift setup met (+640.1 ps); **func setup -31.0 ps at SS** on the navigation receive paths and **hold -15.7 ps at FF** inside the clusters | `make flat-timing` on route-cluster-2 and route-top-2 |
+| Scan shift | every chain of the final netlists | cluster 4 of 4 chains pass on its final netlist; bank 38 of 38 on route-top-2's netlist | `make scan-sim-final`, signoff-2 |
+| Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | **not run on the final layouts**; on route-cluster-2 and route-top-2 boundary hold and shift setup were met, func setup -31.0 ps at SS on the navigation paths and hold -15.7 ps at FF inside the clusters | `make flat-timing` |
 | Cluster size | estimate 25,000 cells | 29,809 at LANES = 2 | runs/lanes-selection.rst |
 | Spine size | estimate 15,000 cells | 28,274 | runs/lanes-selection.rst |
 
@@ -73,8 +73,11 @@ also needs Debian's `rumur`.
 |---|---|
 | `make test` | the test command, which CI runs through `.ci/run`: design, bench and mutant checks of both levels, the cluster flow through placement with its checks, and the early sign-off of both levels; it ends with a line `ci: N passed, M failed` |
 | `make place` | synthesis, floorplan, power grid and placement of both levels into `build/` |
-| `make gds views` | clock trees, routing, ECO, fill, GDS and the hand-off views of both levels |
-| `make signoff` | rebuilds every level from a clean checkout to GDS, runs `signoff` on each level in its own folder, then the project's own checks, with the cluster's sign-off beside the bank's build and the checks beside the bank's sign-off; it takes hours |
+| `make gds views` | clock trees, routing, ECO, fill, clock slew step, GDS and the views of both levels, and the hand-off folders of both revisions under `build/handoff/` (doc/integration.rst) |
+| `make signoff` | rebuilds every level from a clean checkout to GDS, runs `signoff` on each level in its own folder, then the project's own checks, then revision B's rounds, sign-off runs and flat timing; the cluster's sign-off and its revision B round run beside the bank's build; it takes hours |
+| `make revb-cluster`, `make revb-top` | revision B's ECO rounds on copies of revision A's final layouts, see doc/revision_b.rst |
+| `make signoff-revb-cluster`, `make signoff-revb-top` | sign-off of the revision B levels |
+| `make flat-timing-revb` | flat timing of revision B |
 | `make flat-timing` | times the bank flat from both levels' final netlists and SPEF, per mode and corner |
 | `make scan-sim-final` | shifts through every chain of the final netlists |
 | `make check-floorplan-final` | holds the routed levels to the floorplan and scan targets |
@@ -84,9 +87,13 @@ also needs Debian's `rumur`.
 | `make revb-timing` | times the routed revision A levels at 888.9 ps, see doc/revision_b.rst |
 | `make model` | the Murphi models, outside CI |
 
-Every run of a stage writes a checkpoint under `build/<level>/`, and a stage is
-rerun when its inputs change. Thread counts are fixed (8 for placement, `BACK_THREADS` for the back-end
-stages and `ROUTE_THREADS` for detailed routing), so runs repeat.
+Every run of a stage writes a checkpoint under `build/<level>/`, and `make`
+reruns a stage when one of its inputs is newer than its checkpoint. This
+goes by file dates, not contents: a fresh checkout beside an old `build/`
+reruns every stage, and runs that reuse an old `build/` name the stages to
+keep with `make -o`. Thread counts are fixed (8 for placement,
+`BACK_THREADS` for the back-end stages and `ROUTE_THREADS` for detailed
+routing and the ECO stage), so runs repeat.
 
 `signoff` is the sign-off of this project and is not part of the repository.
 Where a target is not measured by it, the project's own scripts stand in, as
