@@ -110,10 +110,11 @@ navigation port registers sit within 5% of the period of that mean.
 The budget's reference is one register at the mean arrival, whose clock
 shares no reconvergence credit with the port registers in the timing
 views. With 5% derates on about 800 ps of insertion, this costs the link
-about 80 ps of its window at SS and about 50 ps at FF. The bank's ECO stage closes it by a threshold-voltage trade on the receive
-paths (runs/eco-top-1.rst), which left a few picoseconds at each corner in
-the flow's own timing, so the chip must hold the link's own 65% and give
-the bank no less.
+about 80 ps of its window at SS and about 50 ps at FF. The bank's ECO
+stage closes it by a threshold-voltage trade on the receive paths
+(runs/eco-top-1.rst), which left a few picoseconds at each corner in the
+flow's own timing, so the chip must hold the link's own 65% and give the
+bank no less.
 
 The sample inputs (``smp_data``) have 7.2 ns of the 16 ns ``smp_clk``
 period outside the bank. The reset inputs are asynchronous and each is
