@@ -183,6 +183,15 @@ standard-cell area without taps, fill and macros.
      - 0
      - 0
      - 6,190
+   * - eco-top-1, from route-top-2, three router runs
+     - spadefish_corr
+     - ECO, router stopped (DRT-1231) in each run
+     - +2.8 before routing
+     - 0 before routing
+     - +1.3 FF before routing
+     - not run
+     - 1,633 after two passes (third run)
+     - not reached
 
 The records:
 
@@ -212,7 +221,12 @@ The records:
 - ``signoff-2.rst``: the second pass's sign-off runs.
 - ``eco-cluster-3.rst``: the cluster's ECO routed to the end, and the clock
   slew step after it.
+- ``eco-top-1.rst``: the threshold-voltage trade that takes the bank's
+  navigation receive paths to +2.8 ps before routing, and three ECO router
+  runs stopped by DRT-1231.
+- ``signoff-3.rst``: the third sign-off runs, of the cluster in both
+  revisions.
 
 The pictures ``corr_cluster_place.png`` and ``spadefish_corr_place.png`` are
-of run place-3, and ``corr_cluster_final.png`` and
-``spadefish_corr_final.png`` of runs route-cluster-1 and route-top-1.
+of run place-3, ``corr_cluster_final.png`` of run eco-cluster-3 and
+``spadefish_corr_final.png`` of run route-top-2.

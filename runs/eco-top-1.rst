@@ -85,9 +85,27 @@ the ECO's hold repair (26 buffers) and slew repair (1 buffer):
    * - 3, with the trade before the incremental global route and every
        scan enable net routed again
      - 1,005
-     - running when this record was written
+     - 5,486 markers after the first pass (31 min), 1,633 after the second
+       (29 min), then ``DRT-1231`` on ``u_east.u_rx.entry[0][29]_reg/D``, a
+       data pin whose net (``u_east.u_rx.flit_data[29]``) the ECO had not
+       touched; the stage began its second router run and was stopped, as
+       it could not end within the session
 
 The router stopped three times on a scan enable pin of an untouched net,
 each time in a pass that rips up a wider area. The third run therefore
-routes all 512 nets into scan enable pins again, and keeps the swapped
-cells' wires by swapping before the incremental global route.
+routed all 512 nets into scan enable pins again, and kept the swapped
+cells' wires by swapping before the incremental global route. It then
+stopped on a plain data pin instead. The flavours' layouts differ only in
+their implant layers (the LEF pins of SDFHx1, BUFx2 and the others are the
+same in RVT, LVT and SLVT), so the swaps are not the cause. In the bank,
+any untouched net that a later pass rips up can lack an access point, and
+naming nets in advance does not close that. Each router run of the bank's
+ECO takes over an hour before it reaches the pass where this shows.
+
+What this leaves: the bank has no layout after its ECO stage, so no
+sign-off run of this session covers it, and its revision B round, which
+starts from that layout, was not run. The next step is to route the ECO
+with every signal wire taken off and the global routes kept, which is one
+full detailed route of the bank (6,087 s in route-top-2) in which every
+pin gets its access point, or to take the wires off every net within a
+wider reach of the changed cells.

@@ -1,9 +1,11 @@
 Third sign-off
 ==============
 
-Each level had one whole ``signoff run`` in both modes, with ``--record``
-and a folder of its own (``build/signoff/<configuration>``), on the layouts
-after their ECO stage.
+The cluster had one whole ``signoff run`` in both modes in each revision,
+with ``--record`` and a folder of its own
+(``build/signoff/<configuration>``), on its layout after the ECO stage. The
+bank had none: its ECO stage did not finish (runs/eco-top-1.rst), and its
+last sign-off run is signoff-2's, on route-top-2.
 
 corr_cluster, revision A
 ------------------------
