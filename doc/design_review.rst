@@ -162,11 +162,11 @@ rule whose counterexample ``make -C models faults`` shows.
        growth measured at placement.
      - ``make check-floorplan``: 52.1% projected at placement (run
        place-3), 52.14% on the second floorplan (run cts-2). ``make
-       check-floorplan-final`` on the routed layouts. State: open; in
-       signoff-2 the final check passes the bank and fails the cluster's
-       utilization, 53.27% against 52 ± 1%, because the 2,274 hold buffers
-       of the global-route repair were not in the growth that sized the
-       outline (route-cluster-2).
+       check-floorplan-final`` on the routed layouts. State: open; the
+       final check passes the bank (route-top-2) and fails the cluster's
+       utilization, 53.28% after its ECO stage against 52 ± 1% (signoff-3),
+       because the 2,274 hold buffers of the global-route repair were not
+       in the growth that sized the outline (route-cluster-2).
    * - R12
      - The locked cell limits are twice the estimates.
      - none
@@ -249,7 +249,10 @@ rule whose counterexample ``make -C models faults`` shows.
        endpoints. The input budget counts from a reference register that
        gets no reconvergence credit against the port registers' clock,
        although both share the trunk, so the window between setup at SS
-       and hold at FF closes by about 15 ps (route-top-2).
+       and hold at FF closes by about 15 ps (route-top-2). The ECO stage's
+       threshold-voltage trade takes the paths to +2.8 ps at SS with hold
+       at +1.3 ps at FF before routing (eco-top-1), but that stage's
+       router did not finish, so no sign-off run has seen it.
    * - S4
      - A slot started at a future sample held its lane waiting for samples,
        and the other slots starved.

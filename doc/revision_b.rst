@@ -155,4 +155,11 @@ them (runs/signoff-3.rst).
 Open items
 ----------
 
-- The bank's round waits for revision A's bank to finish its ECO stage.
+- The bank's round starts from revision A's bank after its ECO stage,
+  whose router stopped in each of three runs (runs/eco-top-1.rst), so the
+  bank of revision B has not been built or signed off. Revision A's bank at
+  888.9 ps, before its ECO stage, misses setup by 69.1 ps at SS on the 68
+  navigation receive endpoints (526 logic cells on their paths, against a
+  budget of 1,609), and hold by 10.0 ps at FF; the trade of revision A's
+  ECO stage leaves its receive paths little hold to give at 888.9 ps.
+- Flat timing of revision B (``make flat-timing-revb``) has not run.

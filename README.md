@@ -13,14 +13,22 @@ on the routed revision A database.
 
 ![The routed bank: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_final.png)
 
-**Status.** Both levels were rebuilt in a second pass and then taken
-through their ECO stage on the routed databases. **corr_cluster signs off:
-SIGNOFF PASS with 28 checks** (signoff-3, runs/signoff-3.rst), setup +29.1 ps
-at SS and hold +9.5 ps at FF, after its ECO stage was routed to the end
-(runs/eco-cluster-3.rst). The bank's ECO stage is in its detailed router, so the bank has no sign-off verdict on its final layout yet, and its misses of signoff-2 stand in the pending list. Revision B's cluster also signs off: **SIGNOFF PASS corr_cluster_revb with 29 checks** at 888.9 ps after one round of 27 flavour swaps (doc/revision_b.rst). The RTL is frozen as it stands since
-commit `25daf2d` (see *RTL freeze* below). Every open item stands in
-`signoff/pending` with its figure. Figures below are from the runs named in
-each row.
+**Status.** Both levels were rebuilt in a second pass and then taken through
+their ECO stage on the routed databases. **corr_cluster signs off: SIGNOFF
+PASS with 28 checks** (signoff-3, runs/signoff-3.rst), setup +29.1 ps at SS
+and hold +9.5 ps at FF, after its ECO stage was routed to the end
+(runs/eco-cluster-3.rst). **spadefish_corr is not signed off.** Its ECO stage
+takes the navigation receive paths from -56.9 ps of setup at SS to +2.8 ps,
+with hold at FF at +1.3 ps, by a threshold-voltage trade (runs/eco-top-1.rst),
+but its router stopped with DRT-1231 in each of three runs, each over an hour
+long, so the bank has no layout after that stage, and its misses of signoff-2
+stand. Revision B's cluster also signs off: **SIGNOFF PASS corr_cluster_revb
+with 29 checks** at 888.9 ps after one round of 27 flavour swaps
+(doc/revision_b.rst). Revision B's bank starts from revision A's bank after
+its ECO stage and was not built. Release 1.0 is not declared. The RTL is
+frozen as it stands since commit `25daf2d` (see *RTL freeze* below). Every
+open item stands in `signoff/pending` with its figure. Figures below are from
+the runs named in each row.
 
 ## Targets
 
@@ -44,6 +52,7 @@ each row.
 | Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20; bank 28 of 30 and 16 of 20 (two survivors cannot change the bank's outputs, see tb/README.rst) | signoff-2, `signoff run --only mutants` |
 | Scan shift | every chain of the final netlists | cluster 4 of 4 chains pass on its final netlist; bank 38 of 38 on route-top-2's netlist | `make scan-sim-final`, signoff-2 |
 | Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | **not run on the final layouts**; on route-cluster-2 and route-top-2 boundary hold and shift setup were met, func setup -31.0 ps at SS on the navigation paths and hold -15.7 ps at FF inside the clusters | `make flat-timing` |
+| Sign-off run time | `make signoff` from a clean checkout within 6 hours (6.5 with revision B) | **not measured**: no clean run was made. By the stage times of this and the previous pass the sequential path is about 7 to 8 hours: cluster tree, global and detailed route and ECO 8,366 s, bank tree, global and detailed route 8,564 s plus an ECO of over an hour, the bank's sign-off about an hour, before synthesis and placement | runs/README.rst, `build/*/stage_times.txt` |
 | Cluster size | estimate 25,000 cells | 29,809 at LANES = 2 | runs/lanes-selection.rst |
 | Spine size | estimate 15,000 cells | 28,274 | runs/lanes-selection.rst |
 
