@@ -51,7 +51,7 @@ the runs named in each row.
 | Coverage | 90% of lines and branches | cluster 100% / 100%, bank 99.66% / 98.98% | CI, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20; bank 28 of 30 and 16 of 20 (two survivors cannot change the bank's outputs, see tb/README.rst) | signoff-2, `signoff run --only mutants` |
 | Scan shift | every chain of the final netlists | cluster 4 of 4 chains pass on its final netlist; bank 38 of 38 on route-top-2's netlist | `make scan-sim-final`, signoff-2 |
-| Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | **not run on the final layouts**; on route-cluster-2 and route-top-2 boundary hold and shift setup were met, func setup -31.0 ps at SS on the navigation paths and hold -15.7 ps at FF inside the clusters | `make flat-timing` |
+| Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | on the final cluster and the bank of route-top-2 (the bank's ECO stage did not finish): hold inside the clusters and across their boundaries met (+15.1 ps at FF, +43.8 ps at SS; -15.7 ps inside the clusters before their ECO), shift setup met; **missed in the bank**: func setup -30.9 ps at SS on the navigation receive paths, hold -9.8 ps at FF on 5 scan inputs, shift hold -3.3 ps at SS from `rst_n` | `make flat-timing`, this session |
 | Sign-off run time | `make signoff` from a clean checkout within 6 hours (6.5 with revision B) | **not measured**: no clean run was made. By the stage times of this and the previous pass the sequential path is about 7 to 8 hours: cluster tree, global and detailed route and ECO 8,366 s, bank tree, global and detailed route 8,564 s plus an ECO of over an hour, the bank's sign-off about an hour, before synthesis and placement | runs/README.rst, `build/*/stage_times.txt` |
 | Cluster size | estimate 25,000 cells | 29,809 at LANES = 2 | runs/lanes-selection.rst |
 | Spine size | estimate 15,000 cells | 28,274 | runs/lanes-selection.rst |
