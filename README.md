@@ -43,7 +43,7 @@ the runs named in each row.
 | Update latency | at most 48 cycles from the farthest cluster | 29 cycles (west-most cluster), 23 (east-most) | `make check-latency` |
 | Code NCO | advances in one cycle | bound assertion passes over every issued cycle | `make check-code-nco` |
 | Four-state reset | no control output unknown after reset | passes in Icarus | `make check-reset-x` |
-| SLVT share | at most 28% of cells per level | cluster 0.85% revision A (RVT 20.0%, LVT 79.2%), 0.91% revision B; bank 1.22% before its ECO stage | `make check-slvt`, `make vt-share`, eco_count |
+| SLVT share | at most 28% of cells per level | cluster 0.85% in revision A (RVT 20.1%, LVT 79.1%) and 0.91% in revision B; bank 1.22% before its ECO stage | `make check-slvt`, `make vt-share`, this session |
 | Cluster outline | 1.6:1 at 52% utilization, die at most 20,400 um2 | 177.6 x 111.0 um die (19,703 um2, goal met), core 1.600; **53.28% routed, a miss by 0.28 points**: the 2,274 hold buffers of the global-route repair were not in the growth that sized the outline | signoff-3 goals, `make check-floorplan-final-cluster` |
 | Top floorplan | channels at most 12 um, two mirrored rows, pin sides | 8.208 um widest; rows as drawn above, MX below; pins as specified | `make check-floorplan-final-top` on route-top-2 |
 | Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.50% (3.5 mV) over its M6 pins; bank passed in signoff-2 | signoff-3, signoff-2 |
