@@ -80,3 +80,24 @@ swapped clock buffers, and the incremental global route had taken the wires
 off those cells' nets while the round skipped the router. Both causes are
 fixed in ``flow/trade.tcl`` and ``eco/eco_common.tcl``, and the run was
 stopped.
+
+Wall times
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+   * - Cluster ECO stage, eco-cluster-3 (8 threads, beside the bank's ECO)
+     - 2,587 s
+   * - Cluster finishing and clock slew step
+     - 32 s and 48 s
+   * - Cluster sign-off, revision A (to its last long check, rtl)
+     - 1,132 s
+   * - Cluster revision B round 1, no router run
+     - 175 s
+   * - Cluster sign-off, revision B (to its last long check)
+     - about 1,100 s
+   * - Bank ECO stage, each router run until it stopped
+     - 61 to 70 min
