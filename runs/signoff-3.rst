@@ -81,6 +81,33 @@ off those cells' nets while the round skipped the router. Both causes are
 fixed in ``flow/trade.tcl`` and ``eco/eco_common.tcl``, and the run was
 stopped.
 
+spadefish_corr, revision A, on route-top-2
+------------------------------------------
+
+With its ECO stage unfinished, the bank was signed off once more on the
+layout of route-top-2, now against the cluster's final views and GDS of
+eco-cluster-3 (``-j 12``). Every group but DRC had reported when the session
+ended, and none failed; slack and electrical are open under their pending
+rows::
+
+   OPEN  electrical   7 of 13 items passed, 343 s
+           fail slew/func/SS: 45 pins over; worst _28988_/B 0.3576 ns (at most 0.32)
+   OPEN  slack        27 of 30 items passed, 348 s
+           fail setup/func/SS: -0.05592 ns (at least 0), nav_rx_data[22] to u_east.u_rx.flit_data[22]_reg/D; 68 of 18705 endpoints miss
+           fail hold/func/FF: -0.009999 ns (at least 0), u_column1.u_merge.out_valid_reg/QN to u_column1.u_merge.out_data[63]_reg/SI; 5 of 18699 endpoints miss
+   PASS  macros       7 of 7 items passed, 423 s
+   PASS  clocks       16 of 16 items passed, 706 s
+   PASS  gatesim      20 of 20 items passed, 764 s
+   PASS  lvs          7 of 7 items passed, 1194 s
+   PASS  mutants      2 of 2 items passed, 1666 s
+
+The other groups that passed: lock, size, structure, design, crossings,
+equiv, bench, coverage, grid, rtl, parasitics, corners, placement,
+exceptions, constrained, sdc, power, routing and ir. DRC had finished 117 of
+its 426 windows after 33 minutes, so it would have needed about two hours in
+all, and the run has no verdict. The levels and goals checks come after it
+and did not report.
+
 Wall times
 ----------
 
