@@ -46,8 +46,8 @@ the runs named in each row.
 | SLVT share | at most 28% of cells per level | cluster 0.85% in revision A (RVT 20.1%, LVT 79.1%) and 0.91% in revision B; bank 1.22% before its ECO stage | `make check-slvt`, `make vt-share`, this session |
 | Cluster outline | 1.6:1 at 52% utilization, die at most 20,400 um2 | 177.6 x 111.0 um die (19,703 um2, goal met), core 1.600; **53.28% routed, a miss by 0.28 points**: the 2,274 hold buffers of the global-route repair were not in the growth that sized the outline | signoff-3 goals, `make check-floorplan-final-cluster` |
 | Top floorplan | channels at most 12 um, two mirrored rows, pin sides | 8.208 um widest; rows as drawn above, MX below; pins as specified | `make check-floorplan-final-top` on route-top-2 |
-| Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.50% (3.5 mV) over its M6 pins; bank passed in signoff-2 | signoff-3, signoff-2 |
-| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | cluster passes sign-off's clocks check: clock slew 59.4 ps at TT after the clock slew step (60.62 ps after the ECO without it), port registers within 63.7 ps of one another, skew 90.7 ps; bank passed in signoff-2 | signoff-3, runs/eco-cluster-3.rst |
+| Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.50% (3.5 mV) over its M6 pins; the bank's ir check passes (signoff-2, and the run of this session on route-top-2) | signoff-3 |
+| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | cluster passes sign-off's clocks check: clock slew 59.4 ps at TT after the clock slew step (60.62 ps after the ECO without it), port registers within 63.7 ps of one another, skew 90.7 ps; the bank's clocks check passes on route-top-2 | signoff-3, runs/eco-cluster-3.rst |
 | Coverage | 90% of lines and branches | cluster 100% / 100%, bank 99.66% / 98.98% | CI, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20; bank 28 of 30 and 16 of 20 (two survivors cannot change the bank's outputs, see tb/README.rst) | signoff-2, `signoff run --only mutants` |
 | Scan shift | every chain of the final netlists | cluster 4 of 4 chains pass on its final netlist; bank 38 of 38 on route-top-2's netlist | `make scan-sim-final`, signoff-2 |
