@@ -1,5 +1,5 @@
 Timing ECO of the cluster, completed
-===================================
+====================================
 
 Run eco-cluster-3 is the ECO stage (``flow/eco.tcl``) on the cluster of
 route-cluster-2, on 8 threads, with the router's extracted parasitics. It
