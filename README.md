@@ -13,10 +13,10 @@ on the routed revision A database.
 
 ![The routed bank: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_final.png)
 
-**Status.** Both levels were rebuilt in a second pass and then taken through
-their ECO stage on the routed databases. **corr_cluster signs off: SIGNOFF
-PASS with 28 checks** (signoff-3, runs/signoff-3.rst), setup +29.1 ps at SS
-and hold +9.5 ps at FF, after its ECO stage was routed to the end
+**Status.** Both levels were rebuilt in a second pass, and the ECO stage was
+then run on both routed databases. **corr_cluster signs off: SIGNOFF PASS with
+28 checks** (signoff-3, runs/signoff-3.rst), setup +29.1 ps at SS and hold
++9.5 ps at FF, after its ECO stage was routed to the end
 (runs/eco-cluster-3.rst). **spadefish_corr is not signed off.** Its ECO stage
 takes the navigation receive paths from -56.9 ps of setup at SS to +2.8 ps,
 with hold at FF at +1.3 ps, by a threshold-voltage trade (runs/eco-top-1.rst),
