@@ -116,6 +116,17 @@ stage closes it by a threshold-voltage trade on the receive paths
 flow's own timing, so the chip must hold the link's own 65% and give the
 bank no less.
 
+Flat timing of the whole bank (``make flat-timing``) reads the same
+constraints with the same reference: the register outside the clusters
+whose clock arrival lies nearest the mean of the bank's own registers, as
+the bank's sign-off takes it with the clusters read as hardened blocks.
+Left to the mean of every register of the flat netlist, the clusters' own
+registers included, the reference moved to an earlier register inside a
+cluster, and flat timing judged every port path against another budget
+than the bank's sign-off did: on the bank of eco-top-2 it missed hold at FF
+by 3.8 ps on 40 port paths, and met it by 3.5 ps with the bank's reference
+(runs/signoff-4.rst).
+
 The sample inputs (``smp_data``) have 7.2 ns of the 16 ns ``smp_clk``
 period outside the bank. The reset inputs are asynchronous and each is
 synchronized inside. The scan ports have 10% of the period outside in the

@@ -274,6 +274,20 @@ proc unroute_changed {before} {
       }
     }
   }
+  # With ECO_REROUTE_ALL at 1, a round that changes any wire routes every
+  # signal net again on its kept guides, so that the router computes the
+  # access of every pin: on the revision A bank, routed nets that the ECO
+  # had not touched stopped the router with DRT-1231 in three runs. The
+  # clock nets keep their wires, since the clock tree is frozen.
+  set changed_nets [dict size $nets]
+  if {$changed_nets > 0 && [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    puts "nets to route again beside the changed ones: [expr {[dict size $nets] - $changed_nets}]"
+  }
   foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -16,15 +16,16 @@ puts "instances: [dict size $before]"
 set sequential [sequential_cells]
 set_dont_touch $sequential
 
-# Trade hold slack for setup first, where a path has hold to spare: its
-# cells go to SLVT one at a time while hold at FF keeps the margin. This
-# and the swaps below come before the incremental global route, which
-# would take the wires off every net of a cell whose master changed.
-trade_setup_vt $setup_margin $hold_margin 0
-
-# Swap the flavour of the cells on the paths that still fail
-swap_failing_paths R L
-swap_failing_paths L SL
+# Trade hold slack for setup, where a path has hold to spare: its cells go
+# to SLVT one at a time while hold at FF keeps 1 ps, as in revision A's ECO
+# stage. This comes before the incremental global route, which would take
+# the wires off every net of a cell whose master changed.
+#
+# The plain flavour swaps of the cluster's round are left out here. On the
+# navigation receive paths they took setup at SS from -9.9 to +10.7 ps but
+# hold at FF from +4.2 to -3.5 ps, which hold repair could not mend within
+# the setup left (first run of this round).
+trade_setup_vt $setup_margin 1.0 0
 report_slack "after vt swap"
 check_budget "vt swap" $before
 
@@ -37,14 +38,17 @@ global_route -start_incremental
 repair_design
 check_budget "electrical" $before
 
-# Size up the cells that still fail
-repair_timing -setup -sequence sizeup -setup_margin $setup_margin \
+# Size up the cells that still fail. Only a miss is repaired here: sized
+# to the 10 ps margin, the receive paths gained setup at SS but lost hold
+# at FF, from +1.0 to -2.2 ps, which hold repair could not mend (second
+# run of this round).
+repair_timing -setup -sequence sizeup -setup_margin 0 \
   -skip_pin_swap -skip_last_gasp -skip_crit_vt_swap -skip_vt_swap
 report_slack "after sizing"
 check_budget "sizing" $before
 
 # Buffer the nets that still fail
-repair_timing -setup -sequence buffer -setup_margin $setup_margin \
+repair_timing -setup -sequence buffer -setup_margin 0 \
   -skip_pin_swap -skip_last_gasp -skip_crit_vt_swap -skip_vt_swap
 report_slack "after buffering"
 check_budget "buffering" $before

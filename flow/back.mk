@@ -89,10 +89,21 @@ CLUSTER_ECO_REROUTE_PINS := u_store.gen_part[3].u_sram.rdata[24]_reg/SE
 $(BACK_CLUSTER_DIR)/5_3_eco.odb: $(BACK_CLUSTER_DIR)/5_route.odb flow/eco.tcl flow/trade.tcl flow/eco_route.tcl
 	$(call back_stage,corr_cluster,flow/eco.tcl,$<,$@,ECO_REROUTE_PINS='$(CLUSTER_ECO_REROUTE_PINS)' $(ROUTE_OPENROAD))
 
-# The bank's router stopped on two more scan enable pins (eco-top-1), so
-# all its scan enable nets are routed again
+# The bank's router stopped with DRT-1231 on pins of untouched nets in three
+# runs (two scan-enable pins, then a data pin after all 512 scan-enable nets
+# were added; eco-top-1), so every net of the bank is routed again on its
+# kept guides. That is a full detailed route, which runs on 12 pinned
+# threads: the cluster's sign-off is the only stage beside it.
+# The reset synchronizer's first stage missed shift hold in flat timing
+# only (-3.3 ps at SS, -7.5 ps at FF from rst_n), when flat timing still
+# took its port budgets' reference from every register of the chip: two
+# delay buffers go in front of it (runs/eco-top-2.rst).
+TOP_ECO_SHIFT_HOLD_PINS := u_east.u_core_reset.u_sync.stage1_reg/D:2
+TOP_ECO_CPUS ?= 0-11
+TOP_ECO_THREADS ?= 12
 $(BACK_TOP_DIR)/5_3_eco.odb: $(BACK_TOP_DIR)/5_route.odb flow/eco.tcl flow/trade.tcl flow/eco_route.tcl $(CLUSTER_VIEWS)
-	$(call back_stage,spadefish_corr,flow/eco.tcl,$<,$@,ECO_REROUTE_SCAN_ENABLE=1 $(ROUTE_OPENROAD))
+	$(call back_stage,spadefish_corr,flow/eco.tcl,$<,$@,ECO_REROUTE_ALL=1 ECO_SHIFT_HOLD_PINS='$(TOP_ECO_SHIFT_HOLD_PINS)' \
+	  taskset -c $(TOP_ECO_CPUS) openroad -threads $(TOP_ECO_THREADS) -no_init -no_splash -exit)
 
 # Fill, final database, DEF, netlist and parasitics
 # Then the clock slew at TT on the extracted layout, in a session of its own

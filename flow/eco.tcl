@@ -143,6 +143,31 @@ puts "hold buffers added by hand in func: [mend_hold 5]"
 # stay loaded, and the new cells' wires are estimated only once routed
 report_slack "after functional repair"
 
+# Delay buffers in front of pins whose shift-mode hold misses in flat timing
+# only, each given as inst/pin:count (ECO_SHIFT_HOLD_PINS). Flat timing
+# then counted the port budgets from the mean of every register of the
+# chip, which lies earlier than the bank's own mean, so an input with a
+# minimum delay of 0 reached a late register sooner there than in the
+# bank's sign-off. The pins take no functional hold check, and their
+# functional bound and shift setup have hundreds of picoseconds to spare.
+if {[info exists ::env(ECO_SHIFT_HOLD_PINS)]} {
+  set count 0
+  foreach item [regexp -all -inline {\S+} $::env(ECO_SHIFT_HOLD_PINS)] {
+    regexp {^(.*):([0-9]+)$} $item -> name buffers
+    set net [pin_net $name]
+    set pin [get_pins [string map {\\ {}} $name]]
+    for {set i 0} {$i < $buffers} {incr i} {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      incr count
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [dbu_um $x] [dbu_um $y]] -buffer_name eco_shift_hold$count -net_name eco_shift_hold_net$count
+    }
+    puts [format "eco shift hold: %d buffers before %s, functional setup slack there %.1f ps" \
+      $buffers $name [get_property $pin slack_max]]
+  }
+}
+
 
 # Repair hold in shift mode too, where scan_en is a timed input, only where
 # it misses. With the functional repair's margin, shift repair added one
@@ -257,6 +282,19 @@ if {[info exists ::env(ECO_REROUTE_PINS)]} {
     dict set touched [$net getName] $net
     puts "eco net of $name routed again: [$net getName]"
   }
+}
+# With ECO_REROUTE_ALL at 1, every routed net is routed again in full on its
+# kept guides, so that the router computes the access of every pin. The
+# bank's router stopped with DRT-1231 on pins of untouched nets in three
+# runs of an hour each, after the neighbours and all 512 scan-enable nets
+# had been added (eco-top-1).
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "eco: every routed net is routed again on its guides"
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

@@ -48,10 +48,10 @@ $(REVB_DIR)/%/1_synth.v: revb-always
 .PHONY: revb-always
 revb-always:
 
-# Run one round: $(call revb_round,level,round)
+# Run one round: $(call revb_round,level,round[,settings])
 define revb_round
 	@echo "eco/$(1)_round$(2).tcl: $(REVB_DIR)/$(1)/base.odb -> $@"
-	PNR_LEVEL=$(1) PNR_BUILD_DIR=$(REVB_DIR)/$(1) PNR_CLUSTER_DIR=$(REVB_CLUSTER) \
+	PNR_LEVEL=$(1) PNR_BUILD_DIR=$(REVB_DIR)/$(1) PNR_CLUSTER_DIR=$(REVB_CLUSTER) $(3) \
 	  ECO_INPUT=$(REVB_DIR)/$(1)/base.odb ECO_SPEF=$(REVB_DIR)/$(1)/base.spef ECO_OUTPUT=$@ \
 	  $(REVB_ROUND_OPENROAD) eco/$(1)_round$(2).tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
 	@grep -h $(REVB_LINES) $(basename $@).log || true
@@ -62,11 +62,13 @@ $(REVB_CLUSTER)/5_round1.odb: $(REVB_CLUSTER)/base.odb $(REVB_CLUSTER)/base.spef
   eco/eco_common.tcl flow/trade.tcl flow/eco_route.tcl flow/corr_cluster_revb.func.sdc flow/corr_cluster.func.sdc flow/corr_cluster.shift.sdc
 	$(call revb_round,corr_cluster,1)
 
-# The bank's round, timed on the revision B cluster's views
+# The bank's round, timed on the revision B cluster's views. A round that
+# changes wires routes every signal net again (ECO_REROUTE_ALL), as revision
+# A's ECO stage of the bank does.
 $(REVB_TOP)/5_round1.odb: $(REVB_TOP)/base.odb $(REVB_TOP)/base.spef eco/spadefish_corr_round1.tcl \
   eco/eco_common.tcl flow/trade.tcl flow/eco_route.tcl flow/spadefish_corr_revb.func.sdc flow/spadefish_corr.func.sdc flow/spadefish_corr.shift.sdc \
   $(REVB_CLUSTER_VIEWS)
-	$(call revb_round,spadefish_corr,1)
+	$(call revb_round,spadefish_corr,1,ECO_REROUTE_ALL=1)
 
 # Fill, final database, DEF, netlist and parasitics
 $(REVB_DIR)/%/6_final.odb: $(REVB_DIR)/%/5_round1.odb flow/finish.tcl flow/clock_slew.tcl

@@ -177,20 +177,6 @@ if {$with_spef} {
   puts "note: $label runs without parasitics, so wires have no delay. FLAT_SPEF=0 is for development only."
 }
 
-# Read the constraints with the tree built
-set ::clock_tree_built 1
-step "read_sdc $sdc" {read_sdc $sdc}
-set_propagated_clock [all_clocks]
-
-progress "constraints read"
-
-# Collect the pins on the cluster boundaries. A path through any of them
-# crosses a boundary.
-set boundary {}
-foreach cluster $clusters {
-  lappend boundary {*}[get_pins $cluster/*]
-}
-
 proc region {pin} {
   set name [get_full_name $pin]
   foreach cluster $::clusters {
@@ -203,6 +189,98 @@ proc region {pin} {
 
 proc ps {seconds} {
   return [format "%.1f" [expr {$seconds * 1e12}]]
+}
+
+# The bank's port budgets count from the mean clock arrival at the bank's
+# own registers. The bank's sign-off reads the clusters as hardened blocks,
+# which the mean leaves out, and so do the bank's timing views. Flat, the
+# clusters' registers would join the mean and move the reference to an
+# earlier register inside a cluster (runs/signoff-4.rst). The
+# constraints are therefore read with the reference taken as the bank's:
+# the register outside the clusters whose clock arrival, midway between
+# early and late, lies nearest the mean of those registers. Clock gates and
+# SRAM macros are no registers here.
+proc flat_bank_reference {clock} {
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    if {[region $pin] ne "top"} {
+      continue
+    }
+    set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> found] && $found eq $clock} {
+          lappend times [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    if {[llength $times] > 0} {
+      lappend arrivals [list $pin [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    fail "no register of $clock outside the clusters for the port budgets' reference"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+  set best ""
+  foreach item $arrivals {
+    lassign $item pin time
+    set off [expr {abs($time - $mean)}]
+    if {$best eq "" || $off < $best_off || ($off == $best_off && [string compare [get_full_name $pin] [get_full_name $best]] < 0)} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  puts [format "port budget reference for %s: %s, mean of %d registers outside the clusters %s ps" \
+    $clock [get_full_name $best] [llength $arrivals] [ps $mean]]
+  return [list -clock $clock -reference_pin $best]
+}
+
+# Read the constraints with the tree built, with the bank's reference
+set ::clock_tree_built 1
+# An SDC that sources another beside it (revision B's) gets that text in
+# its place, since the copy is read from elsewhere
+proc flat_sdc_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set pattern {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$}
+  while {[regexp -line -indices $pattern $text whole name]} {
+    set inner [flat_sdc_text [file join [file dirname $path] [string range $text {*}$name]]]
+    set text [string replace $text {*}$whole $inner]
+  }
+  return $text
+}
+set text [flat_sdc_text $sdc]
+set references [regsub -all {\[at_mean_arrival ([A-Za-z_]+)\]} $text {[flat_bank_reference \1]} text]
+if {$references == 0} {
+  fail "$sdc sets no port budget against the mean clock arrival"
+}
+set flat_sdc $work/flat.sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+step "read_sdc $sdc" {read_sdc $flat_sdc}
+set_propagated_clock [all_clocks]
+
+progress "constraints read"
+
+# Collect the pins on the cluster boundaries. A path through any of them
+# crosses a boundary.
+set boundary {}
+foreach cluster $clusters {
+  lappend boundary {*}[get_pins $cluster/*]
 }
 
 sta::set_report_path_format full_clock_expanded
