@@ -163,7 +163,7 @@ rule whose counterexample ``make -C models faults`` shows.
      - ``make check-floorplan``: 52.1% projected at placement (run
        place-3), 52.14% on the second floorplan (run cts-2). ``make
        check-floorplan-final`` on the routed layouts. State: open; the
-       final check passes the bank (route-top-2) and fails the cluster's
+       final check passes the bank (eco-top-2) and fails the cluster's
        utilization, 53.28% after its ECO stage against 52 ± 1% (signoff-3),
        because the 2,274 hold buffers of the global-route repair were not
        in the growth that sized the outline (route-cluster-2).
@@ -188,8 +188,9 @@ rule whose counterexample ``make -C models faults`` shows.
        on placed and final netlists. State: passes; the SDC and constraints
        checks passed in signoff-1, shift timing is met at both levels in
        signoff-2 (the bank's ``scan_en`` is a tree of 546 buffers since
-       route-top-2), and the scan shift runs of signoff-2 pass 4 of 4
-       cluster chains and 38 of 38 bank chains on the final netlists.
+       route-top-2), and the scan shift runs pass 4 of 4 cluster chains
+       (eco-cluster-3) and 38 of 38 bank chains (eco-top-2) on the final
+       netlists.
    * - R14
      - A fakeram turned by 90 degrees has its M4 pins on a horizontal edge
        and its M4 supply stripes parallel to M5, so neither pins nor grid
@@ -243,16 +244,17 @@ rule whose counterexample ``make -C models faults`` shows.
        against the bank's mean register clock as the specification's limit
        states, and the integration notes give the chip's tree the bank's
        insertion delay to feed ``clk`` early by.
-     - Top clock tree, run cts-top-1; sign-off timing of the top. State:
-       open; the bank of route-top-2 misses setup by 56.9 ps at SS on the
-       navigation receive paths, and its signoff-2 run by 55.9 ps on 68
-       endpoints. The input budget counts from a reference register that
-       gets no reconvergence credit against the port registers' clock,
-       although both share the trunk, so the window between setup at SS
-       and hold at FF closes by about 15 ps (route-top-2). The ECO stage's
-       threshold-voltage trade takes the paths to +2.8 ps at SS with hold
-       at +1.3 ps at FF before routing (eco-top-1), but that stage's
-       router did not finish, so no sign-off run has seen it.
+     - Top clock tree, run cts-top-1; sign-off timing of the top; flat
+       timing. State: passes in sign-off timing; the bank of route-top-2
+       missed setup by 55.9 ps at SS on 68 navigation receive endpoints
+       (signoff-2), because the input budget counts from a reference
+       register that gets no reconvergence credit against the port
+       registers' clock, although both share the trunk (route-top-2). The
+       ECO stage's threshold-voltage trade (eco-top-2) gives setup +3.2 ps
+       at SS and hold +3.6 ps at FF in the sign-off timing of signoff-4,
+       and +3.7 ps and +0.4 ps in revision B; flat timing with the bank's
+       reference meets both (signoff-4). The window is a few picoseconds
+       wide at each corner.
    * - S4
      - A slot started at a future sample held its lane waiting for samples,
        and the other slots starved.

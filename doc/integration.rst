@@ -73,20 +73,20 @@ see it late: the trunk takes it to the column taps, and the clusters' own
 trees and the spine's delay chains add the clusters' insertion delay behind
 that.
 
-.. list-table:: Mean register clock arrival behind the ``clk`` pin: bank of run route-top-2, cluster of run eco-cluster-3
+.. list-table:: Mean register clock arrival behind the ``clk`` pin: bank of run eco-top-2, cluster of run eco-cluster-3
    :header-rows: 1
 
    * - Corner
      - Bank (ps)
      - Cluster alone (ps)
    * - SS
-     - 773.4
+     - 773.2
      - 318.8
    * - TT
      - 607.8
      - 241.0
    * - FF
-     - 511.1
+     - 511.0
      - 196.6
 
 The ECO rounds of revision B change no clock cell, so these figures hold
@@ -112,9 +112,10 @@ shares no reconvergence credit with the port registers in the timing
 views. With 5% derates on about 800 ps of insertion, this costs the link
 about 80 ps of its window at SS and about 50 ps at FF. The bank's ECO
 stage closes it by a threshold-voltage trade on the receive paths
-(runs/eco-top-1.rst), which left a few picoseconds at each corner in the
-flow's own timing, so the chip must hold the link's own 65% and give the
-bank no less.
+(runs/eco-top-1.rst, runs/eco-top-2.rst), which leaves a few picoseconds at
+each corner: in sign-off, setup +3.2 ps at SS and hold +3.6 ps at FF in
+revision A, and +3.7 ps and +0.4 ps in revision B (runs/signoff-4.rst). The
+chip must therefore hold the link's own 65% and give the bank no less.
 
 Flat timing of the whole bank (``make flat-timing``) reads the same
 constraints with the same reference: the register outside the clusters

@@ -110,14 +110,22 @@ the database. It then takes these steps:
    stage): on every endpoint within 10 ps of a setup miss at SS, swap the
    data path's cells, from its start on, to SLVT or LVT one at a time, and
    keep a swap only while every endpoint the cell reaches meets hold at FF
-   by 5 ps. Registers and clock network cells keep their flavour.
-2. Swap RVT cells on the paths that still fail to LVT, and then LVT cells
-   to SLVT, while the SLVT share stays at most 28%.
+   by 5 ps in the cluster and by 1 ps in the bank, as in revision A's ECO
+   stage. Registers and clock network cells keep their flavour.
+2. In the cluster only, swap RVT cells on the paths that still fail to
+   LVT, and then LVT cells to SLVT, while the SLVT share stays at most 28%.
+   These swaps do not look at hold. In the bank's first run of its round
+   they took setup at SS from -9.9 to +10.7 ps but hold at FF from +4.2 to
+   -3.5 ps on the navigation receive paths, which hold repair could not
+   mend within the setup left, so the bank's round leaves them out.
 3. Remove the fillers and start an incremental global route. The swaps come
    first because that route takes the wires off every net of a cell whose
    master changes.
 4. Repair slew and capacitance (``repair_design``).
-5. Size up, then buffer, the cells that still fail.
+5. Size up, then buffer, the cells that still fail: in the cluster to the
+   10 ps margin, in the bank only where setup misses. Sized to the margin,
+   the bank's receive paths lost hold at FF from +1.0 to -2.2 ps in the
+   second run of its round.
 6. Repair hold at both corners with a 5 ps margin in func. Hold buffers
    are limited to 3% of the instances.
 7. Repair hold in shift only on the paths that func does not time.
@@ -126,7 +134,11 @@ the database. It then takes these steps:
 9. Take the wires off every net of a new, moved or resized cell, and route
    them with the ECO stage's router recovery (``flow/eco_route.tcl``). A
    cell that only changed flavour keeps its wires, and a round that leaves
-   every net routed skips the router.
+   every net routed skips the router. In the bank, a round that routes at
+   all routes every signal net again on its kept global routes
+   (``ECO_REROUTE_ALL``), as revision A's ECO stage of the bank does, since
+   the router stopped there on pins of untouched nets; the clock nets keep
+   their wires.
 
 ``make`` then fills the layout and writes the final files with revision A's
 ``flow/finish.tcl``, ``flow/clock_slew.tcl``, ``flow/gds.py`` and
@@ -152,14 +164,50 @@ stayed at +9.5 ps, and the SLVT share went from 326 to 353 of 38,608 cells
 (0.91%). Its sign-off run passed with 29 checks, the frozen check among
 them (runs/signoff-3.rst).
 
+``spadefish_corr``, round 1, on the bank of eco-top-2 timed with the
+revision B cluster's views: before it, setup -9.9 ps at SS (-290.9 ps in
+all) and hold +4.2 ps at FF. The trade swapped 119 cells to a faster
+flavour (0.30% of 40,263 instances, against 1,610 allowed); no cell was
+sized, added or moved, so no net was routed again. The flow's own timing
+then gave setup +3.5 ps at SS and hold +1.0 ps at FF, and the SLVT share
+went from 823 to 931 of 40,255 cells (2.31%). Sign-off at 888.9 ps gave
+setup +3.7 ps at SS and hold +0.4 ps at FF, in both modes, and its
+``[frozen]`` check passed (runs/signoff-4.rst). Flat timing of revision B
+(``make flat-timing-revb``) meets setup and hold in both modes and at both
+corners, with hold +0.3 ps at FF.
+
+Two earlier runs of the bank's round were stopped before routing and
+changed the round (steps 1, 2 and 5 above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Steps
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - 1
+     - trade at 5 ps of hold, then plain swaps (53 + 137 cells)
+     - +10.7
+     - -3.5, not mended by hold repair
+   * - 2
+     - trade at 1 ps of hold (119 cells), then sizing to 10 ps (8 cells)
+     - +10.1
+     - -2.2, not mended by hold repair
+   * - 3, kept
+     - trade at 1 ps of hold (119 cells), sizing only on a miss (none)
+     - +3.5
+     - +1.0
+
 Open items
 ----------
 
-- The bank's round starts from revision A's bank after its ECO stage,
-  whose router stopped in each of three runs (runs/eco-top-1.rst), so the
-  bank of revision B has not been built or signed off. Revision A's bank at
-  888.9 ps, before its ECO stage, misses setup by 69.1 ps at SS on the 68
-  navigation receive endpoints (526 logic cells on their paths, against a
-  budget of 1,609), and hold by 10.0 ps at FF; the trade of revision A's
-  ECO stage leaves its receive paths little hold to give at 888.9 ps.
-- Flat timing of revision B (``make flat-timing-revb``) has not run.
+- The revision B bank's whole sign-off run has no verdict yet: its first
+  run was killed for memory, with its timing groups passed
+  (runs/signoff-4.rst).
+- Release 1.0 is not declared, and ``signoff run --release`` was not run:
+  revision A still has open items (the cluster's utilization, the run time
+  of a clean ``make signoff`` and RVT-first closure, ``signoff/pending``).
+- Both windows are a few picoseconds wide: the bank's hold at FF is +0.4 ps
+  in sign-off and +0.3 ps in flat timing. A later change to the clock tree
+  or the navigation receive paths would need the trade again.

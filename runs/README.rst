@@ -192,6 +192,24 @@ standard-cell area without taps, fill and macros.
      - not run
      - 1,633 after two passes (third run)
      - not reached
+   * - eco-top-2, from route-top-2, every net routed again
+     - spadefish_corr
+     - ECO routed, filled, clock slew step, GDS
+     - +3.2 (signoff-4)
+     - 0
+     - +3.6 FF (signoff-4)
+     - not reported
+     - 0
+     - 6,192.3
+   * - revb-top-1, round 1 on eco-top-2 at 888.9 ps
+     - spadefish_corr
+     - 119 flavour swaps, no net routed again, filled, GDS
+     - +3.7 (signoff-4)
+     - 0
+     - +0.4 FF (signoff-4)
+     - not run
+     - 0
+     - 6,192.3 (flavour swaps only)
 
 The records:
 
@@ -226,7 +244,12 @@ The records:
   runs stopped by DRT-1231.
 - ``signoff-3.rst``: the third sign-off runs, of the cluster in both
   revisions.
+- ``eco-top-2.rst``: the bank's ECO stage routed to the end, with every net
+  routed again on its global routes.
+- ``signoff-4.rst``: the sign-off runs of the bank in both revisions, and
+  flat timing with the bank's port reference. The bank's revision B round
+  is recorded in doc/revision_b.rst.
 
 The pictures ``corr_cluster_place.png`` and ``spadefish_corr_place.png`` are
 of run place-3, ``corr_cluster_final.png`` of run eco-cluster-3 and
-``spadefish_corr_final.png`` of run route-top-2.
+``spadefish_corr_final.png`` of run eco-top-2.

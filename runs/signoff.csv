@@ -27,16 +27,16 @@ corr_cluster_revb,timed_endpoints,32989
 corr_cluster_revb,wire_length_um,321824
 spadefish_corr,bench_cycles,62863
 spadefish_corr,bench_slot_rate_msps,65.17
-spadefish_corr,cell_area_um2,6004.16
-spadefish_corr,core_area_um2,202917
-spadefish_corr,die_area_um2,219958
+spadefish_corr,cell_area_um2,6192.27
+spadefish_corr,core_area_um2,186699
+spadefish_corr,die_area_um2,203040
 spadefish_corr,excepted_endpoints,271
 spadefish_corr,exceptions,9
-spadefish_corr,hold_slack_ns,-0.019025
+spadefish_corr,hold_slack_ns,0.003575
 spadefish_corr,max_delays_ns,0.8
 spadefish_corr,period_ns,0.9259
-spadefish_corr,power_mw,232.835
-spadefish_corr,setup_slack_ns,-0.597708
+spadefish_corr,power_mw,249.052
+spadefish_corr,setup_slack_ns,0.003179
 spadefish_corr,synth_cells,28274
 spadefish_corr,timed_endpoints,46436
-spadefish_corr,wire_length_um,329610
+spadefish_corr,wire_length_um,330578
