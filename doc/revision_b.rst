@@ -172,7 +172,8 @@ sized, added or moved, so no net was routed again. The flow's own timing
 then gave setup +3.5 ps at SS and hold +1.0 ps at FF, and the SLVT share
 went from 823 to 931 of 40,255 cells (2.31%). Sign-off at 888.9 ps gave
 setup +3.7 ps at SS and hold +0.4 ps at FF, in both modes, and its
-``[frozen]`` check passed (runs/signoff-4.rst). Flat timing of revision B
+``[frozen]`` check passed: ``SIGNOFF PASS spadefish_corr_revb`` with 30
+checks (runs/signoff-4.rst). Flat timing of revision B
 (``make flat-timing-revb``) meets setup and hold in both modes and at both
 corners, with hold +0.3 ps at FF.
 
@@ -202,9 +203,6 @@ changed the round (steps 1, 2 and 5 above):
 Open items
 ----------
 
-- The revision B bank's whole sign-off run has no verdict yet: its first
-  run was killed for memory, with its timing groups passed
-  (runs/signoff-4.rst).
 - Release 1.0 is not declared, and ``signoff run --release`` was not run:
   revision A still has open items (the cluster's utilization, the run time
   of a clean ``make signoff`` and RVT-first closure, ``signoff/pending``).

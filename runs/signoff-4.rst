@@ -80,7 +80,22 @@ The first revision B run was killed by the kernel for memory (exit 137)
 after 21 minutes, when flat timing of revision B (four sessions of about
 5 GB) ran beside both bank sign-off runs, whose own processes hold 9 to
 13 GB each. Its slack, electrical, frozen and ten other groups had passed.
-A second run (``-j 10``) was started once flat timing had ended.
+A second run (``-j 10``) was started once flat timing had ended:
+
+``SIGNOFF PASS spadefish_corr_revb: 30 passed; not applicable: antenna,
+rebuilt, faults, record``, in 4,725 s to its last check (DRC)::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  mutants      2 of 2 items passed, 2031 s
+   PASS  drc          3 of 3 items passed, 4725 s
+   SIGNOFF PASS spadefish_corr_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Power at TT 254.9 mW (the eight revision B clusters included), cell area
+6,192.3 um2 as in revision A, bench rate 67.96 MS/s per slot at the new
+period.
 
 Setup +3.7 ps at SS and hold +0.4 ps at FF in func at 888.9 ps; shift as
 in revision A (+640.2 ps and +0.4 ps at FF). The ``[frozen]`` check (ports,
@@ -129,6 +144,12 @@ early and late) and ``out_data[80]_reg`` at FF.
 reference: met in all four sessions; func setup +1.6 ps at SS, hold +0.3 ps
 at FF, crossing setup +60.2 ps at SS.
 
+With the bank's reference the check still fails where it should: run on a
+bad input, revision A's final levels against revision B's functional
+constraints (``make flat-timing FLAT_SESSIONS=func_slow FLAT_REVISION=b``),
+it reported setup -11.7 ps at SS on 158 endpoints, "missed", and make
+stopped with an error.
+
 Project checks on eco-top-2
 ---------------------------
 
@@ -162,5 +183,9 @@ Wall times
      - 210 s
    * - Flat timing, four sessions at once
      - 724 s
-   * - Bank sign-off, revision A (to its last check, DRC; 8 cores)
+   * - Bank sign-off, revision A (to its last check, DRC; 8 cores, beside
+       the revision B run for its first 21 minutes)
      - 5,832 s
+   * - Bank sign-off, revision B, second run (to its last check, DRC;
+       10 cores, alone but for a local CI run on 4 cores)
+     - 4,725 s

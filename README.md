@@ -20,11 +20,11 @@ SIGNOFF PASS corr_cluster with 28 checks** (signoff-3, runs/signoff-3.rst)
 runs/signoff-4.rst): the bank's ECO stage closed the navigation receive
 window by a threshold-voltage trade and routed every net again
 (runs/eco-top-2.rst), for setup +3.2 ps at SS and hold +3.6 ps at FF.
-Revision B's cluster also signs off: **SIGNOFF PASS corr_cluster_revb with 29
-checks** at 888.9 ps after one round of 27 flavour swaps. Revision B's bank,
-after one round of 119 flavour swaps, meets timing at 888.9 ps in sign-off
-(setup +3.7 ps at SS, hold +0.4 ps at FF), but its whole sign-off run has
-no verdict yet: the first was killed for memory (runs/signoff-4.rst)
+**Revision B signs off at both levels at 888.9 ps: SIGNOFF PASS
+corr_cluster_revb with 29 checks** (signoff-3) after one round of 27 flavour
+swaps, **and SIGNOFF PASS spadefish_corr_revb with 30 checks** (signoff-4)
+after one round of 119 flavour swaps, with setup +3.7 ps at SS and hold
++0.4 ps at FF; both pass their frozen checks against revision A
 (doc/revision_b.rst).
 Flat timing meets both modes in both revisions. **Open:** the cluster's
 utilization (53.28% against 52% +- 1), a `make signoff` from a clean
@@ -32,7 +32,31 @@ checkout within 6 hours (not run; its stages add to more), the RVT-first
 closure of revision A, and therefore release 1.0, which is not declared.
 The RTL is frozen as it stands since commit `25daf2d` (see *RTL freeze*
 below). Every open item stands in `signoff/pending` with its figure. Figures
-below are from the runs named in each row.
+below are from the runs named in each row; the bank's layouts of both
+revisions and the runs of signoff-4 were made with the flow of commit
+`3837081`; the cluster's layouts and the runs of signoff-3 come from the
+flow as it stood at commit `06a60d8`, and the changes since then leave the
+cluster's stages and round as they were.
+
+## Release
+
+Release 1.0 is **not declared**. Each level and revision passes a whole
+sign-off run, but not from one `make signoff` on a clean checkout, and these
+items are open (`signoff/pending`):
+
+- the cluster's utilization, 53.28% against the specification's 52% +- 1;
+- the wall time of a clean `make signoff`, not measured, whose stages add
+  to about 8.5 hours against 6 (6.5 with revision B);
+- revision A closed RVT-first, not done: synthesis maps to LVT.
+
+`signoff run --release` has not been run at any level or revision.
+
+| Level and revision | Verdict | Run | ECO rounds |
+|---|---|---|---|
+| corr_cluster, revision A | SIGNOFF PASS, 28 checks | signoff-3 | ECO stage eco-cluster-3 (runs/eco-cluster-3.rst) |
+| spadefish_corr, revision A | SIGNOFF PASS, 29 checks | signoff-4 | ECO stage eco-top-2 (runs/eco-top-2.rst) |
+| corr_cluster, revision B | SIGNOFF PASS, 29 checks | signoff-3 | round 1, 27 swaps (doc/revision_b.rst) |
+| spadefish_corr, revision B | SIGNOFF PASS, 30 checks | signoff-4 | round 1, 119 swaps (doc/revision_b.rst) |
 
 ## Targets
 
