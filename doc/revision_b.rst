@@ -203,8 +203,9 @@ changed the round (steps 1, 2 and 5 above):
 Open items
 ----------
 
-- Release 1.0 is not declared, and ``signoff run --release`` was not run:
-  revision A still has open items (the cluster's utilization, the run time
+- Release 1.0 is not declared. ``signoff run --release`` passes on the
+  revision B cluster (30 checks) and was not run on the revision B bank.
+  Revision A still has open items (the cluster's utilization, the run time
   of a clean ``make signoff`` and RVT-first closure, ``signoff/pending``).
 - Both windows are a few picoseconds wide: the bank's hold at FF is +0.4 ps
   in sign-off and +0.3 ps in flat timing. A later change to the clock tree

@@ -189,3 +189,20 @@ Wall times
    * - Bank sign-off, revision B, second run (to its last check, DRC;
        10 cores, alone but for a local CI run on 4 cores)
      - 4,725 s
+
+Release runs of the cluster
+---------------------------
+
+``signoff run --release`` on the cluster's final layouts of both revisions
+(``-j 12``, folders ``build/signoff/release-<configuration>``, without
+``--record``; its record check compared the 15 figures with
+``runs/signoff.csv``):
+
+- ``SIGNOFF PASS corr_cluster: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``, about 1,211 s to its last check (ir).
+- ``SIGNOFF PASS corr_cluster_revb: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults``, about 1,322 s to its last long check
+  (gatesim).
+
+The bank's release runs were not made: each takes about 1.5 hours, most of
+it DRC.

@@ -49,7 +49,11 @@ items are open (`signoff/pending`):
   to about 8.5 hours against 6 (6.5 with revision B);
 - revision A closed RVT-first, not done: synthesis maps to LVT.
 
-`signoff run --release` has not been run at any level or revision.
+`signoff run --release` passes on the cluster of revision A (`SIGNOFF PASS
+corr_cluster: 29 passed`, with the record check comparing its 15 figures to
+`runs/signoff.csv`) and on the cluster of revision B (`SIGNOFF PASS
+corr_cluster_revb: 30 passed`). It was not run on the bank of either revision:
+each bank run takes about 1.5 hours, most of it DRC.
 
 | Level and revision | Verdict | Run | ECO rounds |
 |---|---|---|---|
