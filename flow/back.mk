@@ -161,11 +161,13 @@ define back_clock_slew
 	@grep -h '^final swaps\|^hold trade\|^setup trade\|^slew trade' $(basename $(2))_final_swaps.log || true
 endef
 
-$(BACK_CLUSTER_DIR)/6_final.odb: $(BACK_CLUSTER_DIR)/5_3_eco.odb $(call stamp,flow/finish.tcl) $(call stamp,flow/clock_slew.tcl) $(call stamp,flow/final_swaps.tcl)
+$(BACK_CLUSTER_DIR)/6_final.odb: $(BACK_CLUSTER_DIR)/5_3_eco.odb $(call stamp,flow/finish.tcl) $(call stamp,flow/clock_slew.tcl) $(call stamp,flow/final_swaps.tcl) \
+  $(call stamp,flow/trade.tcl)
 	$(call back_stage,corr_cluster,flow/finish.tcl,$<,$@)
 	$(call back_clock_slew,corr_cluster,$@)
 
-$(BACK_TOP_DIR)/6_final.odb: $(BACK_TOP_DIR)/5_3_eco.odb $(call stamp,flow/finish.tcl) $(call stamp,flow/clock_slew.tcl) $(call stamp,flow/final_swaps.tcl)
+$(BACK_TOP_DIR)/6_final.odb: $(BACK_TOP_DIR)/5_3_eco.odb $(call stamp,flow/finish.tcl) $(call stamp,flow/clock_slew.tcl) $(call stamp,flow/final_swaps.tcl) \
+  $(call stamp,flow/trade.tcl)
 	$(call back_stage,spadefish_corr,flow/finish.tcl,$<,$@)
 	$(call back_clock_slew,spadefish_corr,$@)
 

@@ -172,13 +172,16 @@ proc hold_trade_vt {hold_margin setup_margin {registers 1}} {
     if {$path eq ""} {
       continue
     }
-    # data_path_cells fills the register table that launch_register reads
+    # data_path_cells fills the register table that launch_register reads.
+    # The path is read here only: each later find_timing_paths (in
+    # endpoint_slack) frees the paths of the one before, and reading this
+    # one after the swaps stopped the bank's ECO stage with signal 11 in
+    # sta::Path::vertex.
     set cells [lreverse [data_path_cells [$path path]]]
-    if {$registers} {
-      set launch [launch_register [$path path]]
-      if {$launch ne ""} {
-        lappend cells $launch
-      }
+    set launch [launch_register [$path path]]
+    set from [expr {$launch eq "" ? "a port or a clock cell" : [get_full_name $launch]}]
+    if {$registers && $launch ne ""} {
+      lappend cells $launch
     }
     foreach cell $cells {
       if {[endpoint_slack $end min fast] >= $hold_margin} {
@@ -209,9 +212,7 @@ proc hold_trade_vt {hold_margin setup_margin {registers 1}} {
     if {$slack < $hold_margin} {
       incr unmet
       set masters [lmap cell $cells {get_name [get_lib_cells -of_objects $cell]}]
-      set launch [launch_register [$path path]]
-      puts [format "hold trade unmet: %s %.1f ps, from %s, cells: %s" [get_full_name $end] $slack \
-        [expr {$launch eq "" ? "a port or a clock cell" : [get_full_name $launch]}] $masters]
+      puts [format "hold trade unmet: %s %.1f ps, from %s, cells: %s" [get_full_name $end] $slack $from $masters]
     }
   }
   puts [format "hold trade: %d cells to a slower flavour on %d endpoints under %.1f ps, %d still under it" \
