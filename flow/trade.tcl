@@ -440,3 +440,245 @@ proc port_skew_trade {window_ps aim setup_margin hold_margin} {
     $swaps [dict size $arrivals] $mean $window_ps]
   return $swaps
 }
+
+# Window trade: the hold misses at FF that hold_trade_vt leaves, on paths
+# whose setup at SS has no slack to give. Slowing the data path then costs
+# about 2.5 ps of setup at SS for each ps of hold at FF, so neither side can
+# be mended alone. A capture register's clock cell swapped to a faster
+# flavour moves its clock earlier at both corners, and a data cell swapped
+# to a faster flavour gives the setup back at SS while it takes less hold
+# at FF than the clock gave. The trade tries single swaps and pairs of a
+# capture clock cell and a data cell, keeps the one that best raises the
+# worse of the endpoint's setup at SS and hold at FF (less the margins)
+# while no other endpoint that the swapped cells reach falls below its
+# margins, or further below them, and repeats while the endpoint gains. Seen
+# on the third pass's bank: nav_rx_data[11] into u_east.u_rx.flit_data[11]
+# missed hold at FF by 1.4 ps with 1.2 ps of setup at SS, behind a chain of
+# RVT hold buffers.
+proc flavour_options {cell} {
+  set master [get_name [get_lib_cells -of_objects $cell]]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+    return {}
+  }
+  set options {}
+  foreach other {R L SL} {
+    if {$other ne $vt && [get_lib_cells -quiet $stem$other] ne ""} {
+      lappend options [list $cell $stem$other $master]
+    }
+  }
+  return $options
+}
+proc is_clock_buffer {cell} {
+  return [regexp {^(BUF|INV|ICG|CKINV)} [get_name [get_lib_cells -of_objects $cell]]]
+}
+# The registers under a clock cell, through buffers, inverters and gates;
+# more than the limit gives an empty list
+proc registers_below {cell limit} {
+  global trade_sequential
+  set regs {}
+  set todo [list $cell]
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    foreach out [get_pins -quiet -of_objects $current -filter "direction == output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"] {
+        set load_cell [get_cells -quiet -of_objects $load]
+        if {[llength $load_cell] != 1} {
+          continue
+        }
+        if {[dict exists $trade_sequential [get_full_name $load_cell]]} {
+          lappend regs $load_cell
+        } elseif {[is_clock_buffer $load_cell]} {
+          lappend todo $load_cell
+        }
+        if {[llength $regs] > $limit} {
+          return {}
+        }
+      }
+    }
+  }
+  return $regs
+}
+proc capture_clock_cells {end levels} {
+  set cells {}
+  set cell [get_cells -quiet -of_objects $end]
+  if {[llength $cell] != 1} {
+    return {}
+  }
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  for {set level 0} {$level < $levels && [llength $pin] == 1} {incr level} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![is_clock_buffer $cell]} {
+      break
+    }
+    lappend cells $cell
+    set pin [get_pins -quiet [get_full_name $cell]/A]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    }
+  }
+  return $cells
+}
+# Endpoints whose timing a swap of the cell can move
+proc swap_reach {cell clock} {
+  global trade_reach
+  set name [get_full_name $cell]
+  if {[info exists trade_reach($name)]} {
+    return $trade_reach($name)
+  }
+  set pins [reached_endpoints $cell]
+  if {$clock} {
+    set pins {}
+    foreach reg [registers_below $cell 24] {
+      foreach pin [get_pins -quiet -of_objects $reg -filter "direction == input"] {
+        if {[get_name $pin] ne "CLK"} {
+          lappend pins $pin
+        }
+      }
+      lappend pins {*}[reached_endpoints $reg]
+    }
+    if {$pins eq ""} {
+      set pins none
+    }
+  }
+  set trade_reach($name) [lsort -unique $pins]
+  return $trade_reach($name)
+}
+# The worst of setup at SS and hold at FF, less the margins, at each pin
+proc window_slacks {pins setup_margin hold_margin} {
+  set slacks [dict create]
+  foreach pin $pins {
+    dict set slacks $pin [expr {min([endpoint_slack $pin max slow] - $setup_margin, \
+      [endpoint_slack $pin min fast] - $hold_margin)}]
+  }
+  return $slacks
+}
+proc window_trade {setup_margin hold_margin} {
+  global trade_reach
+  array unset trade_reach
+  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  set ends {}
+  foreach path $paths {
+    lappend ends [$path pin]
+  }
+  set swaps 0
+  set unmet 0
+  foreach end $ends {
+    if {[endpoint_slack $end min fast] >= $hold_margin} {
+      continue
+    }
+    set path [lindex [find_timing_paths -to $end -path_delay min -scenes fast] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set data [data_path_cells [$path path]]
+    set clock [capture_clock_cells $end 3]
+    set data_options {}
+    foreach cell $data {
+      lappend data_options {*}[flavour_options $cell]
+    }
+    set clock_options {}
+    foreach cell $clock {
+      if {[swap_reach $cell 1] ne "none"} {
+        lappend clock_options {*}[flavour_options $cell]
+      }
+    }
+    set moves {}
+    foreach option [concat $data_options $clock_options] {
+      lappend moves [list $option]
+    }
+    foreach c $clock_options {
+      foreach d $data_options {
+        lappend moves [list $c $d]
+      }
+    }
+    for {set round 0} {$round < 8} {incr round} {
+      set best_move {}
+      set best_gain 0.05
+      foreach move $moves {
+        set pins [list $end]
+        foreach option $move {
+          set cell [lindex $option 0]
+          set reach [swap_reach $cell [expr {$cell in $clock}]]
+          if {$reach ne "none"} {
+            lappend pins {*}$reach
+          }
+        }
+        set pins [lsort -unique $pins]
+        set before [window_slacks $pins $setup_margin $hold_margin]
+        foreach option $move {
+          lassign $option cell to from
+          replace_cell [get_name $cell] $to
+        }
+        set after [window_slacks $pins $setup_margin $hold_margin]
+        foreach option [lreverse $move] {
+          lassign $option cell to from
+          replace_cell [get_name $cell] $from
+        }
+        # The endpoint gains, and no other pin falls below its margin or,
+        # where it was below already, any further
+        set kept 1
+        dict for {pin slack} $after {
+          if {$pin ne $end && $slack < min([dict get $before $pin], 0.0) - 0.01} {
+            set kept 0
+            break
+          }
+        }
+        set gain [expr {[dict get $after $end] - [dict get $before $end]}]
+        if {[info exists ::env(TRADE_DEBUG)]} {
+          puts [format "  move %s: end %.2f -> %.2f, kept %d, %d pins" \
+            [lmap option $move {list [get_name [lindex $option 0]] [lindex $option 1]}] \
+            [dict get $before $end] [dict get $after $end] $kept [llength $pins]]
+        }
+        if {$kept && $gain > $best_gain} {
+          set best_gain $gain
+          set best_move $move
+        }
+      }
+      if {$best_move eq ""} {
+        break
+      }
+      foreach option $best_move {
+        lassign $option cell to from
+        replace_cell [get_name $cell] $to
+        incr swaps
+      }
+      # The flavours of the swapped cells changed: their options again
+      set data_options {}
+      foreach cell $data {
+        lappend data_options {*}[flavour_options $cell]
+      }
+      set clock_options {}
+      foreach cell $clock {
+        if {[swap_reach $cell 1] ne "none"} {
+          lappend clock_options {*}[flavour_options $cell]
+        }
+      }
+      set moves {}
+      foreach option [concat $data_options $clock_options] {
+        lappend moves [list $option]
+      }
+      foreach c $clock_options {
+        foreach d $data_options {
+          lappend moves [list $c $d]
+        }
+      }
+      if {[endpoint_slack $end min fast] >= $hold_margin && [endpoint_slack $end max slow] >= $setup_margin} {
+        break
+      }
+    }
+    set hold [endpoint_slack $end min fast]
+    set setup [endpoint_slack $end max slow]
+    if {$hold < $hold_margin} {
+      incr unmet
+    }
+    puts [format "window trade: %s hold %.1f ps at FF, setup %.1f ps at SS" [get_full_name $end] $hold $setup]
+  }
+  puts [format "window trade: %d swaps on %d endpoints under %.1f ps of hold, %d still under it" \
+    $swaps [llength $ends] $hold_margin $unmet]
+  return $swaps
+}
