@@ -131,7 +131,8 @@ $(BACK_TOP_DIR)/5_route.odb: $(BACK_TOP_DIR)/5_1_grt.odb $(call stamp,flow/route
 # stopped with DRT-1231 on the pin of a net that the ECO had not touched in
 # all four attempts of eco-cluster-2 and eco-cluster-3 (a scan-enable pin),
 # and again in the third pass (a data pin, runs/pass-3.rst).
-$(BACK_CLUSTER_DIR)/5_3_eco.odb: $(BACK_CLUSTER_DIR)/5_route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/trade.tcl) $(call stamp,flow/eco_route.tcl)
+$(BACK_CLUSTER_DIR)/5_3_eco.odb: $(BACK_CLUSTER_DIR)/5_route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/trade.tcl) $(call stamp,flow/eco_route.tcl) \
+  $(call stamp,flow/eco_clock_window.tcl)
 	$(call back_stage,corr_cluster,flow/eco.tcl,$<,$@,ECO_SWAP_FIRST=1 ECO_REROUTE_ALL=1 $(ROUTE_OPENROAD))
 
 # The bank's router stopped with DRT-1231 on pins of untouched nets in three
@@ -142,10 +143,15 @@ $(BACK_CLUSTER_DIR)/5_3_eco.odb: $(BACK_CLUSTER_DIR)/5_route.odb $(call stamp,fl
 # route, on 12 pinned threads.
 TOP_ECO_CPUS ?= 0-11
 TOP_ECO_THREADS ?= 12
-$(BACK_TOP_DIR)/5_3_eco.odb: $(BACK_TOP_DIR)/5_route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/trade.tcl) $(call stamp,flow/eco_route.tcl) $(CLUSTER_VIEWS)
+# The bank's stage also moves register clock pins over 60 um from their
+# leaf driver to a nearer leaf of the same tree (ECO_FAR_CLOCK_UM), and
+# mends hold on the navigation inputs' narrow window by SLVT chains
+# (ECO_WINDOW_MEND); both are in flow/eco_clock_window.tcl.
+$(BACK_TOP_DIR)/5_3_eco.odb: $(BACK_TOP_DIR)/5_route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/trade.tcl) $(call stamp,flow/eco_route.tcl) \
+  $(call stamp,flow/eco_clock_window.tcl) $(CLUSTER_VIEWS)
 	scripts/same_abstract.sh $(CLUSTER_DIR)/early/corr_cluster_final.lef $(BACK_CLUSTER_DIR)/corr_cluster_final.lef
 	@echo "cluster mean register clock arrival at SS: $$(cat $(ROUTED_CLUSTER_DIR)/corr_cluster_slow.latency) ps routed, $$(cat $(BACK_CLUSTER_DIR)/corr_cluster_slow.latency) ps final"
-	$(call back_stage,spadefish_corr,flow/eco.tcl,$<,$@,ECO_SWAP_FIRST=1 ECO_DRAFT=1 \
+	$(call back_stage,spadefish_corr,flow/eco.tcl,$<,$@,ECO_SWAP_FIRST=1 ECO_DRAFT=1 ECO_FAR_CLOCK_UM=60 ECO_WINDOW_MEND=1 \
 	  taskset -c $(TOP_ECO_CPUS) openroad -threads $(TOP_ECO_THREADS) -no_init -no_splash -exit)
 
 # Fill, final database, DEF, netlist and parasitics

@@ -51,6 +51,7 @@ proc report_slack {label} {
 
 source [file join [file dirname [info script]] trade.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] eco_clock_window.tcl]
 
 # Time the routed layout on the parasitics that the routing stage extracted.
 # Extraction in this session would drop the router's patches from the
@@ -139,6 +140,13 @@ if {[info exists ::env(ECO_SWAP_FIRST)] && $::env(ECO_SWAP_FIRST)} {
 }
 global_route -start_incremental
 
+# Register clock pins far from their leaf driver (the bank sets
+# ECO_FAR_CLOCK_UM)
+set clock_moved_nets {}
+if {[info exists ::env(ECO_FAR_CLOCK_UM)]} {
+  mend_far_clock_sinks $::env(ECO_FAR_CLOCK_UM)
+}
+
 repair_design
 if {[electrical_violations] > 0} {
   slew_split
@@ -192,6 +200,10 @@ proc set_held {status} {
   }
 }
 puts "hold buffers added by hand in func: [mend_hold 5]"
+# Hold misses with no setup to give (the bank sets ECO_WINDOW_MEND)
+if {[info exists ::env(ECO_WINDOW_MEND)] && $::env(ECO_WINDOW_MEND)} {
+  window_mend 4.0 2.0
+}
 # The last slack on extracted parasitics: the shift constraints read next
 # stay loaded, and the new cells' wires are estimated only once routed
 report_slack "after functional repair"
@@ -296,6 +308,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco nets beside the changed cells: [expr {[dict size $touched] - $changed_count}]"
+# Clock nets that lost or gained a register's clock pin
+foreach net $clock_moved_nets {
+  dict set touched [$net getName] $net
+}
 
 # The nets of pins that lost their access point in an earlier run of this
 # stage (ECO_REROUTE_PINS, inst/pin names) are routed again in full
