@@ -113,7 +113,7 @@ proc mend_far_clock_sinks {limit_um} {
         [dbu_um $distance] [$driver getName] [$best getName] [dbu_um $best_distance]]
     } else {
       lassign [iterm_xy [net_driver $net]] dx dy
-      set pin [sta::db_to_sta_pin $iterm]
+      set pin [get_pins $name]
       incr split
       insert_buffer -buffer_cell [clock_cell_master $driver] -net [get_nets [$net getName]] -load_pins [list $pin] \
         -location [list [dbu_um [expr {($x + $dx) / 2}]] [dbu_um [expr {($y + $dy) / 2}]]] \
