@@ -162,9 +162,9 @@ define back_clock_slew
 	PNR_LEVEL=$(1) PNR_CLUSTER_DIR=$(BACK_CLUSTER_DIR) STAGE_INPUT=$(2) $(BACK_OPENROAD) flow/clock_slew.tcl \
 	  > $(basename $(2))_clock_slew.log 2>&1 || { tail -n 30 $(basename $(2))_clock_slew.log; exit 1; }
 	@grep -h '^clock' $(basename $(2))_clock_slew.log || true
-	PNR_LEVEL=$(1) PNR_CLUSTER_DIR=$(BACK_CLUSTER_DIR) STAGE_INPUT=$(2) $(BACK_OPENROAD) flow/final_swaps.tcl \
+	PNR_LEVEL=$(1) PNR_CLUSTER_DIR=$(BACK_CLUSTER_DIR) STAGE_INPUT=$(2) $(3) $(BACK_OPENROAD) flow/final_swaps.tcl \
 	  > $(basename $(2))_final_swaps.log 2>&1 || { tail -n 30 $(basename $(2))_final_swaps.log; exit 1; }
-	@grep -h '^final swaps\|^hold trade\|^setup trade\|^slew trade' $(basename $(2))_final_swaps.log || true
+	@grep -h '^final swaps\|^hold trade\|^setup trade\|^slew trade\|^window trade\|^signoff reference' $(basename $(2))_final_swaps.log || true
 endef
 
 $(BACK_CLUSTER_DIR)/6_final.odb: $(BACK_CLUSTER_DIR)/5_3_eco.odb $(call stamp,flow/finish.tcl) $(call stamp,flow/clock_slew.tcl) $(call stamp,flow/final_swaps.tcl) \
@@ -172,10 +172,12 @@ $(BACK_CLUSTER_DIR)/6_final.odb: $(BACK_CLUSTER_DIR)/5_3_eco.odb $(call stamp,fl
 	$(call back_stage,corr_cluster,flow/finish.tcl,$<,$@)
 	$(call back_clock_slew,corr_cluster,$@)
 
+# The bank's final swaps also time its port budgets from the sign-off's
+# reference register at each corner (flow/signoff_references.tcl)
 $(BACK_TOP_DIR)/6_final.odb: $(BACK_TOP_DIR)/5_3_eco.odb $(call stamp,flow/finish.tcl) $(call stamp,flow/clock_slew.tcl) $(call stamp,flow/final_swaps.tcl) \
-  $(call stamp,flow/trade.tcl)
+  $(call stamp,flow/trade.tcl) $(call stamp,flow/signoff_references.tcl)
 	$(call back_stage,spadefish_corr,flow/finish.tcl,$<,$@)
-	$(call back_clock_slew,spadefish_corr,$@)
+	$(call back_clock_slew,spadefish_corr,$@,FINAL_SIGNOFF_REFERENCES=1)
 
 # GDS from the final DEF and the cells' layouts
 $(BACK_CLUSTER_DIR)/6_final.gds: $(BACK_CLUSTER_DIR)/6_final.odb $(call stamp,flow/gds.py)

@@ -39,6 +39,12 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $stem.spef
 }
+# Time the port budgets from the sign-off's reference registers too (the
+# bank sets FINAL_SIGNOFF_REFERENCES)
+if {[info exists ::env(FINAL_SIGNOFF_REFERENCES)] && $::env(FINAL_SIGNOFF_REFERENCES)} {
+  source [file join [file dirname [info script]] signoff_references.tcl]
+  add_signoff_references $sdc_file slow fast
+}
 foreach name {scan_en test_mode} {
   unset_case_analysis [get_ports $name]
 }
