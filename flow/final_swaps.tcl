@@ -70,9 +70,9 @@ if {[sta::worst_slack -max] < 1.0} {
 if {[sta::worst_slack -min] < 1.0} {
   incr swaps [hold_trade_vt 1.0 1.0]
 }
-# Hold misses on paths with no setup to give: capture clock and data cells
-# together
-if {[sta::worst_slack -min] < 1.0} {
+# Misses on paths whose other side has nothing to give: capture clock and
+# data cells together
+if {[sta::worst_slack -min] < 1.0 || [sta::worst_slack -max] < 1.0} {
   incr swaps [window_trade 1.0 1.0]
 }
 if {[electrical_violations] > 0} {

@@ -559,19 +559,24 @@ proc window_slacks {pins setup_margin hold_margin} {
 proc window_trade {setup_margin hold_margin} {
   global trade_reach
   array unset trade_reach
-  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $hold_margin]
+  # Hold misses at FF, then setup misses at SS: a setup miss whose data
+  # cells have no faster flavour left takes a slower capture clock cell
   set ends {}
-  foreach path $paths {
-    lappend ends [$path pin]
+  foreach {delay scene margin} [list min fast $hold_margin max slow $setup_margin] {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin]
+    foreach path $paths {
+      lappend ends [list [$path pin] $delay $scene]
+    }
   }
   set swaps 0
   set unmet 0
-  foreach end $ends {
-    if {[endpoint_slack $end min fast] >= $hold_margin} {
+  foreach item $ends {
+    lassign $item end delay scene
+    if {[endpoint_slack $end min fast] >= $hold_margin && [endpoint_slack $end max slow] >= $setup_margin} {
       continue
     }
-    set path [lindex [find_timing_paths -to $end -path_delay min -scenes fast] 0]
+    set path [lindex [find_timing_paths -to $end -path_delay $delay -scenes $scene] 0]
     if {$path eq ""} {
       continue
     }
@@ -673,12 +678,12 @@ proc window_trade {setup_margin hold_margin} {
     }
     set hold [endpoint_slack $end min fast]
     set setup [endpoint_slack $end max slow]
-    if {$hold < $hold_margin} {
+    if {$hold < $hold_margin || $setup < $setup_margin} {
       incr unmet
     }
     puts [format "window trade: %s hold %.1f ps at FF, setup %.1f ps at SS" [get_full_name $end] $hold $setup]
   }
-  puts [format "window trade: %d swaps on %d endpoints under %.1f ps of hold, %d still under it" \
-    $swaps [llength $ends] $hold_margin $unmet]
+  puts [format "window trade: %d swaps on %d endpoints under %.1f ps of hold or %.1f ps of setup, %d still under" \
+    $swaps [llength $ends] $hold_margin $setup_margin $unmet]
   return $swaps
 }
