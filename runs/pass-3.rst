@@ -366,13 +366,205 @@ signed-off figures)::
 So the cluster of the third pass signs off at **51.99% utilization**, setup
 +8.2 ps at SS, hold +3.7 ps at FF, 29.6 mW. The bank's ECO stage then
 started on its final views (it swapped 52 clock cells to SLVT for port
-skew on 161 port registers at its start; whether the stage closes was not
-seen in this session); the cluster's mean register clock arrival at
+skew on 161 port registers at its start, and then stopped, as told below);
+the cluster's mean register clock arrival at
 SS is 306.1 ps in the routed views that the bank's tree took and 306.4 ps
 in the final views::
 
    PASS same-abstract: 226 pins, SIZE 179.712 BY 112.32 ;, the same in build/corr_cluster/early/corr_cluster_final.lef and build/corr_cluster/corr_cluster_final.lef
    cluster mean register clock arrival at SS: 306.1 ps routed, 306.4 ps final
 
-The bank and revision B of the third pass were not finished in this
-session.
+The bank of the third pass
+--------------------------
+
+The bank's ECO stage on the draft route (commit ``289aef1``, started in the
+previous session) stopped with signal 11 in ``sta::Path::vertex`` right
+after its setup trade::
+
+   setup trade: 224 cells to a faster flavour on 67 endpoints under 2.5 ps
+   Signal 11 received
+    2# sta::Path::vertex(sta::StaState const*) const in /usr/local/bin/openroad.bin
+
+``hold_trade_vt`` read a path again after its swaps, to name the launching
+register of an endpoint that stayed under the margin; each
+``find_timing_paths`` in between (``endpoint_slack``) frees the paths of the
+one before. The trade now reads the launching register before its swaps
+(commit ``159edec``). On the cluster every endpoint met the margin ("0 still
+under it" in both of its ECO runs), so that branch never ran there.
+
+First ECO run (commit ``159edec``, 5,794 s, 464 s of it repair, the rest
+the full route on 12 threads, 0 markers)::
+
+   before eco slow: setup wns -40.0 tns -1359.5, hold wns 20.8 tns 0.0 ps
+   before eco fast: setup wns 126.8 tns 0.0, hold wns -1.4 tns -3.6 ps
+   port skew: 52 clock cells to SLVT, 161 port registers, mean 758.0 ps, window 46.3 ps
+   setup trade: 224 cells to a faster flavour on 67 endpoints under 2.5 ps
+   hold trade: 13 cells to a slower flavour on 22 endpoints under 2.0 ps, 9 still under it
+   hold mend round 0: 64 endpoints under 5 ps, 0 buffers
+   after functional repair slow: setup wns 1.1 tns 0.0, hold wns 23.5 tns 0.0 ps
+   after functional repair fast: setup wns 138.5 tns 0.0, hold wns -1.6 tns -4.0 ps
+
+Its finishing stage then failed twice over:
+
+- **Clock slew.** ``clock slew at TT: worst 103.3 ps, 2 clock pins over
+  58.0 ps``, and 101.8 ps after both leaf drivers went to SLVT. The two pins
+  (``u_column0.u_merge.out_valid_reg/CLK`` and
+  ``u_column3.sb_band_east[0]_reg/CLK``) hang on leaves whose drivers stand
+  100 and 131 um away, where the other sinks of those leaves lie within
+  20 um: the bank's tree stage placed them so (their leaf nets are the same
+  in ``4_cts.odb``), and the wire is most of the slew, so no driver helps.
+- **Hold at FF on the navigation inputs.** The final swaps left
+  ``hold wns -2.6 ps`` at FF with setup at SS at +1.1 ps: the 56 registers
+  of ``u_east.u_rx`` behind ``nav_rx_data`` have a window of about a
+  picosecond. At ``nav_rx_data[11]`` on the draft route: setup +1.21 ps at
+  SS against the 601.9 ps budget, hold -1.39 ps at FF against its minimum
+  of 0, behind the port buffer and five RVT hold buffers (``BUFx2``, 28 to
+  30 ps each at SS, 11.5 to 11.8 ps at FF). The capture clock reaches the
+  register 91 ps before the budget's reference register at SS (early
+  against late) and 65 ps after it at FF (late against early), so the
+  chain must give about 78 ps at FF within about 185 ps at SS, and an RVT
+  buffer gives 1 ps at FF for about 2.5 ps at SS. ``mend_hold`` skips these
+  pins (it wants 60 ps of setup), and ``repair_timing -hold`` stops at them
+  (RSZ-0064). A window trade in the final swaps (commit ``17766b7``: a
+  faster capture clock cell paired with a faster data cell) took
+  ``nav_rx_data[11]`` from -2.4 to -0.5 ps of hold with setup from +1.1 to
+  -0.5 ps, and left three endpoints under 1 ps: there is no room for swaps
+  alone.
+
+Both need new cells, so both go into the ECO stage ahead of its full route
+(commit ``69723ca``, ``flow/eco_clock_window.tcl``, set for the bank only):
+
+- **Far clock sinks** (``ECO_FAR_CLOCK_UM=60``): a register clock pin more
+  than 60 um from its leaf driver moves to the nearest leaf of the same
+  tree at the same depth within 30 um, or, where there is none, gets a
+  clock buffer of its driver's kind halfway along the long wire.
+- **Window mend** (``ECO_WINDOW_MEND=1``): each hold miss under 4 ps whose
+  setup at SS is under 60 ps gets its dedicated chain swapped to SLVT and
+  then SLVT buffers (``BUFx2_ASAP7_75t_SL``) in front of the pin until hold
+  meets 4 ps, each kept only while setup at SS keeps 2 ps. An SLVT chain
+  gives more hold at FF for the same setup at SS.
+
+Second ECO run (commit ``69723ca``; 714 s of repair)::
+
+   far clock sink: u_column0.u_merge.out_valid_reg/CLK, 105.1 um from clkbuf_2_1__f_clk_spine1_regs, no leaf of port clk near it: a BUFx12_ASAP7_75t_L halfway
+   far clock sink: u_column1.u_merge.owner\[1\]_reg/CLK, 92.5 um from clkbuf_3_0__f_clk_spine2_regs, no leaf of port clk near it: a BUFx12_ASAP7_75t_L halfway
+   far clock sink: u_column1.u_merge.out_valid_reg/CLK, 93.3 um from clkbuf_3_0__f_clk_spine2_regs, no leaf of port clk near it: a BUFx12_ASAP7_75t_L halfway
+   far clock sink: u_column3.sb_band_east\[0\]_reg/CLK, 133.1 um from clkbuf_3_4__f__25919_, no leaf of _45498_ near it: a BUFx12_ASAP7_75t_L halfway
+   far clock sinks over 60 um: 4, 0 moved to a nearer leaf, 4 split
+   window mend: u_east.u_rx.flit_data[11]_reg/D hold 7.2 ps at FF, setup 14.0 ps at SS
+   window mend: 223 cells to SLVT, 125 SLVT buffers, 0 endpoints still under 4.0 ps of hold
+   after functional repair slow: setup wns 3.2 tns 0.0, hold wns 23.5 tns 0.0 ps
+   after functional repair fast: setup wns 130.4 tns 0.0, hold wns 4.2 tns 0.0 ps
+
+The 56 mended endpoints are the navigation link's inputs in ``u_east``
+(``u_rx.flit_data``, ``u_rx.flit_last``, ``u_tx.credit_in``,
+``u_link.peer_up``), from 4.2 to 12.2 ps of hold at FF with 9.2 ps of setup
+or more at SS, against -1.6 ps of hold and +1.1 ps of setup in the first
+run. The tree stage's far sinks are a weakness of the tree itself: the
+fix stands in the ECO stage here, and the tree stage is not changed.
+
+After the second ECO run (7,076 s: 714 s of repair, the rest the full
+route on 12 threads, 0 markers), the finishing stage passed: clock slew at
+TT 48.3 ps at worst with no swap (103.3 ps before), and the final swaps
+found setup +9.3 ps at SS and hold +2.3 ps at FF with nothing to swap.
+
+First sign-off of the bank (cores 0 to 11, stopped after 1,109 s once its
+slack group had failed, so that the layout could be mended; electrical,
+clocks, power, routing, gatesim, sdc and 15 other groups had passed)::
+
+   FAIL  slack        29 of 30 items passed, 408 s
+           fail setup/func/SS: -0.006733 ns (at least 0), nav_rx_data[13] to u_east.u_rx.flit_data[13]_reg/D; 21 of 18705 endpoints miss, by 0.06322 ns in all
+   PASS  clocks       16 of 16 items passed, 897 s
+
+The sign-off counts the navigation budgets from
+``u_east.u_rx.entry[7][34]_reg/CLK`` at SS and from
+``u_column3.u_merge.u_lower.entry[2][56]_reg/CLK`` at FF (its
+``effective.sdc`` of each corner): the register nearest the mean at that
+corner, one corner a session. The flow's sessions load both corners, and
+``at_mean_arrival`` then takes the register whose worse distance over the
+two is least (``u_column0.u_merge.u_lower.entry[1][25]_reg``), whose clock
+arrives 12.5 ps earlier at SS than the sign-off's. With a window of a few
+picoseconds that decides the verdict. The bank's final swaps now set every
+port delay of the constraints once more from the sign-off's register of
+each corner (``flow/signoff_references.tcl``, commit ``ec3e314``); they
+name the same registers as the sign-off::
+
+   signoff reference: clk at slow: u_east.u_rx.entry[7][34]_reg/CLK, 0.00 ps from the mean
+   signoff reference: clk at fast: u_column3.u_merge.u_lower.entry[2][56]_reg/CLK, 0.00 ps from the mean
+   final swaps, before slow: setup wns -5.3 tns -36.5, hold wns 22.7 tns 0.0 ps
+   final swaps, before fast: setup wns 114.9 tns 0.0, hold wns 7.3 tns 0.0 ps
+   setup trade: 12 cells to a faster flavour on 20 endpoints under 1.0 ps
+   final swaps, after slow: setup wns -1.8 tns -4.0, hold wns 22.7 tns 0.0 ps
+
+Four endpoints stayed under (a session outside the build on the same layout and extraction: ``flit_data[45]`` -1.80, ``flit_data[60]``
+-1.02, ``u_tx.credit_in`` -0.64, ``u_link.peer_up`` -0.42 ps): their
+chains are SLVT already after the window mend, with no faster flavour. The
+window trade now takes setup misses too (commit ``5cc1b40``), where a
+slower flavour of a capture clock cell moves the capture later.
+
+The finishing stage then (commit ``5cc1b40``)::
+
+   clock slew at TT: worst 48.3 ps, 0 clock pins over 58.0 ps
+   signoff references: 14 port delays set again from the corners' registers
+   final swaps, before slow: setup wns -5.3 tns -36.5, hold wns 22.7 tns 0.0 ps
+   final swaps, before fast: setup wns 114.9 tns 0.0, hold wns 7.3 tns 0.0 ps
+   setup trade: 12 cells to a faster flavour on 20 endpoints under 1.0 ps
+   window trade: u_east.u_rx.flit_data[45]_reg/D hold 15.4 ps at FF, setup 9.4 ps at SS
+   window trade: u_east.u_rx.flit_data[60]_reg/D hold 14.4 ps at FF, setup 10.6 ps at SS
+   window trade: u_east.u_tx.credit_in_reg/D hold 17.9 ps at FF, setup 10.1 ps at SS
+   window trade: u_east.u_link.peer_up_reg/D hold 17.0 ps at FF, setup 12.9 ps at SS
+   window trade: 4 swaps on 8 endpoints under 1.0 ps of hold or 1.0 ps of setup, 0 still under
+   final swaps, after slow: setup wns 2.6 tns 0.0, hold wns 8.0 tns 0.0 ps
+   final swaps, after fast: setup wns 118.7 tns 0.0, hold wns 2.9 tns 0.0 ps
+   final swaps: 16 cells, setup wns 2.6, hold wns 2.9 ps, 0 electrical violations, 499 s
+
+The window trade's swaps move a capture clock cell, so they move port
+registers against the 5% window of the clocks check. A session at SS on
+the finished layout (outside the build) put the 147 port registers of
+``clk`` within +33.7 and -48.9 ps of their mean (the latter the reset
+synchronizer's first stage behind ``rst_n``, which the first sign-off's
+clocks check passed at the same arrival); the sign-off's own clocks check
+is the judge.
+
+Second sign-off of the bank, on that layout (cores 0 to 13, ``-j 14``,
+worktree folder ``build/signoff/spadefish_corr``): lock, size, design,
+structure, equiv, crossings, bench, placement, coverage, grid, parasitics,
+electrical, slack (30 of 30), corners, rtl, macros, exceptions, gatesim,
+clocks (16 of 16), sdc, constrained, power, routing, ir (1,636 s), lvs
+(7 of 7, 1,700 s) and mutants (1,779 s) passed; DRC was running at the
+time of this paragraph.
+
+The project's scripts on the third pass's finished layouts (revision A):
+
+- ``make check-floorplan-final``: 0 failures at both levels (cluster
+  51.99%; bank channels 8.208 um at most, 38 of 38 chains complete).
+- ``make scan-sim-final``: cluster 4 of 4 chains, bank 38 of 38 chains shift
+  with their reported lengths and polarities.
+- ``make check-slvt``: cluster 0.87%, bank 2.60% (limit 28%).
+- ``make flat-timing`` (four sessions side by side on cores 12 to 14)::
+
+   flat func slow: setup wns 0.8 tns 0.0 violations 0, crossing setup wns 75.2 tns 0.0 violations 0, hold wns 8.0 tns 0.0 violations 0, crossing hold wns 33.2 tns 0.0 violations 0 (ps): met
+   flat func fast: setup wns 120.1 tns 0.0 violations 0, crossing setup wns 386.1 tns 0.0 violations 0, hold wns 2.6 tns 0.0 violations 0, crossing hold wns 11.1 tns 0.0 violations 0 (ps): met
+   flat shift slow: setup wns 598.0 tns 0.0 violations 0, crossing setup wns 4193.9 tns 0.0 violations 0, hold wns 8.0 tns 0.0 violations 0, crossing hold wns 33.2 tns 0.0 violations 0 (ps): met
+   flat shift fast: setup wns 695.8 tns 0.0 violations 0, crossing setup wns 4798.5 tns 0.0 violations 0, hold wns 2.6 tns 0.0 violations 0, crossing hold wns 11.1 tns 0.0 violations 0 (ps): met
+
+- ``make clock-report``: cluster register skew 89.9 ps at SS (311.7 to
+  401.6 ps), worst register clock pin 43.2 ps at TT; bank register skew
+  244.3 ps at SS (737.0 to 981.3 ps), worst register clock pin 48.3 ps at
+  TT, and 129.0 ps at TT at the clock pin of the clock gate ``_45498_``,
+  the gate behind ``u_column3.sb_band_east[0]_reg``'s split leaf (a gate's
+  clock pin, not a register's; the sign-off's clocks check passed).
+
+The picture of the third pass's bank is ``runs/spadefish_corr_pass3_final.png``.
+
+Revision B on the third pass: the cluster's round (``eco/corr_cluster_round1.tcl``
+on the signed-off cluster, 3 threads on cores 12 to 14 beside the bank's
+runs) touched 17 instances (8 flavour swaps, sizing, 2 hold buffers; setup
++10.1 ps at SS and hold +7.4 ps at FF at 888.9 ps before routing) and
+routed the 23 changed nets. The incremental router stopped with DRT-1231
+twice, on pins of nets the round had not touched
+(``u_store.gen_part[0].u_sram.rdata[52]_reg/D``, then
+``u_swap.gen_lane[1].gen_part[4].value[16]_reg/D`` and ``...value[35]_reg/SE``),
+each attempt about 50 minutes on 3 threads; the round was stopped in its
+third attempt so that the bank's runs could have the memory. Revision B was
+therefore not rebuilt on the third pass.
