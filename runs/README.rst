@@ -255,6 +255,24 @@ standard-cell area without taps, fill and macros.
      - 0
      - draft, not cleared
      - 6,088.1 after the tree
+   * - eco-top-3, from top-3's draft, every net routed again
+     - spadefish_corr
+     - ECO routed (5,794 s), filled; the finishing stage failed: clock slew 103.3 ps at TT on two far sinks, hold -2.6 ps FF on the navigation inputs after the final swaps
+     - +1.1 (final swaps)
+     - 0
+     - -2.6 FF (final swaps)
+     - not reported
+     - 0
+     - not reported
+   * - eco-top-4, from top-3's draft, far clock sinks split, window mend, every net routed again
+     - spadefish_corr
+     - ECO routed (7,076 s), filled, final swaps on the sign-off's reference registers (16 cells), GDS; SIGNOFF PASS, 29 checks
+     - +1.1 (sign-off)
+     - 0
+     - +3.3 FF (sign-off)
+     - not reported
+     - 0
+     - 6,290 (sign-off)
 
 The records:
 

@@ -531,8 +531,8 @@ worktree folder ``build/signoff/spadefish_corr``): lock, size, design,
 structure, equiv, crossings, bench, placement, coverage, grid, parasitics,
 electrical, slack (30 of 30), corners, rtl, macros, exceptions, gatesim,
 clocks (16 of 16), sdc, constrained, power, routing, ir (1,636 s), lvs
-(7 of 7, 1,700 s) and mutants (1,779 s) passed; DRC was running at the
-time of this paragraph.
+(7 of 7, 1,700 s), mutants (1,779 s), drc, levels and goals passed, as
+below.
 
 The project's scripts on the third pass's finished layouts (revision A):
 
@@ -559,12 +559,23 @@ The picture of the third pass's bank is ``runs/spadefish_corr_pass3_final.png``.
 
 Revision B on the third pass: the cluster's round (``eco/corr_cluster_round1.tcl``
 on the signed-off cluster, 3 threads on cores 12 to 14 beside the bank's
-runs) touched 17 instances (8 flavour swaps, sizing, 2 hold buffers; setup
+runs) touched 17 instances (flavour swaps, sizing and hold buffers; setup
 +10.1 ps at SS and hold +7.4 ps at FF at 888.9 ps before routing) and
 routed the 23 changed nets. The incremental router stopped with DRT-1231
 twice, on pins of nets the round had not touched
 (``u_store.gen_part[0].u_sram.rdata[52]_reg/D``, then
 ``u_swap.gen_lane[1].gen_part[4].value[16]_reg/D`` and ``...value[35]_reg/SE``),
-each attempt about 50 minutes on 3 threads; the round was stopped in its
+each attempt 40 to 60 minutes on 3 threads; the round was stopped in its
 third attempt so that the bank's runs could have the memory. Revision B was
 therefore not rebuilt on the third pass.
+
+The DRC then passed, and the bank signs off (4,981 s on 14 cores, DRC to
+4,965 s; its figures are now in ``runs/signoff.csv``)::
+
+   PASS  drc          3 of 3 items passed, 4965 s
+   figures: bench_slot_rate_msps=65.17 bench_cycles=62863 synth_cells=28274 die_area_um2=2.0743e+05 core_area_um2=1.909e+05 cell_area_um2=6290 wire_length_um=3.7495e+05 power_mw=243.99 period_ns=0.9259 setup_slack_ns=0.001118 hold_slack_ns=0.003256 timed_endpoints=46436 exceptions=9 excepted_endpoints=271 max_delays_ns=0.8
+   SIGNOFF PASS spadefish_corr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+So revision A signs off at both levels of the third pass: the bank with
+setup +1.1 ps at SS and hold +3.3 ps at FF, 244.0 mW, 6,290 um2 of cells,
+on the cluster at 51.99% utilization. Revision B is not rebuilt on it.

@@ -11,38 +11,33 @@ corrected by the difference between the narrow and wide pairs' slopes.
 Revision A closes at 1.08 GHz; revision B is to reach 1.125 GHz by timing ECO
 on the routed revision A database.
 
-![The routed bank: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_final.png)
+![The routed bank of the third pass: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_pass3_final.png)
 
-**Status.** Revision A and revision B sign off at both levels on the
-layouts of the second pass: **SIGNOFF PASS corr_cluster with 28 checks**
-(signoff-3, runs/signoff-3.rst) **and SIGNOFF PASS spadefish_corr with 29
-checks** (signoff-4, runs/signoff-4.rst), setup +3.2 ps at SS and hold
-+3.6 ps at FF at the bank; **SIGNOFF PASS corr_cluster_revb with 29 checks**
-(signoff-3) after one round of 27 flavour swaps **and SIGNOFF PASS
-spadefish_corr_revb with 30 checks** (signoff-4) after one round of 119
-flavour swaps, setup +3.7 ps at SS and hold +0.4 ps at FF at 888.9 ps; flat
-timing meets both modes in both revisions. Those layouts were made with the
-flow of commit `3837081` (the bank) and `06a60d8` (the cluster).
-
-The flow at this commit is the third pass's (runs/pass-3.rst): the cluster's
-outline is sized for the growth that the second pass measured, and the
-build is reordered to shorten a clean `make signoff` (content stamps instead
-of file dates, flavour swaps before buffers in the ECO stages, the bank
-routed in full once after a draft route, the bank's stages beside the
-cluster's, pinned cores for every sign-off run). Its cluster is built and
-routed and signs off: **SIGNOFF PASS corr_cluster with 28 checks at
-51.99% utilization** against 52% +- 1 (53.28% in the second pass), die
-20,185 um2 against the goal of 20,400 um2, setup +8.2 ps at SS and hold
-+3.7 ps at FF (runs/pass-3.rst). Its bank has a draft route on that
-cluster and is not yet routed in full or signed off, and revision B is not
-yet rebuilt on it, so the signed-off bank above is not yet the one this
-flow builds. **Open:** the bank and revision B on the third pass's cluster, a
-`make signoff` from a clean checkout within 6 hours (not run; the third
-pass's measured stages project about 6.2 hours, runs/pass-3.rst), the RVT-first closure of
-revision A, and therefore release 1.0, which is not declared. The RTL is
-frozen as it stands since commit `25daf2d` (see *RTL freeze* below). Every
-open item stands in `signoff/pending` with its figure. Figures below are
-from the runs named in each row.
+**Status.** Revision A signs off at both levels on the layouts of the
+third pass (runs/pass-3.rst), made by the flow of commits `686839f` (the
+cluster) and `5cc1b40` (the bank, whose tree and routes ran at `289aef1`
+and ECO stage at `69723ca`): **SIGNOFF
+PASS corr_cluster with 28 checks at 51.99% utilization** (die 20,185 um2,
+setup +8.2 ps at SS, hold +3.7 ps at FF) **and SIGNOFF PASS spadefish_corr
+with 29 checks** on that cluster (setup +1.1 ps at SS, hold
++3.3 ps at FF); the final floorplan check, scan shift through all 38
+chains, flat timing in both modes (setup +0.8 ps at SS, hold +2.6 ps at
+FF) and the SLVT share (0.87% and 2.60%) pass on them. Revision B signs off
+at both levels on the layouts of the second pass: **SIGNOFF PASS
+corr_cluster_revb with 29 checks** (signoff-3) after one round of 27
+flavour swaps **and SIGNOFF PASS spadefish_corr_revb with 30 checks**
+(signoff-4) after one round of 119 flavour swaps, setup +3.7 ps at SS and
+hold +0.4 ps at FF at 888.9 ps; those layouts were made with the flow of
+commit `3837081` (the bank) and `06a60d8` (the cluster), on a cluster at
+53.28% utilization. **Open:** revision B on the third pass's layouts (its
+cluster round was stopped in the router's third attempt, runs/pass-3.rst),
+a `make signoff` from a clean checkout within 6 hours (not run; the third
+pass's measured stages add to about 6.2 hours on the critical path,
+runs/pass-3.rst), the RVT-first closure of revision A, and therefore
+release 1.0, which is not declared. The RTL is frozen as it stands since
+commit `25daf2d` (see *RTL freeze* below). Every open item stands in
+`signoff/pending` with its figure. Figures below are from the runs named in
+each row.
 
 ## Release
 
@@ -50,50 +45,51 @@ Release 1.0 is **not declared**. Each level and revision passes a whole
 sign-off run, but not from one `make signoff` on a clean checkout, and these
 items are open (`signoff/pending`):
 
-- the cluster's utilization: 53.28% on the second pass's cluster, inside
-  the signed-off bank, against the specification's 52% +- 1; the third
-  pass's cluster signs off at 51.99%, but the bank and revision B are not
-  yet rebuilt on it;
+- the cluster's utilization in revision B: the third pass's cluster signs
+  off at 51.99% inside a signed-off revision A bank, but revision B's
+  signed-off layouts are still the second pass's, at 53.28% against the
+  specification's 52% +- 1;
 - the wall time of a clean `make signoff`, not measured; the third pass's
-  reordered build projects about 6.2 hours against 6 (6.5 with revision B);
+  measured stages add to about 6.2 hours on the critical path, against 6;
 - revision A closed RVT-first, not done: synthesis maps to LVT.
 
-`signoff run --release` passes on the cluster of revision A (`SIGNOFF PASS
+`signoff run --release` passes on the second pass's cluster of revision A (`SIGNOFF PASS
 corr_cluster: 29 passed`, with the record check comparing its 15 figures to
-`runs/signoff.csv`) and on the cluster of revision B (`SIGNOFF PASS
+the second pass's `runs/signoff.csv`, which now holds the third pass's
+revision A figures) and on the cluster of revision B (`SIGNOFF PASS
 corr_cluster_revb: 30 passed`). It was not run on the bank of either revision:
 each bank run takes about 1.5 hours, most of it DRC.
 
 | Level and revision | Verdict | Run | ECO rounds |
 |---|---|---|---|
-| corr_cluster, revision A | SIGNOFF PASS, 28 checks | signoff-3 | ECO stage eco-cluster-3 (runs/eco-cluster-3.rst) |
-| spadefish_corr, revision A | SIGNOFF PASS, 29 checks | signoff-4 | ECO stage eco-top-2 (runs/eco-top-2.rst) |
-| corr_cluster, revision B | SIGNOFF PASS, 29 checks | signoff-3 | round 1, 27 swaps (doc/revision_b.rst) |
-| spadefish_corr, revision B | SIGNOFF PASS, 30 checks | signoff-4 | round 1, 119 swaps (doc/revision_b.rst) |
+| corr_cluster, revision A | SIGNOFF PASS, 28 checks | third pass (runs/pass-3.rst) | ECO stage eco-cluster-6 and one final swap |
+| spadefish_corr, revision A | SIGNOFF PASS, 29 checks | third pass (runs/pass-3.rst) | ECO stage eco-top-4 and 16 final swaps |
+| corr_cluster, revision B | SIGNOFF PASS, 29 checks | signoff-3 (second pass's layout) | round 1, 27 swaps (doc/revision_b.rst) |
+| spadefish_corr, revision B | SIGNOFF PASS, 30 checks | signoff-4 (second pass's layout) | round 1, 119 swaps (doc/revision_b.rst) |
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | met at both levels in sign-off: cluster +29.1 ps, bank +3.2 ps at SS (-55.9 ps before the bank's ECO stage, signoff-2) | signoff-3, signoff-4 |
-| Hold | 8 ps uncertainty, SS and FF | met at both levels in sign-off, both modes: cluster +9.5 ps at FF, bank +3.6 ps at FF (-10.0 ps before its ECO stage) | signoff-3, signoff-4 |
+| Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | met at both levels in sign-off of the third pass: cluster +8.2 ps, bank +1.1 ps at SS (-40.0 ps on the bank's draft route before its ECO stage); second pass cluster +29.1 ps, bank +3.2 ps | runs/pass-3.rst, signoff-3, signoff-4 |
+| Hold | 8 ps uncertainty, SS and FF | met at both levels in sign-off, both modes: third pass cluster +3.7 ps at FF, bank +3.3 ps at FF (-1.4 ps on the draft route); second pass cluster +9.5 ps, bank +3.6 ps | runs/pass-3.rst, signoff-3, signoff-4 |
 | Core clock, revision B | 1.125 GHz (888.9 ps) by ECO rounds within 4% of the instances | met at both levels in sign-off: cluster +12.8 ps at SS after 27 flavour swaps (0.07%), bank +3.7 ps at SS with hold +0.4 ps at FF after 119 flavour swaps (0.30%); no cell added, moved or resized, no net routed again | signoff-3, signoff-4, doc/revision_b.rst |
 | Sample clock | 62.5 MHz asynchronous, 7.2 ns input delay | in both SDCs; crossings into the core bounded at 800 ps | sign-off crossings |
-| Navigation link | 65% of the period outside each way, against the mean register clock | met in sign-off: setup +3.2 ps at SS and hold +3.6 ps at FF in revision A, +3.7 ps and +0.4 ps in revision B, after the ECO stage's threshold-voltage trade of 331 cells on the receive paths; the window is narrow because the budget's reference register gets no reconvergence credit (runs/route-top-2.rst) | signoff-4, eco-top-2, doc/integration.rst |
+| Navigation link | 65% of the period outside each way, against the mean register clock | met in sign-off in both revisions. Third pass, revision A: the ECO stage's SLVT hold chains on the 56 link inputs (window mend) and the final swaps timed from the sign-off's reference register of each corner; a first sign-off, timed in the flow from a register that is the two corners' compromise, missed setup at SS by 6.7 ps on 21 inputs. Second pass: setup +3.2 ps at SS and hold +3.6 ps at FF in revision A, +3.7 ps and +0.4 ps in revision B; the window is narrow because the budget's reference register gets no reconvergence credit (runs/route-top-2.rst) | runs/pass-3.rst, signoff-4, doc/integration.rst |
 | Throughput | at least 62.5 MS/s per slot | 65.17 MS/s at LANES = 2 | bench `+test=workload` |
 | Update latency | at most 48 cycles from the farthest cluster | 29 cycles (west-most cluster), 23 (east-most) | `make check-latency` |
 | Code NCO | advances in one cycle | bound assertion passes over every issued cycle | `make check-code-nco` |
 | Four-state reset | no control output unknown after reset | passes in Icarus | `make check-reset-x` |
-| SLVT share | at most 28% of cells per level | cluster 0.85% in revision A (RVT 20.1%, LVT 79.1%) and 0.91% in revision B; bank 2.04% in revision A (RVT 25.2%, LVT 72.7%) and 2.31% in revision B | `make check-slvt`, `make revb-slvt`, `make vt-share`, signoff-4 |
-| Cluster outline | 1.6:1 at 52% utilization, die at most 20,400 um2 | signed-off cluster (second pass): 177.6 x 111.0 um die (19,703 um2), **53.28% routed, a miss by 0.28 points** (the 2,274 hold buffers of the global-route repair were not in the growth that sized the outline); third pass, sized for a growth of 1.20: 179.7 x 112.3 um die (20,185 um2, goal met), core 1.600, **51.99% routed**, every item of the final floorplan check passes, SIGNOFF PASS with 28 checks; the bank is not yet rebuilt on it | signoff-3 goals, `make check-floorplan-final-cluster`, runs/pass-3.rst |
-| Top floorplan | channels at most 12 um, two mirrored rows, pin sides | 8.208 um widest; rows as drawn above, MX below; pins as specified | `make check-floorplan-final-top` on eco-top-2 |
-| Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.50% (3.5 mV) over its M6 pins; the bank's ir check passes (signoff-4) | signoff-3, signoff-4 |
-| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | sign-off's clocks check passes at both levels: cluster clock slew 59.4 ps at TT after the clock slew step (60.62 ps after the ECO without it), port registers within 63.7 ps of one another, skew 90.7 ps; bank worst sink 59.9 ps at TT after the clock slew step swapped one driver (61.5 ps before it), register skew 136.5 ps at SS by the project's clock report | signoff-3, signoff-4, runs/eco-top-2.rst |
+| SLVT share | at most 28% of cells per level | third pass, revision A: cluster 0.87%, bank 2.60%; second pass: cluster 0.85% in revision A (RVT 20.1%, LVT 79.1%) and 0.91% in revision B; bank 2.04% in revision A (RVT 25.2%, LVT 72.7%) and 2.31% in revision B | `make check-slvt`, `make revb-slvt`, `make vt-share`, runs/pass-3.rst, signoff-4 |
+| Cluster outline | 1.6:1 at 52% utilization, die at most 20,400 um2 | third pass, sized for a growth of 1.20: 179.7 x 112.3 um die (20,185 um2, goal met), core 1.600, **51.99% routed**, every item of the final floorplan check passes; SIGNOFF PASS with 28 checks, and the bank signs off on it in revision A. Revision B's signed-off layouts are the second pass's: 177.6 x 111.0 um die (19,703 um2), **53.28% routed, a miss by 0.28 points** | `make check-floorplan-final-cluster`, runs/pass-3.rst, signoff-3 goals |
+| Top floorplan | channels at most 12 um, two mirrored rows, pin sides | 8.208 um widest; rows as drawn above, MX below; pins as specified | `make check-floorplan-final-top` on eco-top-4 (third pass) |
+| Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.50% (3.5 mV) over its M6 pins (second pass); the bank's ir check passes in the third pass's sign-off and in signoff-4 | signoff-3, runs/pass-3.rst, signoff-4 |
+| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | sign-off's clocks check passes at both levels of the third pass: cluster clock slew 43.2 ps at TT; bank worst register clock pin 48.3 ps at TT after the ECO stage split the clock wires of four registers 92 to 133 um from their leaf drivers (103.3 ps before, eco-top-3). The project's clock report reads register skew 89.9 ps at SS in the cluster and 244.3 ps in the bank, and 129.0 ps of slew at TT at the clock pin of the bank's clock gate `_45498_` (not a register) | runs/pass-3.rst, `make clock-report` |
 | Coverage | 90% of lines and branches | cluster 100% / 100%, bank 99.66% / 98.98% | CI, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20; bank 28 of 30 and 16 of 20 (two survivors cannot change the bank's outputs, see tb/README.rst) | signoff-2, `signoff run --only mutants` |
-| Scan shift | every chain of the final netlists | cluster 4 of 4 chains pass on its final netlist; bank 38 of 38 on the netlist of eco-top-2 | `make scan-sim-final`, signoff-4 |
-| Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | met in all four sessions of both revisions, with the port budgets counted from the bank's own reference register: revision A func setup +1.2 ps at SS, hold +3.5 ps at FF, crossing hold +16.5 ps at FF; revision B setup +1.6 ps, hold +0.3 ps. Counted from the mean of every register of the flat netlist, as before, revision A missed hold at FF by 3.8 ps on 40 port paths | `make flat-timing`, `make flat-timing-revb`, signoff-4 |
-| Sign-off run time | `make signoff` from a clean checkout within 6 hours (6.5 with revision B) | **not measured**: no clean run was made to its end. The second pass's stages added to about 8.5 hours in sequence. The third pass reorders the build and measured the cluster's stages from a clean checkout (synthesis 51 s, floorplan to placement 374 s, tree 456 s, global route 1,619 s, detailed route 2,529 s on 12 threads, ECO stage 2,209 s when it routes every net); with the bank's stages that follow, the build projects about 6.2 hours, the bank's one full route and its DRC being the long poles | runs/pass-3.rst, runs/signoff-4.rst, `build/*/stage_times.txt` |
+| Scan shift | every chain of the final netlists | third pass: cluster 4 of 4 chains, bank 38 of 38 on the final netlists | `make scan-sim-final`, runs/pass-3.rst |
+| Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | third pass, revision A: met in all four sessions, func setup +0.8 ps at SS, hold +2.6 ps at FF, crossing hold +11.1 ps at FF; shift setup +598.0 ps, hold +2.6 ps. Not run on revision B of the third pass, which was not built. Second pass: met in all four sessions of both revisions (revision A func setup +1.2 ps, hold +3.5 ps; revision B +1.6 ps and +0.3 ps) | `make flat-timing`, `make flat-timing-revb`, runs/pass-3.rst, signoff-4 |
+| Sign-off run time | `make signoff` from a clean checkout within 6 hours (6.5 with revision B) | **not measured**: no clean run was made to its end. The third pass measured each stage of revision A once: the cluster through detailed route 5,029 s; beside its ECO stage, the bank's tree 936 s, global route 2,016 s and draft route 1,397 s; the bank's ECO stage 7,076 s (every net routed on 12 threads, beside other runs); finishing, final swaps, GDS and views 726 s; the bank's sign-off 4,981 s on 14 cores (DRC to 4,965 s). That is about 6.2 hours on the critical path with no stage repeated, before revision B's rounds, which were not measured on the third pass | runs/pass-3.rst, `build/*/stage_times.txt` |
 | Cluster size | estimate 25,000 cells | 29,809 at LANES = 2 | runs/lanes-selection.rst |
 | Spine size | estimate 15,000 cells | 28,274 | runs/lanes-selection.rst |
 
@@ -155,9 +151,18 @@ Both levels' ECO stages mend hold and slew first by threshold-flavour swaps,
 which keep every wire, and add buffers and run the router only when swaps
 leave a miss. The bank's routing stage is a draft, the router's first pass
 only: the ECO stage times its extraction and then routes every net to the
-end, so the bank is routed in full once. After finishing, the final swaps
-step mends timing on the final extraction by flavour swaps only, and fails
-on a miss that remains (runs/pass-3.rst).
+end, so the bank is routed in full once. Before that route, the bank's ECO stage also
+splits the clock wire of each register clock pin over 60 um from its leaf
+driver, and gives the navigation inputs, whose setup at SS and hold at FF
+leave a window of a few picoseconds, SLVT hold chains, which buy more hold
+at FF for the same setup at SS than RVT ones (`flow/eco_clock_window.tcl`).
+After finishing, the final swaps step mends timing on the final extraction
+by flavour swaps only, pairing a capture clock cell with a data cell where
+one side has nothing to give, and fails on a miss that remains. At the
+bank it times the port budgets from the sign-off's reference register of
+each corner as well (`flow/signoff_references.tcl`): a session with both
+corners loaded takes another register, 12.5 ps away at SS on the third
+pass's bank (runs/pass-3.rst).
 
 `signoff` is the sign-off of this project and is not part of the repository.
 Where a target is not measured by it, the project's own scripts stand in, as
