@@ -15,7 +15,7 @@ on the routed revision A database.
 
 **Status.** Revision A signs off at both levels on the layouts of the
 third pass (runs/pass-3.rst), made by the flow of commits `686839f` (the
-cluster) and `5cc1b40` (the bank, whose tree and routes ran at `289aef1`
+cluster) and `5cc1b40` (the bank, whose floorplan to draft route ran at the commits named in runs/pass-3.rst
 and ECO stage at `69723ca`): **SIGNOFF
 PASS corr_cluster with 28 checks at 51.99% utilization** (die 20,185 um2,
 setup +8.2 ps at SS, hold +3.7 ps at FF) **and SIGNOFF PASS spadefish_corr
