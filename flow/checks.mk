@@ -59,3 +59,51 @@ vt-recover:
 	    > $(VT_RECOVER_DIR)/$$level.log 2>&1 || { grep -v 'STA-1111\|STA-1140\|STA-1212' $(VT_RECOVER_DIR)/$$level.log | tail -n 20; exit 1; }; \
 	  cat $(VT_RECOVER_DIR)/$$level.txt; \
 	done
+
+# Regular-Vt trial at synthesis, an experiment: the cluster's logic mapped
+# to RVT (flops stay LVT), then the flow's floorplan, grid, placement and
+# tree stages, whose setup repair may swap a cell to LVT or SLVT where its
+# path needs it. It writes under build/vt_rvt and is judged after the tree
+# against the flow's own cluster at the same stage.
+VT_RVT_DIR := build/vt_rvt/corr_cluster
+VT_RVT_CPUS ?= 0-3
+VT_RVT_THREADS ?= 4
+VT_RVT_OPENROAD = PNR_LEVEL=corr_cluster PNR_BUILD_DIR=$(VT_RVT_DIR) taskset -c $(VT_RVT_CPUS) \
+  openroad -threads $(VT_RVT_THREADS) -no_init -no_splash -exit
+.PHONY: vt-rvt-trial
+vt-rvt-trial:
+	@mkdir -p $(VT_RVT_DIR)
+	DESIGN=corr_cluster RESULTS=$(VT_RVT_DIR) SYNTH_LOGIC_VT=RVT yosys -q -l $(VT_RVT_DIR)/1_synth.log -c flow/synth.tcl
+	@cat $(VT_RVT_DIR)/synth_report.txt
+	@for stage in corr_cluster_floorplan:2_floorplan corr_cluster_pdn:2_pdn place_gp:3_place_gp place:3_place; do \
+	  start=$$(date +%s); \
+	  $(VT_RVT_OPENROAD) flow/$${stage%%:*}.tcl > $(VT_RVT_DIR)/$${stage##*:}.log 2>&1 \
+	    || { tail -n 30 $(VT_RVT_DIR)/$${stage##*:}.log; exit 1; }; \
+	  echo "$${stage##*:}.odb: $$(( $$(date +%s) - start )) s" >> $(VT_RVT_DIR)/stage_times.txt; \
+	done
+	STAGE_INPUT=$(VT_RVT_DIR)/3_place.odb STAGE_OUTPUT=$(VT_RVT_DIR)/4_cts.odb $(VT_RVT_OPENROAD) flow/cts.tcl \
+	  > $(VT_RVT_DIR)/4_cts.log 2>&1 || { tail -n 30 $(VT_RVT_DIR)/4_cts.log; exit 1; }
+	@grep -h '^floorplan:\|^tree balanced\|^after tree\|^after setup repair\|^after repair' $(VT_RVT_DIR)/*.log || true
+	VT_INPUT=$(VT_RVT_DIR)/4_cts.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl > $(VT_RVT_DIR)/vt_share.log 2>&1 \
+	  || { tail -n 5 $(VT_RVT_DIR)/vt_share.log; exit 1; }
+	@tail -n 1 $(VT_RVT_DIR)/vt_share.log
+
+# Finish, stream and sign off the recovered cluster of make vt-recover, the
+# second step of the experiment: the fill is already in the copy, so the
+# finishing stage only writes the DEF, netlist and extraction. Sign-off runs
+# on signoff/corr_cluster_vtr.toml, revision A's configuration on these files.
+VT_RECOVER_SIGNOFF_CPUS ?= 0-6
+VT_RECOVER_SIGNOFF_JOBS ?= 7
+.PHONY: vt-recover-signoff
+vt-recover-signoff:
+	@test -s $(VT_RECOVER_DIR)/corr_cluster.odb || { echo "error: run make vt-recover first"; exit 1; }
+	@mkdir -p $(VT_RECOVER_DIR)/corr_cluster
+	PNR_LEVEL=corr_cluster PNR_BUILD_DIR=$(VT_RECOVER_DIR)/corr_cluster STAGE_INPUT=$(VT_RECOVER_DIR)/corr_cluster.odb \
+	  STAGE_OUTPUT=$(VT_RECOVER_DIR)/corr_cluster/6_final.odb \
+	  taskset -c $(VT_RECOVER_SIGNOFF_CPUS) openroad -threads 1 -no_init -no_splash -exit flow/finish.tcl \
+	  > $(VT_RECOVER_DIR)/corr_cluster/6_final.log 2>&1 || { tail -n 30 $(VT_RECOVER_DIR)/corr_cluster/6_final.log; exit 1; }
+	$(PYTHON_EXE) flow/gds.py $(VT_RECOVER_DIR)/corr_cluster/6_final.def $(VT_RECOVER_DIR)/corr_cluster/6_final.gds \
+	  --design corr_cluster > $(VT_RECOVER_DIR)/corr_cluster/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(VT_RECOVER_DIR)/corr_cluster/6_final_gds.log; exit 1; }
+	taskset -c $(VT_RECOVER_SIGNOFF_CPUS) signoff run signoff/corr_cluster_vtr.toml -j $(VT_RECOVER_SIGNOFF_JOBS) \
+	  --out build/signoff/corr_cluster_vtr

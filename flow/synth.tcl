@@ -8,10 +8,19 @@ file mkdir $results
 
 # SS Liberty. Logic is mapped to LVT alone: RVT is left to the back end for
 # hold buffers and leakage recovery, and SLVT to the timing ECO.
+# SYNTH_LOGIC_VT = RVT maps the logic to RVT instead, for the regular-Vt
+# trial (make vt-rvt-trial); flops stay LVT either way.
+set logic_vt LVT
+if {[info exists ::env(SYNTH_LOGIC_VT)] && $::env(SYNTH_LOGIC_VT) ne ""} {
+  set logic_vt $::env(SYNTH_LOGIC_VT)
+}
+if {$logic_vt ni {LVT RVT}} {
+  error "SYNTH_LOGIC_VT must be LVT or RVT, not $logic_vt"
+}
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set logic_libs {}
-foreach group {AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120} {
-  lappend logic_libs $lib_dir/asap7sc7p5t_$group.lib.gz
+foreach group {AO_VT_SS_nldm_211120 INVBUF_VT_SS_nldm_220122 OA_VT_SS_nldm_211120 SIMPLE_VT_SS_nldm_211120} {
+  lappend logic_libs $lib_dir/asap7sc7p5t_[string map [list VT $logic_vt] $group].lib.gz
 }
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set gate_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -64,7 +73,7 @@ opt
 # the adders' prefix trees, which the default script folds into ripple chains.
 set constraints $results/abc.constr
 set constraint_file [open $constraints w]
-puts $constraint_file "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraint_file "set_driving_cell BUFx2_ASAP7_75t_[dict get {LVT L RVT R} $logic_vt]"
 puts $constraint_file "set_load 3.9"
 close $constraint_file
 set abc_script "+strash;&get,-n;&st;&dch;&nf,{D};&put;&get,-n;&st;&dch;&nf,{D};&put;buffer,-c;topo;upsize,{D};dnsize,{D};stime,-p"
@@ -134,7 +143,8 @@ if {$stitched != [dict size $flop_output]} {
 yosys cd ..
 
 # Tie constants
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+set tie_vt [dict get {LVT L RVT R} $logic_vt]
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tie_vt H -locell TIELOx1_ASAP7_75t_$tie_vt L
 opt_clean -purge
 check -assert -mapped
 
