@@ -63,11 +63,12 @@ vt-recover:
 # Regular-Vt trial at synthesis, an experiment: the cluster's logic mapped
 # to RVT (flops stay LVT), then the flow's floorplan, grid, placement and
 # tree stages, whose setup repair may swap a cell to LVT or SLVT where its
-# path needs it. It writes under build/vt_rvt and is judged after the tree
-# against the flow's own cluster at the same stage.
+# path needs it, and global route with its repair. It writes under
+# build/vt_rvt and is judged at global route against the flow's own cluster
+# at the same stage.
 VT_RVT_DIR := build/vt_rvt/corr_cluster
-VT_RVT_CPUS ?= 0-3
-VT_RVT_THREADS ?= 4
+VT_RVT_CPUS ?= 0-1
+VT_RVT_THREADS ?= 2
 VT_RVT_OPENROAD = PNR_LEVEL=corr_cluster PNR_BUILD_DIR=$(VT_RVT_DIR) taskset -c $(VT_RVT_CPUS) \
   openroad -threads $(VT_RVT_THREADS) -no_init -no_splash -exit
 .PHONY: vt-rvt-trial
@@ -83,8 +84,10 @@ vt-rvt-trial:
 	done
 	STAGE_INPUT=$(VT_RVT_DIR)/3_place.odb STAGE_OUTPUT=$(VT_RVT_DIR)/4_cts.odb $(VT_RVT_OPENROAD) flow/cts.tcl \
 	  > $(VT_RVT_DIR)/4_cts.log 2>&1 || { tail -n 30 $(VT_RVT_DIR)/4_cts.log; exit 1; }
-	@grep -h '^floorplan:\|^tree balanced\|^after tree\|^after setup repair\|^after repair' $(VT_RVT_DIR)/*.log || true
-	VT_INPUT=$(VT_RVT_DIR)/4_cts.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl > $(VT_RVT_DIR)/vt_share.log 2>&1 \
+	STAGE_INPUT=$(VT_RVT_DIR)/4_cts.odb STAGE_OUTPUT=$(VT_RVT_DIR)/5_1_grt.odb $(VT_RVT_OPENROAD) flow/grt.tcl \
+	  > $(VT_RVT_DIR)/5_1_grt.log 2>&1 || { tail -n 30 $(VT_RVT_DIR)/5_1_grt.log; exit 1; }
+	@grep -h '^floorplan:\|^tree balanced\|^after \|^global route' $(VT_RVT_DIR)/*.log || true
+	VT_INPUT=$(VT_RVT_DIR)/5_1_grt.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl > $(VT_RVT_DIR)/vt_share.log 2>&1 \
 	  || { tail -n 5 $(VT_RVT_DIR)/vt_share.log; exit 1; }
 	@tail -n 1 $(VT_RVT_DIR)/vt_share.log
 

@@ -318,6 +318,24 @@ standard-cell area without taps, fill and macros.
      - not run
      - not run
      - unchanged (same footprints)
+   * - vt-recover-signoff-1, sign-off run on vt-recover-1's cluster (not in the flow)
+     - corr_cluster
+     - SIGNOFF FAIL on the record check alone (no row for a new configuration; 28 passed, DRC included)
+     - +10.9
+     - 0
+     - +8.0 FF
+     - not run
+     - sign-off's DRC passed
+     - 5,668.9
+   * - vt-rvt-1, cluster logic synthesized in RVT, run to global route (not in the flow)
+     - corr_cluster
+     - global route; not routed in detail
+     - +4.9 after global route repair
+     - 0
+     - +1.8 FF
+     - 0
+     - not run
+     - not reported
 
 The records:
 
@@ -362,7 +380,9 @@ The records:
   swaps could not meet its navigation inputs, the hold-chain trim, and the
   ``--release`` runs of revision A.
 - ``vt-recover-1.rst``: the regular-Vt recovery experiment on the third
-  pass's revision A layouts.
+  pass's revision A layouts, and the sign-off run on the recovered cluster.
+- ``vt-rvt-1.rst``: the cluster synthesized with RVT logic, run to global
+  route against the flow's LVT cluster.
 - ``pass-3.rst``: the third pass: flavour swaps before buffers in the ECO
   stages, why the bank's hold moves after routing, the draft route, the
   content stamps, the early and routed abstracts, and the third pass's

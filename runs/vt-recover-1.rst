@@ -89,11 +89,38 @@ What failed on the way
 What is not done
 ----------------
 
-The recovered layouts were not finished, viewed or signed off, and the flow
-does not yet run this step: it would change revision A's signed-off
+The recovered bank was not finished, viewed or signed off, and the
+recovered cluster's sign-off run lacks its record (next section). The flow
+does not run this step: it would change revision A's signed-off
 layouts, and revision B's rounds start from them. Putting it into the flow
 means a recovery step after the final swaps at both levels, new views of
 the cluster for the bank, new sign-off runs of revision A, and revision B's
 rounds again on top. Registers stay LVT here; an RVT register changes its
 clock pin's load and clock-to-output, which the frozen tree of revision B
 and the port windows would feel.
+
+Sign-off of the recovered cluster (vt-recover-signoff-1)
+--------------------------------------------------------
+
+``make vt-recover-signoff`` (commit ``436a8f1``) finished the recovered
+cluster of this run (DEF, netlist and extraction, 43 s; the fill was
+already in the copy), streamed it (148 cells) and ran ``signoff run
+signoff/corr_cluster_vtr.toml`` on it, revision A's configuration on these
+files, on cores 0, 13 and 14 with ``-j 3`` beside revision B's bank round,
+without ``--record``. It took 6,590 s to its last check::
+
+   PASS  slack        36 of 36 items passed, 2523 s
+   PASS  drc          3 of 3 items passed, 6316 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for corr_cluster_vtr: run once with --record, and commit it
+   figures: ... cell_area_um2=5668.9 ... power_mw=29.29 period_ns=0.9259 setup_slack_ns=0.010854 hold_slack_ns=0.008017 ...
+   SIGNOFF FAIL corr_cluster_vtr (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but the record check passed, the frozen-RTL equivalence, DRC,
+LVS, IR drop and the gate-level benches included. The record check fails
+because the configuration is new and has no row in ``runs/signoff.csv``
+yet; the run that would write one (``--record``) was not made, so the
+recovered cluster is not signed off. Against the revision A cluster's
+recorded figures: setup at SS +8.2 to +10.9 ps, hold at FF +3.7 to
++8.0 ps, power at sign-off's corner 29.59 to 29.29 mW, with the same cell
+area, wire length and endpoints.

@@ -43,9 +43,12 @@ each such path: stopped after placement, it meets setup by 1.1 ps at SS
 and hold by 1.3 ps at FF with 72 instances touched, but its full route and
 sign-off were not run (runs/revb-2.rst). **Open:** that bank, a `make signoff` from a clean checkout within 6 hours
 (not run; the third pass's measured stages add to about 6.2 hours on the
-critical path before revision B), the RVT-first closure of revision A (a
-first attempt, runs/vt-recover-1.rst, shows 76% RVT in the cluster and 68%
-in the bank with no slack lost, outside the flow), and therefore release
+critical path before revision B), the RVT-first closure of revision A
+(three attempts, none in the delivered flow: recovery after routing gives
+76% RVT in the cluster and 68% in the bank with no slack lost, and the
+recovered cluster passes every sign-off check but the record of a first
+run, runs/vt-recover-1.rst; RVT synthesis of the cluster meets setup and
+hold at global route with 74% RVT, runs/vt-rvt-1.rst), and therefore release
 1.0, which is not declared. The RTL is frozen as it stands since commit
 `25daf2d` (see *RTL freeze* below). Every open item stands in
 `signoff/pending` with its figure. Figures below are from the runs named in
@@ -65,7 +68,10 @@ items are open (`signoff/pending`):
 - the wall time of a clean `make signoff`, not measured; the third pass's
   measured stages add to about 6.2 hours on the critical path, against 6,
   before revision B's bank round and sign-off;
-- revision A closed RVT-first, not done: synthesis maps to LVT.
+- revision A closed RVT-first, not done: synthesis maps to LVT. Of three
+  attempts outside the delivered flow, RVT synthesis of the cluster
+  (runs/vt-rvt-1.rst) meets setup (+4.9 ps at SS) and hold (+1.8 ps at FF)
+  at global route with 74% RVT, and was not taken further.
 
 `signoff run --release` passes on the third pass's revision A at both
 levels (`SIGNOFF PASS corr_cluster: 29 passed` and `SIGNOFF PASS
@@ -147,6 +153,8 @@ also needs Debian's `rumur`.
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make checks` | update latency, code NCO, SLVT share and the four-state reset run |
 | `make vt-share` | the share of each threshold flavour in both final layouts |
+| `make vt-rvt-trial` | an experiment: the cluster synthesized with RVT logic and run through the flow's stages to global route, under `build/vt_rvt/` (runs/vt-rvt-1.rst) |
+| `make vt-recover-signoff` | an experiment: finishes, streams and runs sign-off on the recovered cluster of `make vt-recover` with `signoff/corr_cluster_vtr.toml` (runs/vt-recover-1.rst) |
 | `make vt-recover` | an experiment: swapped copies of both final layouts with LVT logic cells to RVT where every path keeps 50 ps of setup at SS, under `build/vt_recover/` (runs/vt-recover-1.rst) |
 | `make revb-timing` | times the routed revision A levels at 888.9 ps, see doc/revision_b.rst |
 | `make model` | the Murphi models, outside CI |
