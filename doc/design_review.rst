@@ -162,7 +162,8 @@ rule whose counterexample ``make -C models faults`` shows.
        growth measured at placement.
      - ``make check-floorplan``: 52.1% projected at placement (run
        place-3), 52.14% on the second floorplan (run cts-2). ``make
-       check-floorplan-final`` on the routed layouts. State: open; the
+       check-floorplan-final`` on the routed layouts. State: closed on the
+       third pass (below). On the second pass the
        final check passes the bank (eco-top-2) and fails the signed-off
        cluster's utilization, 53.28% after its ECO stage against 52 ± 1%
        (signoff-3), because the 2,274 hold buffers of the global-route
@@ -170,8 +171,10 @@ rule whose counterexample ``make -C models faults`` shows.
        (route-cluster-2). The third pass sizes the outline for the growth
        of 1.20 that the second pass measured, and its routed cluster is at
        51.99% with every item of the final check passing and signs off
-       with 28 checks (runs/pass-3.rst); the bank is not yet rebuilt on
-       it.
+       with 28 checks (runs/pass-3.rst). Closed: the bank signs off on it
+       in revision A (29 checks, runs/pass-3.rst) and in revision B
+       (30 checks, runs/revb-2.rst), and the revision B cluster
+       signs off at 51.99% (29 checks).
    * - R12
      - The locked cell limits are twice the estimates.
      - none
@@ -263,9 +266,10 @@ rule whose counterexample ``make -C models faults`` shows.
        with SLVT hold chains and capture-clock flavour swaps (eco-top-4,
        runs/pass-3.rst); in revision B, with the clock tree frozen and
        the sign-off's reference registers, these inputs read -11.8 ps at
-       SS; the round's setup trade and hold-chain trim meet them before
-       routing (+1.1 ps at SS, +1.3 ps at FF), not yet routed or signed
-       off (revb-top-2, runs/revb-2.rst). Open.
+       SS; the round's setup trade and hold-chain trim meet them, and after
+       routing every net again sign-off reads +4.1 ps at SS and +1.2 ps
+       at FF (revb-top-2, runs/revb-2.rst). State: passes in sign-off in
+       both revisions; the window stays a few picoseconds wide.
    * - S4
      - A slot started at a future sample held its lane waiting for samples,
        and the other slots starved.

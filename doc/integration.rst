@@ -92,9 +92,9 @@ that.
      - 529.5
      - 189.3
 
-The ECO rounds of revision B change no clock cell. The revision B cluster
-of the third pass, whose round routed every net again, reads 305.8, 231.4
-and 188.8 ps. Each timing view states its own beside itself
+The ECO rounds of revision B change no clock cell. The revision B levels
+of the third pass, whose rounds routed every net again, read 305.8, 231.4
+and 188.8 ps (cluster) and 794.8, 627.8 and 530.2 ps (bank). Each timing view states its own beside itself
 (``<level>_<corner>.latency``, in ps).
 
 ``smp_clk`` enters on the west edge and has its own tree. The two clocks are
@@ -119,7 +119,8 @@ stage closes it by a threshold-voltage trade on the receive paths, SLVT
 hold chains and flavour swaps on the receive registers' clock cells, which
 leave a few picoseconds at each corner. In sign-off, the third pass's
 revision A has setup +1.1 ps at SS and hold +3.3 ps at FF
-(runs/pass-3.rst), and the second pass's had +3.2 ps and +3.6 ps in
+(runs/pass-3.rst) and its revision B +4.1 ps and +1.2 ps
+(runs/revb-2.rst), and the second pass's had +3.2 ps and +3.6 ps in
 revision A and +3.7 ps and +0.4 ps in revision B (runs/signoff-4.rst). The
 chip must therefore hold the link's own 65% and give the bank no less.
 

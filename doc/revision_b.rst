@@ -190,13 +190,19 @@ passed``, with the frozen check, at 51.99% utilization; SLVT share 0.89%.
 views: with the sign-off's reference registers, setup -11.8 ps at SS
 before the round (TNS -360.2 ps) on 59 navigation receive registers and
 one other input, whose data paths are SLVT already and whose capture clock
-the frozen tree fixes. The round now trims one hold or window-mend buffer
-from each such path where the setup gained can also pay for the hold it
-costs, which routes every net of the bank again. Stopped after placement,
-it reads +1.1 ps at SS and +1.3 ps at FF after 23 flavour swaps and 49
-trimmed buffers (72 instances, 0.17%). It was not run to its end, and the
-delivered revision B bank is still the second pass's. Its first runs were
-timed from the wrong reference register and read -3.9 ps (runs/revb-2.rst).
+the frozen tree fixes. The round swaps 23 cells to a faster flavour, then
+trims one hold or window-mend buffer from each such path where the setup
+gained can also pay for the hold it costs (49 buffers removed), which
+reads +1.1 ps at SS and +1.3 ps at FF before routing; it then routes every
+signal net of the bank again on its kept global routes (10,274 s for the
+round on 14 threads, no marker left). 72 of 41,377 instances were touched
+(0.17%, against 1,655 allowed). After finishing, the final swaps at
+888.9 ps read setup +4.1 ps at SS and hold +1.2 ps at FF and swapped
+nothing, and sign-off reads the same: ``SIGNOFF PASS spadefish_corr_revb:
+30 passed``, with the frozen check. Flat timing of revision B
+meets setup and hold in both modes (func setup +0.7 ps at SS, hold +2.0 ps at FF, crossing hold +10.7 ps at FF; shift setup +599.8 ps, hold +2.0 ps). This is the delivered
+revision B bank (revb-top-2's fourth run, runs/revb-2.rst). Its first runs
+were timed from the wrong reference register and read -3.9 ps.
 
 Second pass
 ~~~~~~~~~~~
@@ -248,15 +254,14 @@ Open items
 ----------
 
 - Release 1.0 is not declared. ``signoff run --release`` passes on
-  revision A's third-pass layouts at both levels and on the second pass's
-  revision B cluster (30 checks); it was not run on a revision B bank.
+  revision A's third-pass layouts at both levels and on the revision B
+  clusters of both passes (30 checks); it was not run on a revision B
+  bank.
   Revision A still has open items (the run time of a clean ``make
   signoff`` and RVT-first closure, ``signoff/pending``).
-- The third pass's revision B bank is not signed off (runs/revb-2.rst), so
-  the delivered revision B is the second pass's, whose cluster is at
-  53.28%.
-- Both windows are a few picoseconds wide: the second pass's bank has hold
-  +0.4 ps at FF in sign-off and +0.3 ps in flat timing. On the third pass
+- Both windows are a few picoseconds wide: the third pass's revision B
+  bank has setup +4.1 ps at SS and hold +1.2 ps at FF in sign-off (the
+  second pass's had +3.7 and +0.4 ps). On the third pass
   the navigation inputs' capture clock, fixed by revision A's tree and ECO
   stage, leaves revision B no flavour to trade; revision A's ECO stage
   should close these inputs against revision B's budget as well.

@@ -63,7 +63,8 @@ vt-recover:
 # Regular-Vt trial at synthesis, an experiment: the cluster's logic mapped
 # to RVT (flops stay LVT), then the flow's floorplan, grid, placement and
 # tree stages, whose setup repair may swap a cell to LVT or SLVT where its
-# path needs it, and global route with its repair. It writes under
+# path needs it, and global route with its repair; then the spine's
+# synthesis in RVT alone. It writes under
 # build/vt_rvt and is judged at global route against the flow's own cluster
 # at the same stage.
 VT_RVT_DIR := build/vt_rvt/corr_cluster
@@ -90,6 +91,9 @@ vt-rvt-trial:
 	VT_INPUT=$(VT_RVT_DIR)/5_1_grt.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl > $(VT_RVT_DIR)/vt_share.log 2>&1 \
 	  || { tail -n 5 $(VT_RVT_DIR)/vt_share.log; exit 1; }
 	@tail -n 1 $(VT_RVT_DIR)/vt_share.log
+	@mkdir -p build/vt_rvt/spadefish_corr
+	DESIGN=spadefish_corr RESULTS=build/vt_rvt/spadefish_corr SYNTH_LOGIC_VT=RVT yosys -q -l build/vt_rvt/spadefish_corr/1_synth.log -c flow/synth.tcl
+	@cat build/vt_rvt/spadefish_corr/synth_report.txt
 
 # Finish, stream and sign off the recovered cluster of make vt-recover, the
 # second step of the experiment: the fill is already in the copy, so the

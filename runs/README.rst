@@ -309,6 +309,15 @@ standard-cell area without taps, fill and macros.
      - not run
      - not run
      - not reported
+   * - revb-top-2, fourth run, the full round (setup trade, 49 buffers trimmed, every net routed again) and sign-off
+     - spadefish_corr
+     - SIGNOFF PASS spadefish_corr_revb, 30 checks
+     - +4.1 (sign-off)
+     - 0
+     - +1.2 FF (sign-off)
+     - not reported
+     - 0
+     - not reported
    * - vt-recover-1, LVT logic cells of the third pass's revision A to RVT (not in the flow)
      - both
      - swapped copies of the final layouts, not signed off

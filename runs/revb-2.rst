@@ -308,3 +308,77 @@ Release run of the revision B cluster
 ``signoff run signoff/corr_cluster_revb.toml --release -j 14`` on
 revb-cluster-2 (cores 0 to 13): ``SIGNOFF PASS corr_cluster_revb: 30
 passed``. A first attempt on one core was stopped after its frozen check.
+
+revb-top-2, fourth run: the full round, finishing and sign-off
+---------------------------------------------------------------
+
+``make revb-top`` at commit ``99bc3b4`` (the round of ``4a52b3b``), in the
+third pass's build with ``make -o`` on the revision B cluster's files, so
+that the cluster's round did not run again, on cores 1 to 14 with the
+router at 14 threads. For its first two hours the router shared cores 0,
+12, 13 and 14 with the regular-Vt experiments (runs/vt-recover-1.rst,
+runs/vt-rvt-1.rst). The round repeated the trial's figures before routing
+(setup +1.1 ps at SS, hold +1.3 ps at FF, 23 swaps, 49 buffers removed)
+and routed all 39,765 signal nets again on their kept global routes::
+
+   [INFO DRT-0199]   Number of violations = 13097.
+   [INFO DRT-0199]   Number of violations = 1571.
+   [INFO DRT-0199]   Number of violations = 1296.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   round: 10274 s
+
+Finishing, on the finishing stage's extraction at 888.9 ps with the
+sign-off's reference registers::
+
+   clock slew at TT: worst 48.4 ps, 0 clock pins over 58.0 ps
+   final swaps, before slow: setup wns 4.1 tns 0.0, hold wns 8.3 tns 0.0 ps
+   final swaps, before fast: setup wns 111.3 tns 0.0, hold wns 1.2 tns 0.0 ps
+   final swaps: 0 cells, setup wns 4.1, hold wns 1.2 ps, 0 electrical violations, 170 s
+   PASS eco count: 72 instances touched of 1655 allowed
+
+Finishing, the GDS and the views took 645 s after the round. Routing
+every net again moved setup at SS from +1.1 to +4.1 ps and hold at
+FF from +1.3 to +1.2 ps. The count (``scripts/eco_count.tcl``): 23
+swapped, 49 removed, none resized, added or moved; 72 of 41,377 instances
+(0.17%). The views give a mean register clock arrival of 794.8, 627.8 and
+530.2 ps at SS, TT and FF (revision A: 793.8, 626.9 and 529.5).
+
+Sign-off (``signoff run signoff/spadefish_corr_revb.toml --record -j 14``,
+cores 0 to 13; a first start, made by a watcher before make had copied the
+synthesized netlist into the revision B folder, stopped with ``files.synth:
+there is no file`` in its size and equivalence checks and was ended)::
+
+   PASS  frozen       6 of 6 items passed, 444 s
+   PASS  slack        30 of 30 items passed, 601 s
+   PASS  drc          3 of 3 items passed, 5317 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=6286.4 wire_length_um=3.743e+05 power_mw=249.57 period_ns=0.8889 setup_slack_ns=0.004076 hold_slack_ns=0.00116 timed_endpoints=46436 ...
+   SIGNOFF PASS spadefish_corr_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+It took 5,317 s to its last check (DRC of 426 windows), beside the flat
+timing run on core 14. Its 15 figures replace the second pass's rows of
+``spadefish_corr_revb`` in ``runs/signoff.csv``.
+
+The worst setup path at SS is ``nav_rx_data[3]`` into
+``u_east.u_rx.flit_data[3]_reg``, +4.1 ps; the worst hold at FF is
+``nav_rx_data[55]`` into ``u_east.u_rx.flit_data[55]_reg``, +1.2 ps, in
+both modes. The flow's finishing session and sign-off agree to the tenth
+of a picosecond at both corners, now that the flow takes the sign-off's
+reference register for each corner.
+
+Flat timing of revision B on these layouts (the flat-timing target with
+revision B's netlists and SPEF, ``FLAT_SERIAL=1`` on core 14, 3,601 s
+beside the sign-off run) meets all four sessions::
+
+   flat func slow: setup wns 0.7 tns 0.0 violations 0, crossing setup wns 45.3 tns 0.0 violations 0, hold wns 8.3 tns 0.0 violations 0, crossing hold wns 32.7 tns 0.0 violations 0 (ps): met
+   flat func fast: setup wns 109.4 tns 0.0 violations 0, crossing setup wns 351.2 tns 0.0 violations 0, hold wns 2.0 tns 0.0 violations 0, crossing hold wns 10.7 tns 0.0 violations 0 (ps): met
+   flat shift slow: setup wns 599.8 tns 0.0 violations 0, crossing setup wns 4195.9 tns 0.0 violations 0, hold wns 8.3 tns 0.0 violations 0, crossing hold wns 32.7 tns 0.0 violations 0 (ps): met
+   flat shift fast: setup wns 696.7 tns 0.0 violations 0, crossing setup wns 4801.9 tns 0.0 violations 0, hold wns 2.0 tns 0.0 violations 0, crossing hold wns 10.7 tns 0.0 violations 0 (ps): met
+
+``make check-slvt`` on both revision B layouts (the ``revb-slvt`` check):
+``PASS check-slvt: worst SLVT share 2.53%`` (the bank, 1,047 of 41,320
+cells; the cluster 0.89%).
+

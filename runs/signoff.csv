@@ -42,16 +42,16 @@ spadefish_corr,timed_endpoints,46436
 spadefish_corr,wire_length_um,374949
 spadefish_corr_revb,bench_cycles,64081
 spadefish_corr_revb,bench_slot_rate_msps,67.96
-spadefish_corr_revb,cell_area_um2,6192.27
-spadefish_corr_revb,core_area_um2,186699
-spadefish_corr_revb,die_area_um2,203040
+spadefish_corr_revb,cell_area_um2,6286.39
+spadefish_corr_revb,core_area_um2,190901
+spadefish_corr_revb,die_area_um2,207427
 spadefish_corr_revb,excepted_endpoints,271
 spadefish_corr_revb,exceptions,9
-spadefish_corr_revb,hold_slack_ns,0.000412
+spadefish_corr_revb,hold_slack_ns,0.00116
 spadefish_corr_revb,max_delays_ns,0.8
 spadefish_corr_revb,period_ns,0.8889
-spadefish_corr_revb,power_mw,254.863
-spadefish_corr_revb,setup_slack_ns,0.003664
+spadefish_corr_revb,power_mw,249.573
+spadefish_corr_revb,setup_slack_ns,0.004076
 spadefish_corr_revb,synth_cells,28274
 spadefish_corr_revb,timed_endpoints,46436
-spadefish_corr_revb,wire_length_um,330578
+spadefish_corr_revb,wire_length_um,374299

@@ -68,6 +68,10 @@ took them out with 351 buffers and 57 resized cells, which left -136.7 ps;
 setup repair then reached +5.0 ps with 54 resized cells, 50 of them flavour
 swaps. The remaining LVT cells are mostly the flops and the clock tree.
 
+The spine, synthesized the same way (the last step of the target):
+28,273 cells against 28,274, ABC's worst delay 850.4 ps against 635.7 ps
+in LVT, under the 925.9 ps period; it was not placed.
+
 Reading
 -------
 

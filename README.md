@@ -24,24 +24,16 @@ with 29 checks** on that cluster (setup +1.1 ps at SS, hold
 chains, flat timing in both modes (setup +0.8 ps at SS, hold +2.6 ps at
 FF) and the SLVT share (0.87% and 2.60%) pass on them, and `signoff run
 --release` passes at both levels (29 and 30 checks, runs/revb-2.rst).
-Revision B's delivered layouts are the second pass's: **SIGNOFF PASS
-corr_cluster_revb with 29 checks** (signoff-3) after one round of 27
-flavour swaps **and SIGNOFF PASS spadefish_corr_revb with 30 checks**
-(signoff-4) after one round of 119 flavour swaps, setup +3.7 ps at SS and
-hold +0.4 ps at FF at 888.9 ps; those layouts were made with the flow of
-commit `3837081` (the bank) and `06a60d8` (the cluster), on a cluster at
-53.28% utilization. On the third pass, revision B's cluster round (every
-net routed again) signs off too: **SIGNOFF PASS corr_cluster_revb with 29
-checks at 51.99%**, setup +12.2 ps at SS, hold +7.2 ps at FF
-(runs/revb-2.rst). The bank's round on the third pass is not signed off.
-Timed with the sign-off's reference registers, which the flow now
-reproduces (its two-corner sessions had timed setup from the fast corner's
-register, 7.8 ps early), the bank reads -11.8 ps at SS at 888.9 ps on 59
-navigation inputs, behind a capture clock that revision B may not touch.
-The round now trades SLVT cells for setup and trims one hold buffer from
-each such path: stopped after placement, it meets setup by 1.1 ps at SS
-and hold by 1.3 ps at FF with 72 instances touched, but its full route and
-sign-off were not run (runs/revb-2.rst). **Open:** that bank, a `make signoff` from a clean checkout within 6 hours
+Revision B signs off on the third pass too, by one ECO round a level on
+those layouts at 888.9 ps (runs/revb-2.rst): **SIGNOFF PASS
+corr_cluster_revb with 29 checks at 51.99%** (setup +12.2 ps at SS, hold
++7.2 ps at FF, 17 instances touched) **and SIGNOFF PASS
+spadefish_corr_revb with 30 checks** (setup +4.1 ps at SS, hold +1.2 ps
+at FF, 72 instances touched: 23 flavour swaps and 49 hold buffers trimmed
+from the navigation inputs, whose capture clock revision B may not touch);
+each round routes every signal net of its level again, and flat timing of
+revision B meets both modes (func setup +0.7 ps at SS, hold +2.0 ps at FF, crossing hold +10.7 ps at FF; shift setup +599.8 ps, hold +2.0 ps). These are the delivered
+layouts of both revisions. **Open:** a `make signoff` from a clean checkout within 6 hours
 (not run; the third pass's measured stages add to about 6.2 hours on the
 critical path before revision B), the RVT-first closure of revision A
 (three attempts, none in the delivered flow: recovery after routing gives
@@ -60,11 +52,6 @@ Release 1.0 is **not declared**. Each level and revision passes a whole
 sign-off run, but not from one `make signoff` on a clean checkout, and these
 items are open (`signoff/pending`):
 
-- the cluster's utilization in the delivered revision B: the third pass's
-  cluster signs off at 51.99% in revision A, with its bank, and in revision
-  B, but the revision B bank on it is not signed off, so the delivered
-  revision B is still the second pass's, on a cluster at 53.28% against the
-  specification's 52% +- 1;
 - the wall time of a clean `make signoff`, not measured; the third pass's
   measured stages add to about 6.2 hours on the critical path, against 6,
   before revision B's bank round and sign-off;
@@ -79,16 +66,15 @@ spadefish_corr: 30 passed`, the latter with the record check comparing its
 17 figures to `runs/signoff.csv`), on the third pass's revision B cluster
 (`SIGNOFF PASS corr_cluster_revb: 30 passed`, runs/revb-2.rst), and on the
 second pass's cluster of both revisions. It was not run on a revision B
-bank.
+bank (about 1.5 hours a run).
 
 | Level and revision | Verdict | Run | ECO rounds |
 |---|---|---|---|
 | corr_cluster, revision A | SIGNOFF PASS, 28 checks; `--release` 29 | third pass (runs/pass-3.rst, runs/revb-2.rst) | ECO stage eco-cluster-6 and one final swap |
 | spadefish_corr, revision A | SIGNOFF PASS, 29 checks; `--release` 30 | third pass (runs/pass-3.rst, runs/revb-2.rst) | ECO stage eco-top-4 and 16 final swaps |
-| corr_cluster, revision B (delivered) | SIGNOFF PASS, 29 checks | signoff-3 (second pass's layout) | round 1, 27 swaps (doc/revision_b.rst) |
-| spadefish_corr, revision B (delivered) | SIGNOFF PASS, 30 checks | signoff-4 (second pass's layout) | round 1, 119 swaps (doc/revision_b.rst) |
-| corr_cluster, revision B on the third pass | SIGNOFF PASS, 29 checks; `--release` 30 | revb-cluster-2 (runs/revb-2.rst) | round 1: 17 instances, every net routed again |
-| spadefish_corr, revision B on the third pass | not signed off; round run to placement only | revb-top-2 (runs/revb-2.rst) | round 1: setup trade and hold-chain trim, 72 instances |
+| corr_cluster, revision B | SIGNOFF PASS, 29 checks; `--release` 30 | third pass, revb-cluster-2 (runs/revb-2.rst) | round 1: 17 instances, every net routed again |
+| spadefish_corr, revision B | SIGNOFF PASS, 30 checks; `--release` not run | third pass, revb-top-2's fourth run (runs/revb-2.rst) | round 1: 23 flavour swaps and 49 trimmed hold buffers (72 instances), every net routed again |
+| corr_cluster and spadefish_corr, revision B, second pass (superseded) | SIGNOFF PASS, 29 and 30 checks | signoff-3, signoff-4 | round 1, 27 and 119 swaps (doc/revision_b.rst) |
 
 ## Targets
 
@@ -96,23 +82,23 @@ bank.
 |---|---|---|---|
 | Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | met at both levels in sign-off of the third pass: cluster +8.2 ps, bank +1.1 ps at SS (-40.0 ps on the bank's draft route before its ECO stage); second pass cluster +29.1 ps, bank +3.2 ps | runs/pass-3.rst, signoff-3, signoff-4 |
 | Hold | 8 ps uncertainty, SS and FF | met at both levels in sign-off, both modes: third pass cluster +3.7 ps at FF, bank +3.3 ps at FF (-1.4 ps on the draft route); second pass cluster +9.5 ps, bank +3.6 ps | runs/pass-3.rst, signoff-3, signoff-4 |
-| Core clock, revision B | 1.125 GHz (888.9 ps) by ECO rounds within 4% of the instances | delivered (second pass): met at both levels in sign-off, cluster +12.8 ps at SS after 27 flavour swaps (0.07%), bank +3.7 ps at SS with hold +0.4 ps at FF after 119 flavour swaps (0.30%), no net routed again. Third pass: cluster +12.2 ps at SS, hold +7.2 ps at FF in sign-off after touching 17 instances (0.04%) and routing every net again; the bank reads -11.8 ps at SS before its round with the sign-off's references (59 navigation inputs and one other input under 0); its round, stopped after placement, reads +1.1 ps at SS and +1.3 ps at FF after 23 flavour swaps and 49 trimmed hold buffers, and was not routed or signed off | signoff-3, signoff-4, runs/revb-2.rst, doc/revision_b.rst |
+| Core clock, revision B | 1.125 GHz (888.9 ps) by ECO rounds within 4% of the instances | delivered (third pass): met at both levels in sign-off, cluster +12.2 ps at SS, hold +7.2 ps at FF after touching 17 instances (0.04%); bank +4.1 ps at SS, hold +1.2 ps at FF after touching 72 instances (0.17%: 23 flavour swaps and 49 trimmed hold buffers), from -11.8 ps at SS before its round on 59 navigation inputs and one other input; each round routes every net of its level again. Second pass (superseded): cluster +12.8 ps at SS after 27 flavour swaps, bank +3.7 ps at SS and +0.4 ps at FF after 119 flavour swaps, no net routed again | signoff-3, signoff-4, runs/revb-2.rst, doc/revision_b.rst |
 | Sample clock | 62.5 MHz asynchronous, 7.2 ns input delay | in both SDCs; crossings into the core bounded at 800 ps | sign-off crossings |
-| Navigation link | 65% of the period outside each way, against the mean register clock | met in sign-off in both revisions. Third pass, revision A: the ECO stage's SLVT hold chains on the 56 link inputs (window mend) and the final swaps timed from the sign-off's reference register of each corner; a first sign-off, timed in the flow from a register that is the two corners' compromise, missed setup at SS by 6.7 ps on 21 inputs. Second pass: setup +3.2 ps at SS and hold +3.6 ps at FF in revision A, +3.7 ps and +0.4 ps in revision B; the window is narrow because the budget's reference register gets no reconvergence credit (runs/route-top-2.rst) | runs/pass-3.rst, signoff-4, doc/integration.rst |
+| Navigation link | 65% of the period outside each way, against the mean register clock | met in sign-off in both revisions. Third pass, revision A: the ECO stage's SLVT hold chains on the 56 link inputs (window mend) and the final swaps timed from the sign-off's reference register of each corner; a first sign-off, timed in the flow from a register that is the two corners' compromise, missed setup at SS by 6.7 ps on 21 inputs. Third pass, revision B: setup +4.1 ps at SS and hold +1.2 ps at FF after the round's setup trade and hold-chain trim. Second pass: setup +3.2 ps at SS and hold +3.6 ps at FF in revision A, +3.7 ps and +0.4 ps in revision B; the window is narrow because the budget's reference register gets no reconvergence credit (runs/route-top-2.rst) | runs/pass-3.rst, signoff-4, doc/integration.rst |
 | Throughput | at least 62.5 MS/s per slot | 65.17 MS/s at LANES = 2 | bench `+test=workload` |
 | Update latency | at most 48 cycles from the farthest cluster | 29 cycles (west-most cluster), 23 (east-most) | `make check-latency` |
 | Code NCO | advances in one cycle | bound assertion passes over every issued cycle | `make check-code-nco` |
 | Four-state reset | no control output unknown after reset | passes in Icarus | `make check-reset-x` |
-| SLVT share | at most 28% of cells per level | third pass, revision A: cluster 0.87%, bank 2.60%; revision B cluster 0.89%; second pass: cluster 0.85% in revision A (RVT 20.1%, LVT 79.1%) and 0.91% in revision B; bank 2.04% in revision A (RVT 25.2%, LVT 72.7%) and 2.31% in revision B | `make check-slvt`, `make revb-slvt`, `make vt-share`, runs/pass-3.rst, signoff-4 |
-| Cluster outline | 1.6:1 at 52% utilization, die at most 20,400 um2 | third pass, sized for a growth of 1.20: 179.7 x 112.3 um die (20,185 um2, goal met), core 1.600, **51.99% routed**, every item of the final floorplan check passes; SIGNOFF PASS with 28 checks, and the bank signs off on it in revision A; its revision B round signs off at 51.99% too (runs/revb-2.rst). The delivered revision B's layouts are the second pass's: 177.6 x 111.0 um die (19,703 um2), **53.28% routed, a miss by 0.28 points** | `make check-floorplan-final-cluster`, runs/pass-3.rst, signoff-3 goals |
+| SLVT share | at most 28% of cells per level | third pass, revision A: cluster 0.87%, bank 2.60%; revision B cluster 0.89%, bank 2.53%; second pass: cluster 0.85% in revision A (RVT 20.1%, LVT 79.1%) and 0.91% in revision B; bank 2.04% in revision A (RVT 25.2%, LVT 72.7%) and 2.31% in revision B | `make check-slvt`, `make revb-slvt`, `make vt-share`, runs/pass-3.rst, signoff-4 |
+| Cluster outline | 1.6:1 at 52% utilization, die at most 20,400 um2 | third pass, sized for a growth of 1.20: 179.7 x 112.3 um die (20,185 um2, goal met), core 1.600, **51.99% routed**, every item of the final floorplan check passes; SIGNOFF PASS with 28 checks, and the bank signs off on it in revision A; its revision B round signs off at 51.99% too, and the revision B bank on it (runs/revb-2.rst). The second pass's cluster, now superseded in both revisions, was 177.6 x 111.0 um (19,703 um2) at 53.28% routed, a miss by 0.28 points | `make check-floorplan-final-cluster`, runs/pass-3.rst, signoff-3 goals |
 | Top floorplan | channels at most 12 um, two mirrored rows, pin sides | 8.208 um widest; rows as drawn above, MX below; pins as specified | `make check-floorplan-final-top` on eco-top-4 (third pass) |
 | Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.50% (3.5 mV) over its M6 pins (second pass); the bank's ir check passes in the third pass's sign-off and in signoff-4 | signoff-3, runs/pass-3.rst, signoff-4 |
 | Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | sign-off's clocks check passes at both levels of the third pass: cluster clock slew 43.2 ps at TT; bank worst register clock pin 48.3 ps at TT after the ECO stage split the clock wires of four registers 92 to 133 um from their leaf drivers (103.3 ps before, eco-top-3). The project's clock report reads register skew 89.9 ps at SS in the cluster and 244.3 ps in the bank, and 129.0 ps of slew at TT at the clock pin of the bank's clock gate `_45498_` (not a register) | runs/pass-3.rst, `make clock-report` |
 | Coverage | 90% of lines and branches | cluster 100% / 100%, bank 99.66% / 98.98% | CI, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20; bank 28 of 30 and 16 of 20 (two survivors cannot change the bank's outputs, see tb/README.rst) | signoff-2, `signoff run --only mutants` |
 | Scan shift | every chain of the final netlists | third pass: cluster 4 of 4 chains, bank 38 of 38 on the final netlists | `make scan-sim-final`, runs/pass-3.rst |
-| Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | third pass, revision A: met in all four sessions, func setup +0.8 ps at SS, hold +2.6 ps at FF, crossing hold +11.1 ps at FF; shift setup +598.0 ps, hold +2.6 ps. Not run on revision B of the third pass, whose bank is not signed off. Second pass: met in all four sessions of both revisions (revision A func setup +1.2 ps, hold +3.5 ps; revision B +1.6 ps and +0.3 ps) | `make flat-timing`, `make flat-timing-revb`, runs/pass-3.rst, signoff-4 |
-| Sign-off run time | `make signoff` from a clean checkout within 6 hours (6.5 with revision B) | **not measured**: no clean run was made to its end. The third pass measured each stage of revision A once: the cluster through detailed route 5,029 s; beside its ECO stage, the bank's tree 936 s, global route 2,016 s and draft route 1,397 s; the bank's ECO stage 7,076 s (every net routed on 12 threads, beside other runs); finishing, final swaps, GDS and views 726 s; the bank's sign-off 4,981 s on 14 cores (DRC to 4,965 s). That is about 6.2 hours on the critical path with no stage repeated, before revision B. On the third pass revision B's cluster round took 7,350 s on 7 threads, beside the bank's build, and its sign-off 2,474 s on 7 cores; the bank's round now routes every net of the bank again, after revision A's bank is final, so the bank's full route and its sign-off's DRC come twice on the path (runs/revb-2.rst) | runs/pass-3.rst, `build/*/stage_times.txt` |
+| Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | third pass, revision A: met in all four sessions, func setup +0.8 ps at SS, hold +2.6 ps at FF, crossing hold +11.1 ps at FF; shift setup +598.0 ps, hold +2.6 ps. Third pass, revision B: func setup +0.7 ps at SS, hold +2.0 ps at FF, crossing hold +10.7 ps at FF; shift setup +599.8 ps, hold +2.0 ps (runs/revb-2.rst). Second pass: met in all four sessions of both revisions (revision A func setup +1.2 ps, hold +3.5 ps; revision B +1.6 ps and +0.3 ps) | `make flat-timing`, `make flat-timing-revb`, runs/pass-3.rst, signoff-4 |
+| Sign-off run time | `make signoff` from a clean checkout within 6 hours (6.5 with revision B) | **not measured**: no clean run was made to its end. The third pass measured each stage of revision A once: the cluster through detailed route 5,029 s; beside its ECO stage, the bank's tree 936 s, global route 2,016 s and draft route 1,397 s; the bank's ECO stage 7,076 s (every net routed on 12 threads, beside other runs); finishing, final swaps, GDS and views 726 s; the bank's sign-off 4,981 s on 14 cores (DRC to 4,965 s). That is about 6.2 hours on the critical path with no stage repeated, before revision B. On the third pass revision B's cluster round took 7,350 s on 7 threads, beside the bank's build, and its sign-off 2,474 s on 7 cores; the bank's round now routes every net of the bank again, after revision A's bank is final, 10,274 s on 14 threads (sharing cores for its first two hours), then finishing 645 s and its sign-off 5,317 s on 14 cores, so the bank's full route and its sign-off's DRC come twice on the path: about 10 hours for both revisions (runs/revb-2.rst) | runs/pass-3.rst, `build/*/stage_times.txt` |
 | Cluster size | estimate 25,000 cells | 29,809 at LANES = 2 | runs/lanes-selection.rst |
 | Spine size | estimate 15,000 cells | 28,274 | runs/lanes-selection.rst |
 
