@@ -329,7 +329,7 @@ standard-cell area without taps, fill and macros.
      - unchanged (same footprints)
    * - vt-recover-signoff-1, sign-off run on vt-recover-1's cluster (not in the flow)
      - corr_cluster
-     - SIGNOFF FAIL on the record check alone (no row for a new configuration; 28 passed, DRC included)
+     - SIGNOFF FAIL on the record check alone (no row for a new configuration; 28 passed, DRC included); a second run with --record: SIGNOFF PASS corr_cluster_vtr, 28 checks
      - +10.9
      - 0
      - +8.0 FF

@@ -25,6 +25,19 @@ corr_cluster_revb,setup_slack_ns,0.012175
 corr_cluster_revb,synth_cells,29809
 corr_cluster_revb,timed_endpoints,32989
 corr_cluster_revb,wire_length_um,323060
+corr_cluster_vtr,bench_cycles,25284
+corr_cluster_vtr,cell_area_um2,5668.89
+corr_cluster_vtr,core_area_um2,19991.6
+corr_cluster_vtr,die_area_um2,20185.3
+corr_cluster_vtr,excepted_endpoints,0
+corr_cluster_vtr,exceptions,3
+corr_cluster_vtr,hold_slack_ns,0.008017
+corr_cluster_vtr,period_ns,0.9259
+corr_cluster_vtr,power_mw,29.2901
+corr_cluster_vtr,setup_slack_ns,0.010854
+corr_cluster_vtr,synth_cells,29809
+corr_cluster_vtr,timed_endpoints,32989
+corr_cluster_vtr,wire_length_um,323621
 spadefish_corr,bench_cycles,62863
 spadefish_corr,bench_slot_rate_msps,65.17
 spadefish_corr,cell_area_um2,6289.96

@@ -89,9 +89,9 @@ What failed on the way
 What is not done
 ----------------
 
-The recovered bank was not finished, viewed or signed off, and the
-recovered cluster's sign-off run lacks its record (next section). The flow
-does not run this step: it would change revision A's signed-off
+The recovered bank was not finished, viewed or signed off; the recovered
+cluster signs off (next section) but is not a delivered layout, and the
+bank was not timed on its views. The flow does not run this step: it would change revision A's signed-off
 layouts, and revision B's rounds start from them. Putting it into the flow
 means a recovery step after the final swaps at both levels, new views of
 the cluster for the bank, new sign-off runs of revision A, and revision B's
@@ -119,8 +119,13 @@ without ``--record``. It took 6,590 s to its last check::
 Every check but the record check passed, the frozen-RTL equivalence, DRC,
 LVS, IR drop and the gate-level benches included. The record check fails
 because the configuration is new and has no row in ``runs/signoff.csv``
-yet; the run that would write one (``--record``) was not made, so the
-recovered cluster is not signed off. Against the revision A cluster's
+yet. A second run with ``--record`` (cores 0 to 10, ``-j 11``, beside a
+local CI run) wrote that row and passed, in 1,348 s::
+
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS corr_cluster_vtr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures. Against the revision A cluster's
 recorded figures: setup at SS +8.2 to +10.9 ps, hold at FF +3.7 to
 +8.0 ps, power at sign-off's corner 29.59 to 29.29 mW, with the same cell
 area, wire length and endpoints.

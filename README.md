@@ -38,8 +38,8 @@ layouts of both revisions. **Open:** a `make signoff` from a clean checkout with
 critical path before revision B), the RVT-first closure of revision A
 (three attempts, none in the delivered flow: recovery after routing gives
 76% RVT in the cluster and 68% in the bank with no slack lost, and the
-recovered cluster passes every sign-off check but the record of a first
-run, runs/vt-recover-1.rst; RVT synthesis of the cluster meets setup and
+recovered cluster signs off on its own (SIGNOFF PASS corr_cluster_vtr, 28
+checks, runs/vt-recover-1.rst); RVT synthesis of the cluster meets setup and
 hold at global route with 74% RVT, runs/vt-rvt-1.rst), and therefore release
 1.0, which is not declared. The RTL is frozen as it stands since commit
 `25daf2d` (see *RTL freeze* below). Every open item stands in
