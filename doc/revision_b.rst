@@ -253,12 +253,14 @@ changed the round (steps 1, 2 and 5 above):
 Open items
 ----------
 
-- Release 1.0 is not declared. ``signoff run --release`` passes on
-  revision A's third-pass layouts at both levels and on the revision B
-  clusters of both passes (30 checks); it was not run on a revision B
-  bank.
-  Revision A still has open items (the run time of a clean ``make
-  signoff`` and RVT-first closure, ``signoff/pending``).
+- Release 1.0 is declared on the third pass's layouts, and ``signoff run
+  --release`` passes at both levels of both revisions (runs/revb-2.rst).
+  The design is not signed off by one clean ``make signoff``: its run
+  time and the RVT-first closure of revision A stay open
+  (``signoff/pending``).
+- Each round routes every signal net of its level again, which takes
+  2.0 hours for the cluster on 7 threads and 2.8 hours for the bank on 14,
+  and is the largest part of revision B's run time.
 - Both windows are a few picoseconds wide: the third pass's revision B
   bank has setup +4.1 ps at SS and hold +1.2 ps at FF in sign-off (the
   second pass's had +3.7 and +0.4 ps). On the third pass

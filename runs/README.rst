@@ -311,7 +311,7 @@ standard-cell area without taps, fill and macros.
      - not reported
    * - revb-top-2, fourth run, the full round (setup trade, 49 buffers trimmed, every net routed again) and sign-off
      - spadefish_corr
-     - SIGNOFF PASS spadefish_corr_revb, 30 checks
+     - SIGNOFF PASS spadefish_corr_revb, 30 checks; ``--release`` SIGNOFF PASS, 31 checks
      - +4.1 (sign-off)
      - 0
      - +1.2 FF (sign-off)
@@ -387,7 +387,7 @@ The records:
 - ``revb-2.rst``: revision B on the third pass's layouts: the cluster's
   round routed in full and signed off, the bank's round and why flavour
   swaps could not meet its navigation inputs, the hold-chain trim, and the
-  ``--release`` runs of revision A.
+  ``--release`` runs of both revisions.
 - ``vt-recover-1.rst``: the regular-Vt recovery experiment on the third
   pass's revision A layouts, and the sign-off run on the recovered cluster.
 - ``vt-rvt-1.rst``: the cluster synthesized with RVT logic, run to global

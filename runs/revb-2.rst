@@ -382,3 +382,24 @@ beside the sign-off run) meets all four sessions::
 ``PASS check-slvt: worst SLVT share 2.53%`` (the bank, 1,047 of 41,320
 cells; the cluster 0.89%).
 
+
+Release run of the revision B bank
+----------------------------------
+
+``signoff run signoff/spadefish_corr_revb.toml --release -j 14`` on
+revb-top-2's fourth run, in the third pass's build at commit ``506419a``
+(cores 0 to 13, beside a routing experiment on cores 11 to 14 for most
+of its run)::
+
+   PASS  frozen       6 of 6 items passed, 306 s
+   PASS  slack        30 of 30 items passed, 400 s
+   PASS  mutants      2 of 2 items passed, 1577 s
+   PASS  drc          3 of 3 items passed, 3958 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=249.57 period_ns=0.8889 setup_slack_ns=0.004076 hold_slack_ns=0.00116 ...
+   SIGNOFF PASS spadefish_corr_revb: 31 passed; not applicable: antenna, rebuilt, faults
+
+It took 3,967 s. Its figures equal the sign-off run's above, and its
+record check compared all 17 of them with ``runs/signoff.csv``. With it,
+``--release`` passes at both levels of both revisions on the third pass's
+layouts.

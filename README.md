@@ -13,68 +13,67 @@ on the routed revision A database.
 
 ![The routed bank of the third pass: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_pass3_final.png)
 
-**Status.** Revision A signs off at both levels on the layouts of the
-third pass (runs/pass-3.rst), made by the flow of commits `686839f` (the
-cluster) and `5cc1b40` (the bank, whose floorplan to draft route ran at the commits named in runs/pass-3.rst
-and ECO stage at `69723ca`): **SIGNOFF
-PASS corr_cluster with 28 checks at 51.99% utilization** (die 20,185 um2,
-setup +8.2 ps at SS, hold +3.7 ps at FF) **and SIGNOFF PASS spadefish_corr
-with 29 checks** on that cluster (setup +1.1 ps at SS, hold
-+3.3 ps at FF); the final floorplan check, scan shift through all 38
-chains, flat timing in both modes (setup +0.8 ps at SS, hold +2.6 ps at
-FF) and the SLVT share (0.87% and 2.60%) pass on them, and `signoff run
---release` passes at both levels (29 and 30 checks, runs/revb-2.rst).
-Revision B signs off on the third pass too, by one ECO round a level on
-those layouts at 888.9 ps (runs/revb-2.rst): **SIGNOFF PASS
-corr_cluster_revb with 29 checks at 51.99%** (setup +12.2 ps at SS, hold
-+7.2 ps at FF, 17 instances touched) **and SIGNOFF PASS
-spadefish_corr_revb with 30 checks** (setup +4.1 ps at SS, hold +1.2 ps
-at FF, 72 instances touched: 23 flavour swaps and 49 hold buffers trimmed
-from the navigation inputs, whose capture clock revision B may not touch);
-each round routes every signal net of its level again, and flat timing of
-revision B meets both modes (func setup +0.7 ps at SS, hold +2.0 ps at FF, crossing hold +10.7 ps at FF; shift setup +599.8 ps, hold +2.0 ps). These are the delivered
-layouts of both revisions. **Open:** a `make signoff` from a clean checkout within 6 hours
-(not run; the third pass's measured stages add to about 6.2 hours on the
-critical path before revision B), the RVT-first closure of revision A
-(three attempts, none in the delivered flow: recovery after routing gives
-76% RVT in the cluster and 68% in the bank with no slack lost, and the
-recovered cluster signs off on its own (SIGNOFF PASS corr_cluster_vtr, 28
-checks, runs/vt-recover-1.rst); RVT synthesis of the cluster meets setup and
-hold at global route with 74% RVT, runs/vt-rvt-1.rst), and therefore release
-1.0, which is not declared. The RTL is frozen as it stands since commit
-`25daf2d` (see *RTL freeze* below). Every open item stands in
-`signoff/pending` with its figure. Figures below are from the runs named in
-each row.
+**Status.** Release 1.0 is the third pass's layouts of both revisions
+(runs/pass-3.rst, runs/revb-2.rst). Every level and revision passes a whole
+sign-off run and a `--release` run on them, but the design is **not signed
+off** in the sense of this project's flow, because no single `make signoff`
+from a clean checkout has been run to its end. Its projected wall time is
+over the limit (see *Release*), and revision A is not closed RVT-first.
+Both items stand in `signoff/pending` with three recorded attempts each.
+The RTL is frozen as it stands since commit `25daf2d` (see *RTL freeze*
+below). Figures below are from the runs named in each row.
 
 ## Release
 
-Release 1.0 is **not declared**. Each level and revision passes a whole
-sign-off run, but not from one `make signoff` on a clean checkout, and these
-items are open (`signoff/pending`):
+Release 1.0 is declared on the layouts of the third pass, with the figures
+recorded at commit `9b33c47` and the release run of the revision B bank
+recorded at this release's commit. Revision A's layouts were made by the
+flow of commits `686839f` (the cluster) and `5cc1b40` (the bank, whose
+floorplan to draft route ran at the commits named in runs/pass-3.rst and
+whose ECO stage ran at `69723ca`). Revision B's rounds ran at `99bc3b4` on
+copies of them.
 
-- the wall time of a clean `make signoff`, not measured; the third pass's
-  measured stages add to about 6.2 hours on the critical path, against 6,
-  before revision B's bank round and sign-off;
-- revision A closed RVT-first, not done: synthesis maps to LVT. Of three
-  attempts outside the delivered flow, RVT synthesis of the cluster
-  (runs/vt-rvt-1.rst) meets setup (+4.9 ps at SS) and hold (+1.8 ps at FF)
-  at global route with 74% RVT, and was not taken further.
+| Level and revision | Sign-off | `--release` | Run | ECO rounds |
+|---|---|---|---|---|
+| corr_cluster, revision A | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | third pass (runs/pass-3.rst, runs/revb-2.rst) | ECO stage eco-cluster-6 and one final swap |
+| spadefish_corr, revision A | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | third pass (runs/pass-3.rst, runs/revb-2.rst) | ECO stage eco-top-4 and 16 final swaps |
+| corr_cluster, revision B | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | third pass, revb-cluster-2 (runs/revb-2.rst) | round 1 (`eco/corr_cluster_round1.tcl`): 17 instances, every net routed again |
+| spadefish_corr, revision B | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | third pass, revb-top-2's fourth run (runs/revb-2.rst) | round 1 (`eco/spadefish_corr_round1.tcl`): 23 flavour swaps and 49 trimmed hold buffers (72 instances), every net routed again |
 
-`signoff run --release` passes on the third pass's revision A at both
-levels (`SIGNOFF PASS corr_cluster: 29 passed` and `SIGNOFF PASS
-spadefish_corr: 30 passed`, the latter with the record check comparing its
-17 figures to `runs/signoff.csv`), on the third pass's revision B cluster
-(`SIGNOFF PASS corr_cluster_revb: 30 passed`, runs/revb-2.rst), and on the
-second pass's cluster of both revisions. It was not run on a revision B
-bank (about 1.5 hours a run).
+| Figure | Revision A | Revision B |
+|---|---|---|
+| Cluster setup at SS, hold at FF | +8.2 ps, +3.7 ps | +12.2 ps, +7.2 ps |
+| Bank setup at SS, hold at FF | +1.1 ps, +3.3 ps | +4.1 ps, +1.2 ps |
+| Flat timing, func setup at SS, hold at FF | +0.8 ps, +2.6 ps | +0.7 ps, +2.0 ps |
+| SLVT share, cluster and bank | 0.87%, 2.60% | 0.89%, 2.53% |
+| Cluster utilization | 51.99% | 51.99% |
 
-| Level and revision | Verdict | Run | ECO rounds |
-|---|---|---|---|
-| corr_cluster, revision A | SIGNOFF PASS, 28 checks; `--release` 29 | third pass (runs/pass-3.rst, runs/revb-2.rst) | ECO stage eco-cluster-6 and one final swap |
-| spadefish_corr, revision A | SIGNOFF PASS, 29 checks; `--release` 30 | third pass (runs/pass-3.rst, runs/revb-2.rst) | ECO stage eco-top-4 and 16 final swaps |
-| corr_cluster, revision B | SIGNOFF PASS, 29 checks; `--release` 30 | third pass, revb-cluster-2 (runs/revb-2.rst) | round 1: 17 instances, every net routed again |
-| spadefish_corr, revision B | SIGNOFF PASS, 30 checks; `--release` not run | third pass, revb-top-2's fourth run (runs/revb-2.rst) | round 1: 23 flavour swaps and 49 trimmed hold buffers (72 instances), every net routed again |
-| corr_cluster and spadefish_corr, revision B, second pass (superseded) | SIGNOFF PASS, 29 and 30 checks | signoff-3, signoff-4 | round 1, 27 and 119 swaps (doc/revision_b.rst) |
+The project's own checks pass on these layouts. The final floorplan check
+and scan shift through every chain (4 in the cluster, 38 in the bank) were
+run on revision A's layouts, flat timing in both modes and the SLVT share
+on both revisions', and the clock report is in runs/pass-3.rst. The update
+latency, code NCO and four-state reset checks run on the frozen RTL and
+pass. The hand-off views of both revisions are built by `make views` under
+`build/handoff/` (doc/integration.rst).
+
+These items are open (`signoff/pending`):
+
+- **Sign-off run time.** No `make signoff` from a clean checkout has been
+  run to its end, so no verdict above comes from one such run. The third
+  pass's measured stages add to about 6.2 hours on the critical path for
+  revision A (limit 6) and about 10 hours with revision B (limit 6.5).
+  The bank's full detailed routes (1.5 to 2.8 hours) and its sign-off's
+  DRC (about 1.4 hours) come once for each revision.
+- **RVT-first closure of revision A.** Synthesis maps the logic to LVT.
+  Recovery after routing gives 76% RVT in the cluster and 68% in the bank
+  with no slack lost, and the recovered cluster signs off on its own
+  (SIGNOFF PASS corr_cluster_vtr, 28 checks, runs/vt-recover-1.rst). RVT
+  synthesis of the cluster meets setup (+4.9 ps at SS) and hold (+1.8 ps at
+  FF) at global route with 74% RVT (runs/vt-rvt-1.rst). Neither is in the
+  delivered flow.
+
+The second pass's revision B (signoff-3, signoff-4, doc/revision_b.rst) is
+superseded.
 
 ## Targets
 
