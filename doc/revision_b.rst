@@ -260,7 +260,9 @@ Open items
   (``signoff/pending``).
 - Each round routes every signal net of its level again, which takes
   2.0 hours for the cluster on 7 threads and 2.8 hours for the bank on 14,
-  and is the largest part of revision B's run time.
+  and is the largest part of revision B's run time. Routing only a
+  round's changed nets did not converge at either level
+  (runs/revb-incr-1.rst).
 - Both windows are a few picoseconds wide: the third pass's revision B
   bank has setup +4.1 ps at SS and hold +1.2 ps at FF in sign-off (the
   second pass's had +3.7 and +0.4 ps). On the third pass

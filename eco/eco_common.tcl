@@ -282,7 +282,7 @@ proc unroute_changed {before} {
   # A removed buffer leaves its two nets joined, with part of the wires: it
   # counts as a change too
   set changed_nets [dict size $nets]
-  if {($changed_nets > 0 || [llength $removed] > 0) && [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  if {($changed_nets > 0 || $removed > 0) && [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
         dict set nets [$net getName] $net

@@ -318,6 +318,24 @@ standard-cell area without taps, fill and macros.
      - not reported
      - 0
      - not reported
+   * - revb-incr-1, the bank's round with only its changed nets routed (not in the flow)
+     - spadefish_corr
+     - stopped in the router's third pass: 1,321 then 1,144 markers, 427 M1 and 708 M2 spacing markers left as they were
+     - +1.1 before routing
+     - 0 before routing
+     - +1.3 FF before routing
+     - not reported
+     - 1,144, stopped
+     - not reported
+   * - revb-incr-1, the cluster's round with only its changed nets and their neighbours routed (not in the flow)
+     - corr_cluster
+     - three attempts, two stopped by DRT-1231 on pins of untouched nets and the third at 2,417 markers after its first pass
+     - +10.1 before routing
+     - 0 before routing
+     - +7.4 FF before routing
+     - not reported
+     - 2,417, stopped
+     - not reported
    * - vt-recover-1, LVT logic cells of the third pass's revision A to RVT (not in the flow)
      - both
      - swapped copies of the final layouts, not signed off
@@ -388,6 +406,8 @@ The records:
   round routed in full and signed off, the bank's round and why flavour
   swaps could not meet its navigation inputs, the hold-chain trim, and the
   ``--release`` runs of both revisions.
+- ``revb-incr-1.rst``: both revision B rounds routed incrementally, and
+  why the router does not converge on a routed database.
 - ``vt-recover-1.rst``: the regular-Vt recovery experiment on the third
   pass's revision A layouts, and the sign-off run on the recovered cluster.
 - ``vt-rvt-1.rst``: the cluster synthesized with RVT logic, run to global
