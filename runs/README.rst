@@ -336,6 +336,15 @@ standard-cell area without taps, fill and macros.
      - not reported
      - 2,417, stopped
      - not reported
+   * - rebuild-1, the cluster from a clean checkout to detailed route, and the bank to placement
+     - both
+     - cluster routed (4,031 s from an empty build), its logs equal to the third pass's; bank placed, 2 of 41,198 instances flipped the other way
+     - -24.5 before the ECO stage
+     - -24.5
+     - -7.8 FF before the ECO stage
+     - 0
+     - 0
+     - not reported
    * - vt-recover-1, LVT logic cells of the third pass's revision A to RVT (not in the flow)
      - both
      - swapped copies of the final layouts, not signed off
@@ -406,6 +415,8 @@ The records:
   round routed in full and signed off, the bank's round and why flavour
   swaps could not meet its navigation inputs, the hold-chain trim, and the
   ``--release`` runs of both revisions.
+- ``rebuild-1.rst``: the third pass's first stages rebuilt from a clean
+  checkout and compared with its build.
 - ``revb-incr-1.rst``: both revision B rounds routed incrementally, and
   why the router does not converge on a routed database.
 - ``vt-recover-1.rst``: the regular-Vt recovery experiment on the third
