@@ -333,6 +333,35 @@ proc apply_change_list {changes step} {
   return $done
 }
 
+# The nets whose pins a list changes besides those of its new, moved and
+# resized cells: the old and new net of each connect record, and the nets
+# that each removed cell was on. A removed buffer leaves its input net's
+# wires ending at its old pin, and its loads joined to that net with no
+# wire, so a round that routes only its changed nets must route these too.
+# Supply nets and nets that the list removes are left to the caller.
+proc change_list_nets {changes} {
+  set names {}
+  foreach record [dict get $changes records] {
+    set args [lassign $record number kind]
+    switch -- $kind {
+      connect {
+        lassign $args name pin old new
+        foreach net [list $old $new] {
+          if {$net ne ""} {
+            lappend names $net
+          }
+        }
+      }
+      remove {
+        foreach {pin net} [lindex $args 5] {
+          lappend names $net
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
 # Compare the layout after the list with the round's own, fillers left out.
 # eco/write_change_list.tcl, run on the round's database and this one, names
 # the differences.

@@ -19,10 +19,10 @@
 level corr_cluster
 round 1
 generator eco/write_change_list.tcl
-run {third pass, revb-cluster-2: the round of commit 2b5e868 on the final layout of eco-cluster-6, listed from its routed database at commit d2356ab}
-base base.odb 343827 sha256 ec7aa1d2a1879ab59346a6cca0a847368c60eb7db6852681c6541f92e603664f
-result 5_round1.odb 40989 sha256 080abbefc811107ac928f317019921a41de641fb5f62c35c4cef25837f8042e2
-counts swapped 10 resized 5 moved 3 removed 0 added 2
+run {make revb-lists at commit 386228c on run pre1's revision A layouts (built at commit 89f554d)}
+base base.odb 343844 sha256 f5ee7d4fc121b0b60795ee61cf799d6cff7cd2c8687dc1c2ca802d9a5a97a74c
+result 5_round1_edit.odb 40983 sha256 fd7e7fb69987199aee3f66a7c5a5170494a119c88ce4494fb95996ca42afb6e2
+counts swapped 12 resized 4 moved 2 removed 0 added 2
 
 # Flavour swaps, made before the layout is opened
 swap _26499_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL 101034 32400 MX
@@ -30,28 +30,28 @@ swap _26500_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL 103302 32400 MX
 swap _41598_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL 96228 22410 R0
 swap _43720_ OA22x2_ASAP7_75t_L OA22x2_ASAP7_75t_SL 139104 13770 R0
 swap _43721_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL 138726 13770 R0
+swap _43725_ AND4x1_ASAP7_75t_L AND4x1_ASAP7_75t_SL 128952 11340 MX
 swap _43747_ OA22x2_ASAP7_75t_L OA22x2_ASAP7_75t_SL 140562 16740 MX
 swap _43748_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL 138996 16470 R0
+swap _43752_ AND4x1_ASAP7_75t_L AND4x1_ASAP7_75t_SL 131274 16740 MX
 swap place1502 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL 80676 49950 R0
 swap place1507 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL 80730 61830 R0
 swap place1591 BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL 96390 22140 MX
 
 # Resized cells
 size _38637_ INVx1_ASAP7_75t_L INVx3_ASAP7_75t_R 93474 27810 R0
-size _43725_ AND4x1_ASAP7_75t_L AND4x2_ASAP7_75t_L 128952 11340 MX
-size _43738_ AND4x1_ASAP7_75t_SL AND4x2_ASAP7_75t_L 128952 8640 MX
-size _43752_ AND4x1_ASAP7_75t_L AND4x2_ASAP7_75t_L 131274 16740 MX
+size _41752_ NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_R 94176 22140 MX
+size place1589 BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L 124038 12960 MX
 size place1595 BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L 97308 20520 MX
 
 # Moved cells
 move _38637_ 93474 27810 R0 93312 28080 MX
-move _43738_ 128952 8640 MX 128844 8640 MX
-move _43752_ 131274 16740 MX 131328 16740 MX
+move place1589 124038 12960 MX 123876 12960 MX
 
 # Added cells, each with its new net and the loads it drives
-net add net9601 SIGNAL
-add hold9665 BUFx2_ASAP7_75t_R 34290 40500 MX {A _03691_ Y net9601} PLACED TIMING
-connect _36324_ A _03691_ net9601
-net add net9602 SIGNAL
-add hold9666 BUFx2_ASAP7_75t_R 31428 40230 R0 {A {store_data\[40\]} Y net9602} PLACED TIMING
-connect place1714 A {store_data\[40\]} net9602
+net add net9595 SIGNAL
+add hold9659 BUFx2_ASAP7_75t_R 34290 40500 MX {A _03691_ Y net9595} PLACED TIMING
+connect _36324_ A _03691_ net9595
+net add net9596 SIGNAL
+add hold9660 BUFx2_ASAP7_75t_R 31428 40230 R0 {A {store_data\[40\]} Y net9596} PLACED TIMING
+connect place1714 A {store_data\[40\]} net9596

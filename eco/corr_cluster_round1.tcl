@@ -42,7 +42,7 @@ if {$stop_after eq "place"} {
 }
 
 # Route the changed nets, if any
-set rerouted [unroute_changed $before]
+set rerouted [unroute_changed $before [change_list_nets $changes]]
 global_route -end_incremental
 if {$rerouted > 0 || ![design_is_routed]} {
   route_eco [file rootname $output]_drc.rpt [file rootname $output].log

@@ -252,9 +252,10 @@ proc place_changed {before} {
 }
 
 # Take the wires off every net of a new, moved or resized cell, so that the
-# router connects it again. A cell that only changed its flavour keeps its
-# wires.
-proc unroute_changed {before} {
+# router connects it again, and off the nets named in extra (the nets whose
+# pins a change list moved, change_list_nets). A cell that only changed its
+# flavour keeps its wires.
+proc unroute_changed {before {extra {}}} {
   set block [ord::get_db_block]
   lassign [changed_since $before] changed removed
   set nets [dict create]
@@ -273,6 +274,12 @@ proc unroute_changed {before} {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  foreach name $extra {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
     }
   }
   # With ECO_REROUTE_ALL at 1, a round that changes any wire routes every

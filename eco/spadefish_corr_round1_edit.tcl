@@ -33,7 +33,14 @@ set_dont_touch $sequential
 # navigation receive paths they took setup at SS from -9.9 to +10.7 ps but
 # hold at FF from +4.2 to -3.5 ps, which hold repair could not mend within
 # the setup left (first run of this round).
-trade_setup_vt $setup_margin 1.0 0
+#
+# Hold at FF keeps the bank's hold margin of 3 ps here. With a floor of
+# 1 ps, on run pre1's revision A the trade took three hold buffers of the
+# navigation inputs to SLVT: setup at SS went from -0.7 to +1.5 ps and hold
+# at FF from +4.1 to +2.7 ps, and after the route the final swaps read
+# -0.4 ps of setup that no swap could mend (runs/revb-lists-2.rst).
+set trim_hold_floor 3.0
+trade_setup_vt $setup_margin $trim_hold_floor 0
 report_slack "after vt swap"
 check_budget "vt swap" $before
 
@@ -42,16 +49,23 @@ check_budget "vt swap" $before
 # hold and window-mend buffers, and their capture clock is frozen here. An
 # SLVT BUFx2 of these chains takes about 17 ps at SS and 9 ps at FF, and a
 # slower flavour on another buffer buys back hold at FF for about 2.5 ps of
-# setup at SS a ps. So a path gives up its buffer nearest the endpoint when
-# that trade can leave it 1 ps of setup and of hold; the hold trade after
-# the trim then buys the hold back. Buffers at the ports (input*) stay.
-proc trim_hold_chains {} {
+# setup at SS a ps. So a path that misses setup gives up its buffer nearest
+# the endpoint when that trade can leave it 1 ps of setup and of hold; the
+# hold trade after the trim then buys the hold back. A path that meets
+# setup but keeps less than the setup margin gives up a buffer only where
+# its hold at FF keeps the hold floor without a trade: the worst setup of
+# the navigation inputs at SS is not on the input with the least hold at FF
+# (run pre1's revision A: +14.4 ps setup at nav_rx_data[34], +4.1 ps hold at
+# nav_rx_data[32], each input's sum at least 27.3 ps), so such a trim turns
+# spare hold into setup that the route may then move. Buffers at the ports
+# (input*) stay.
+proc trim_hold_chains {slack_max hold_floor} {
   set removed {}
   # The endpoints first: a later path search frees the paths of an earlier
   # one
   set ends {}
   foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max 0] {
+      -slack_max $slack_max] {
     lappend ends [$path pin]
   }
   foreach end $ends {
@@ -61,6 +75,10 @@ proc trim_hold_chains {} {
     set hold [endpoint_slack $end min fast]
     set setup [endpoint_slack $end max slow]
     set short [expr {max(0.0, 1.0 - ($hold - 9.0))}]
+    if {$setup >= 0.0 && $hold - 9.0 < $hold_floor} {
+      puts [format "hold trim: %s setup %.1f ps, hold %.1f ps at FF, kept for hold" [get_full_name $end] $setup $hold]
+      continue
+    }
     if {$setup + 17.0 - 2.5 * $short < 1.0} {
       puts [format "hold trim: %s setup %.1f ps, hold %.1f ps at FF, none taken" [get_full_name $end] $setup $hold]
       continue
@@ -121,7 +139,7 @@ global_route -start_incremental
 
 # The loads are registers, which stay dont_touch around the trim only
 unset_dont_touch $sequential
-puts "hold trim: [trim_hold_chains] buffers removed"
+puts "hold trim: [trim_hold_chains $setup_margin $trim_hold_floor] buffers removed"
 set_dont_touch $sequential
 report_slack "after hold trim"
 hold_trade_vt 1.0 1.0 0

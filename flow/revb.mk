@@ -25,7 +25,7 @@ REVB_LINES := '^before round\|^shift\|^after \|^vt swap\|^budget\|^SLVT\|^instan
 # with the clock nets' non-default rules off during the route) or full
 # (every signal net again on its kept guides)
 REVB_CLUSTER_ROUTE ?= incremental
-REVB_TOP_ROUTE ?= full
+REVB_TOP_ROUTE ?= incremental
 revb_route = $(if $(filter full,$(1)),ECO_REROUTE_ALL=1,$(if $(filter incremental,$(1)),ECO_INCREMENTAL_ROUTE=1,$(error unknown round route $(1))))
 
 .PHONY: revb revb-cluster revb-top revb-timing revb-slvt revb-lists revb-list-cluster revb-list-top
@@ -89,10 +89,13 @@ $(REVB_CLUSTER)/5_round1.odb: $(REVB_CLUSTER)/base.odb $(REVB_CLUSTER)/base.spef
   $(call stamp,eco/eco_common.tcl) $(call stamp,flow/trade.tcl) $(call stamp,flow/eco_route.tcl) $(call stamp,flow/eco_route_step.tcl) $(call stamp,flow/corr_cluster_revb.func.sdc) $(call stamp,flow/corr_cluster.func.sdc) $(call stamp,flow/corr_cluster.shift.sdc)
 	$(call revb_round,corr_cluster,1,$(call revb_route,$(REVB_CLUSTER_ROUTE)))
 
-# The bank's round, timed on the revision B cluster's views. A round that
-# changes wires routes every signal net again, as revision A's ECO stage of
-# the bank does. Its incremental route (REVB_TOP_ROUTE=incremental) has not
-# been run with the clock rules off.
+# The bank's round, timed on the revision B cluster's views. It routes only
+# the nets that it changed, with the clock nets' rules off during the route:
+# on run pre1's revision A its list adds one hold buffer, and the router
+# took its 2 nets to 0 markers in its first pass, 727 s on 7 threads,
+# against 10,274 s on 14 threads for every net of the third pass's round
+# (runs/revb-lists-2.rst). REVB_TOP_ROUTE=full routes every signal net
+# again.
 $(REVB_TOP)/5_round1.odb: $(REVB_TOP)/base.odb $(REVB_TOP)/base.spef $(call stamp,eco/spadefish_corr_round1.tcl) \
   $(call stamp,eco/eco_common.tcl) $(call stamp,flow/trade.tcl) $(call stamp,flow/eco_route.tcl) $(call stamp,flow/eco_route_step.tcl) $(call stamp,flow/spadefish_corr_revb.func.sdc) $(call stamp,flow/spadefish_corr.func.sdc) $(call stamp,flow/spadefish_corr.shift.sdc) \
   $(REVB_CLUSTER_VIEWS)
