@@ -360,6 +360,9 @@ standard-cell area without taps, fill and macros.
      - cluster +10.1, bank +1.1 before routing
      - 0
      - cluster +7.4 FF, bank +1.3 FF before routing
+     - not run
+     - not run
+     - not reported
    * - stage-reports-1, the bank's global route stage on the third pass's tree, with each mode's constraints read alone
      - spadefish_corr
      - global route and repair; its last line equals a fresh reading of its database
@@ -450,6 +453,33 @@ standard-cell area without taps, fill and macros.
      - not reported
      - 0
      - not reported
+   * - pre1, release 1.0.1's flow from an empty build at 89f554d, restarted twice while the flow changed, and both sign-off runs
+     - both
+     - SIGNOFF PASS corr_cluster (27 checks) and spadefish_corr (28 checks), with --record in the run's checkout
+     - cluster +7.9, bank +14.4 (sign-off)
+     - 0
+     - cluster +3.0 FF, bank +4.1 FF (sign-off)
+     - not reported
+     - 0
+     - not reported
+   * - revb-lists-2, both revision B lists written on pre1's revision A and both rounds run from them, routing only their changed nets
+     - both
+     - revision B finished to views; the bank's first list left -0.4 ps at SS after its final swaps; with the second list the round routed 27 nets
+     - cluster +10.0, bank +5.0 after the final swaps
+     - 0
+     - cluster +7.5 FF, bank +4.1 FF after the final swaps
+     - not reported
+     - 0 (cluster 853 s, bank 1,246 s on 7 threads)
+     - not reported
+   * - clean-2, make signoff SIGNOFF_RECORD= from a fresh clone of 2f15c32 and an empty build
+     - both
+     - in progress (runs/clean-2.rst)
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
    * - vt-rvt-1, cluster logic synthesized in RVT, run to global route (not in the flow)
      - corr_cluster
      - global route; not routed in detail
@@ -525,6 +555,14 @@ The records:
   cluster (artifacts at its own tile edges), the clock nets' tapered wires
   that the router holds to their rule, and the cluster's round routed
   incrementally with those rules off.
+- ``pre-1.rst``: release 1.0.1's flow from an empty build, whose revision A
+  signs off at both levels and on whose layouts the change lists were
+  written.
+- ``revb-lists-2.rst``: both change lists written on pre1's revision A, the
+  bank's round that left a setup miss and the trim that mends it, the nets
+  that a removed buffer joins, and both rounds routed only on their
+  changed nets.
+- ``clean-2.rst``: the clean run of release 1.0.1.
 - ``vt-recover-1.rst``: the regular-Vt recovery experiment on the third
   pass's revision A layouts, and the sign-off run on the recovered cluster.
 - ``vt-rvt-1.rst``: the cluster synthesized with RVT logic, run to global

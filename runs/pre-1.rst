@@ -51,16 +51,19 @@ route experiments and a CI run):
      - 2,174 s
    * - detailed route
      - 2,445 s (0 markers)
-     - draft, running at 03:47
+     - 1,448 s (draft)
    * - ECO stage
      - 2,651 s
-     - not reached
+     - 5,154 s (every net routed again, 0 markers)
    * - finishing and final swaps
      - 240 s
-     - not reached
-   * - views
+     - 844 s
+   * - GDS, abstract and views
      - 272 s
-     - not reached
+     - 245 s
+   * - sign-off run
+     - 3,276 s on cores 12 to 14
+     - 4,939 s on cores 0 to 6
 
 The bank's tree stage took 1,468 s against 936 s in the third pass: it now
 reads its constraints again after each mode switch and re-estimates the
@@ -99,9 +102,23 @@ navigation input at its hold margin::
    after functional repair fast: setup wns 111.8 tns 0.0, hold wns 4.0 tns 0.0 ps
 
 These figures include the margins, on the draft route's extraction. The
-plain budgets were not read in this stage, so the setup that is left at
-the navigation link is not known from it. The stage then routes every net
-again; that route had not ended when this record was written.
+stage then routed every net again (0 markers) and read, on the plain
+budgets, ``after eco slow: setup wns 7.8`` and ``after eco fast: hold wns
+4.2 ps``. The final swaps, with the margins, changed 7 cells::
+
+   final swaps, before slow: setup wns -4.2 tns -24.4, hold wns 21.5 tns 0.0 ps
+   final swaps, before fast: setup wns 111.2 tns 0.0, hold wns 2.9 tns 0.0 ps
+   final swaps, after slow: setup wns 14.4 tns 0.0, hold wns 21.5 tns 0.0 ps
+   final swaps, after fast: setup wns 126.3 tns 0.0, hold wns 4.1 tns 0.0 ps
+
+The "before" lines carry the margins, the "after" lines the plain
+budgets: every navigation input met both margins. The window script of
+runs/nav-window-1.rst, run on the final database and its SPEF, read::
+
+   window: worst setup at SS 14.4 ps (nav_rx_data[34]), worst hold at FF 4.1 ps (nav_rx_data[32]), least sum 27.3 ps (nav_rx_data[56]), 136 ports
+
+against +1.1 ps, +3.3 ps and a least sum of 13.0 ps on the third pass's
+final bank.
 
 The cluster's sign-off run, on cores 12 to 14 beside the bank's stages,
 passes::
@@ -115,9 +132,22 @@ wrote its figures into the run's own checkout and compared none; the clean
 run is to be made with ``SIGNOFF_RECORD=`` so that the record check compares
 them with release 1.0's.
 
+The bank's sign-off run, on cores 0 to 6 (``make signoff-top`` in the
+run's checkout, beside the revision B list runs of runs/revb-lists-2.rst),
+passes::
+
+   SIGNOFF PASS spadefish_corr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+with setup +14.356 ps at SS and hold +4.072 ps at FF in the functional
+mode (the worst of both modes), 244.0 mW and 375,289 um of wire, against
++1.1 ps and +3.3 ps in release 1.0. The flow's final swaps and the window
+script read the same setup and hold as the sign-off to 0.1 ps: the
+reference registers that the flow now takes after its parasitics are the
+sign-off's. The run used ``--record`` in the run's own checkout, so it
+compared no figures.
+
 Not run
 -------
 
-The bank's ECO stage, finishing, views and sign-off, both revision B
-rounds, the new change lists and the project's scripts on the new layouts
-were not reached in this session. The run goes on from its build folder.
+The project's scripts were not run on these layouts. The revision B
+rounds on them are in runs/revb-lists-2.rst.

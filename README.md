@@ -82,13 +82,28 @@ clean checkout. Its flow differs from release 1.0's in these ways:
   `make stage-times` records every stage's wall time with the machine
   (runs/resume-1.rst).
 - The revision B rounds apply committed change lists (runs/revb-lists-1.rst),
-  and the cluster's round routes only the nets it changed; on release 1.0's
-  base it signs off that way (runs/revb-incr-2.rst).
+  and both rounds route only the nets they changed, with the clock nets'
+  non-default rules off during the route (runs/revb-incr-2.rst,
+  runs/revb-lists-2.rst). The bank's round trims hold chains of the
+  navigation inputs that keep less than its setup margin where their hold
+  keeps 3 ps at FF.
 
-Run pre1, this flow from an empty build, had signed-off layouts of neither
-level when this was written: see runs/pre-1.rst. The change lists were
-made on release 1.0's layouts and must be written again on the new
-revision A before a clean run (`make revb-lists`).
+Run pre1, this flow from an empty build (not a clean run: it was restarted
+twice while the flow changed, runs/pre-1.rst), gives SIGNOFF PASS at both
+levels of revision A: the cluster with 27 checks (setup +7.9 ps at SS, hold
++3.0 ps at FF), the bank with 28 checks (setup +14.4 ps at SS, hold +4.1 ps
+at FF, where release 1.0 had +1.1 and +3.3 ps). The flow's final swaps read
+the bank's setup and hold as the sign-off does, to 0.1 ps. The change lists
+of commit `2f15c32` were written on pre1's revision A, and both rounds made
+from them route to 0 markers: the cluster's 13 nets in 853 s, the bank's 27
+in 1,246 s, both on 7 threads, against 7,350 s and 10,274 s for full
+routes (runs/revb-lists-2.rst). The revision B bank's navigation window
+keeps +5.0 ps of setup at SS and +4.1 ps of hold at FF, under the margins.
+
+Run clean-2 is the clean run: a fresh clone of commit `2f15c32` with an
+empty build folder, `make signoff SIGNOFF_RECORD=` on this machine
+(15 cores, AMD EPYC, 47 GB), started at 08:51 UTC. It needs two sessions
+and was not finished when this was written (runs/clean-2.rst).
 
 These items are open (`signoff/pending`):
 
@@ -101,8 +116,10 @@ These items are open (`signoff/pending`):
   revision B round now routes only its 23 changed nets, with the clock
   nets' non-default rules off during the route, and signs off on that
   route (SIGNOFF PASS corr_cluster_revb, 29 checks, runs/revb-incr-2.rst);
-  the bank's round still routes every net. The row has five recorded
-  attempts.
+  the bank's round does so too since commit `2f15c32` (27 nets, 1,246 s,
+  runs/revb-lists-2.rst), so the bank's full route now comes once, in
+  revision A's ECO stage. The row has five recorded attempts; run clean-2
+  is the sixth.
 - **RVT-first closure of revision A.** Synthesis maps the logic to LVT.
   Recovery after routing gives 76% RVT in the cluster and 68% in the bank
   with no slack lost, and the recovered cluster signs off on its own
@@ -136,7 +153,7 @@ superseded.
 | Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20; bank 28 of 30 and 16 of 20 (two survivors cannot change the bank's outputs, see tb/README.rst) | signoff-2, `signoff run --only mutants` |
 | Scan shift | every chain of the final netlists | third pass: cluster 4 of 4 chains, bank 38 of 38 on the final netlists | `make scan-sim-final`, runs/pass-3.rst |
 | Flat timing | both levels' final netlists and SPEF, SS and FF, both modes | third pass, revision A: met in all four sessions, func setup +0.8 ps at SS, hold +2.6 ps at FF, crossing hold +11.1 ps at FF; shift setup +598.0 ps, hold +2.6 ps. Third pass, revision B: func setup +0.7 ps at SS, hold +2.0 ps at FF, crossing hold +10.7 ps at FF; shift setup +599.8 ps, hold +2.0 ps (runs/revb-2.rst). Second pass: met in all four sessions of both revisions (revision A func setup +1.2 ps, hold +3.5 ps; revision B +1.6 ps and +0.3 ps) | `make flat-timing`, `make flat-timing-revb`, runs/pass-3.rst, signoff-4 |
-| Sign-off run time | `make signoff` from a clean checkout within 6 hours (6.5 with revision B) | **not measured**: no clean run was made to its end. The third pass measured each stage of revision A once: the cluster through detailed route 5,029 s; beside its ECO stage, the bank's tree 936 s, global route 2,016 s and draft route 1,397 s; the bank's ECO stage 7,076 s (every net routed on 12 threads, beside other runs); finishing, final swaps, GDS and views 726 s; the bank's sign-off 4,981 s on 14 cores (DRC to 4,965 s). That is about 6.2 hours on the critical path with no stage repeated, before revision B. On the third pass revision B's cluster round took 7,350 s on 7 threads, beside the bank's build, and its sign-off 2,474 s on 7 cores; the bank's round now routes every net of the bank again, after revision A's bank is final, 10,274 s on 14 threads (sharing cores for its first two hours), then finishing 645 s and its sign-off 5,317 s on 14 cores, so the bank's full route and its sign-off's DRC come twice on the path: about 10 hours for both revisions (runs/revb-2.rst). Routing only a round's changed nets did not converge at either level with the clock nets' rules on (runs/revb-incr-1.rst); with them off during the route the cluster's round routes its 23 nets to 0 markers and signs off, and the bank's round still routes every net (runs/revb-incr-2.rst). On an idle machine a clean checkout of `5b95408` rebuilt the cluster to detailed route in 4,031 s, with logs equal to the third pass's (runs/rebuild-1.rst) | runs/pass-3.rst, runs/revb-incr-1.rst, `build/*/stage_times.txt` |
+| Sign-off run time | `make signoff` from a clean checkout within 6 hours (6.5 with revision B) | **not measured**: no clean run was made to its end. The third pass measured each stage of revision A once: the cluster through detailed route 5,029 s; beside its ECO stage, the bank's tree 936 s, global route 2,016 s and draft route 1,397 s; the bank's ECO stage 7,076 s (every net routed on 12 threads, beside other runs); finishing, final swaps, GDS and views 726 s; the bank's sign-off 4,981 s on 14 cores (DRC to 4,965 s). That is about 6.2 hours on the critical path with no stage repeated, before revision B. On the third pass revision B's cluster round took 7,350 s on 7 threads, beside the bank's build, and its sign-off 2,474 s on 7 cores; the bank's round now routes every net of the bank again, after revision A's bank is final, 10,274 s on 14 threads (sharing cores for its first two hours), then finishing 645 s and its sign-off 5,317 s on 14 cores, so the bank's full route and its sign-off's DRC come twice on the path: about 10 hours for both revisions (runs/revb-2.rst). Routing only a round's changed nets did not converge at either level with the clock nets' rules on (runs/revb-incr-1.rst); with them off during the route the cluster's round routes its 23 nets to 0 markers and signs off (runs/revb-incr-2.rst), and on run pre1's revision A the bank's round routes its 27 changed nets to 0 markers in 1,246 s on 7 threads (runs/revb-lists-2.rst). On an idle machine a clean checkout of `5b95408` rebuilt the cluster to detailed route in 4,031 s, with logs equal to the third pass's (runs/rebuild-1.rst) | runs/pass-3.rst, runs/revb-incr-1.rst, `build/*/stage_times.txt` |
 | Cluster size | estimate 25,000 cells | 29,809 at LANES = 2 | runs/lanes-selection.rst |
 | Spine size | estimate 15,000 cells | 28,274 | runs/lanes-selection.rst |
 
