@@ -125,9 +125,16 @@ times: round 147 s, route 1,246 s, finishing and final swaps 566 s, GDS
 Trial sign-off
 --------------
 
-The sign-off of both revision B levels of this trial was started at nice
-19 beside the clean run, cluster first; its verdicts are in the section
-below when they are in.
+The sign-off of both revision B levels of this trial ran at nice 19
+beside the clean run, cluster first, without ``--record`` (so the record
+check compared them with release 1.0's figures):
+
+::
+
+   SIGNOFF PASS corr_cluster_revb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spadefish_corr_revb: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The cluster's run gives setup +10.0 ps at SS and hold +7.5 ps at FF.
 
 Open
 ----
