@@ -429,8 +429,13 @@ foreach port [get_ports {nav_rx_credit nav_tx_valid nav_tx_last nav_tx_data* nav
     }
   }
 }
+# The registers are taken in the order of their names. Sorting the handles
+# themselves sorted them by memory address, which moves between runs: two
+# runs of this stage on one placement buffered the port leaves in another
+# order, with other names and delays (runs/clean-2.rst).
 set port_leaves [dict create]
-foreach inst [lsort -unique $nav_registers] {
+foreach name [lsort -unique -dictionary [lmap inst $nav_registers {$inst getName}]] {
+  set inst [$block findInst $name]
   set clock_iterm [$inst findITerm CLK]
   if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
     continue

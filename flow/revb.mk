@@ -221,23 +221,5 @@ revb-timing:
 	    | tee -a $(REVB_TIMING_DIR)/summary.txt; \
 	done
 
-# Sign-off of both revision B levels, each in its own folder. The bank's
-# run reads the cluster's report, so the cluster goes first.
-.PHONY: signoff-revb signoff-revb-cluster signoff-revb-top
-signoff-revb: signoff-revb-top
-
-signoff-revb-cluster: finish-cluster
-	@$(MAKE) revb-cluster
-	@$(MAKE) $(SIGNOFF_DIR)/corr_cluster_revb.status
-	@$(call signoff_verdict,corr_cluster_revb)
-
-$(SIGNOFF_DIR)/corr_cluster_revb.status: $(REVB_CLUSTER)/6_final.gds $(REVB_CLUSTER_VIEWS) $(REVB_CLUSTER)/eco_count.txt \
-  $(REVB_CLUSTER)/1_synth.v $(SIGNOFF_SOURCES)
-	@$(call SIGNOFF_RUN,corr_cluster_revb,$(SIGNOFF_CLUSTER_CPUS))
-
-signoff-revb-top: $(SIGNOFF_DIR)/spadefish_corr_revb.status
-	@$(call signoff_verdict,spadefish_corr_revb)
-
-$(SIGNOFF_DIR)/spadefish_corr_revb.status: $(REVB_TOP)/6_final.gds $(REVB_TOP_VIEWS) $(REVB_TOP)/eco_count.txt \
-  $(REVB_TOP)/1_synth.v signoff/spadefish_corr.power.toml $(SIGNOFF_SOURCES)
-	@$(call SIGNOFF_RUN,spadefish_corr_revb,$(SIGNOFF_TOP_B_CPUS))
+# The sign-off rules of both revision B levels are in flow/signoff.mk,
+# after the variables that their targets name.

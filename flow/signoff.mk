@@ -72,6 +72,31 @@ signoff-top: $(SIGNOFF_DIR)/spadefish_corr.status
 $(SIGNOFF_DIR)/spadefish_corr.status: signoff/spadefish_corr.power.toml $(BACK_TOP_DIR)/6_final.gds $(TOP_VIEWS) $(SIGNOFF_SOURCES)
 	@$(call SIGNOFF_RUN,spadefish_corr,$(SIGNOFF_TOP_A_CPUS))
 
+# Sign-off of both revision B levels, each in its own folder. The bank's
+# run reads the cluster's report, so the cluster goes first. These rules
+# come after SIGNOFF_DIR and SIGNOFF_SOURCES: in flow/revb.mk, which make
+# reads first, their targets were /corr_cluster_revb.status and
+# /spadefish_corr_revb.status, and make signoff found no rule for them
+# (runs/clean-2.rst); scripts/check_make_targets.sh now stops on such a target.
+.PHONY: signoff-revb signoff-revb-cluster signoff-revb-top
+signoff-revb: signoff-revb-top
+
+signoff-revb-cluster: finish-cluster
+	@$(MAKE) revb-cluster
+	@$(MAKE) $(SIGNOFF_DIR)/corr_cluster_revb.status
+	@$(call signoff_verdict,corr_cluster_revb)
+
+$(SIGNOFF_DIR)/corr_cluster_revb.status: $(REVB_CLUSTER)/6_final.gds $(REVB_CLUSTER_VIEWS) $(REVB_CLUSTER)/eco_count.txt \
+  $(REVB_CLUSTER)/1_synth.v $(SIGNOFF_SOURCES)
+	@$(call SIGNOFF_RUN,corr_cluster_revb,$(SIGNOFF_CLUSTER_CPUS))
+
+signoff-revb-top: $(SIGNOFF_DIR)/spadefish_corr_revb.status
+	@$(call signoff_verdict,spadefish_corr_revb)
+
+$(SIGNOFF_DIR)/spadefish_corr_revb.status: $(REVB_TOP)/6_final.gds $(REVB_TOP_VIEWS) $(REVB_TOP)/eco_count.txt \
+  $(REVB_TOP)/1_synth.v signoff/spadefish_corr.power.toml $(SIGNOFF_DIR)/corr_cluster_revb.status $(SIGNOFF_SOURCES)
+	@$(call SIGNOFF_RUN,spadefish_corr_revb,$(SIGNOFF_TOP_B_CPUS))
+
 # Stage wall times of every level and the machine, from the stage_times.txt
 # of each folder under build/
 stage-times:

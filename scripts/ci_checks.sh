@@ -115,6 +115,7 @@ top_flow() {
 
 echo "CI of $(git rev-parse --short HEAD 2>/dev/null || echo 'this checkout')"
 if step tools tools; then
+  step make-targets scripts/check_make_targets.sh &
   function_checks &
   coverage_checks &
   cluster_flow &
