@@ -36,19 +36,23 @@ signoff_verdict = tail -n 3 $(SIGNOFF_DIR)/$(1).log; test "$$(cat $(SIGNOFF_DIR)
 #    draft route on the routed cluster's views, beside the cluster's ECO
 #    and finishing stages; the bank's ECO stage and the rest on the final
 #    views, with the cluster's sign-off runs and its revision B round beside
-#    them; then the bank's revision B round, with revision A's bank sign-off
-#    beside it on cores 0 to 6.
-# 2. The revision B bank's sign-off, with the project's checks beside it,
-#    flat timing one session at a time (four sessions at once take about
-#    20 GB, and two bank sign-off runs up to 26 GB).
+#    them.
+# 2. Revision A's bank sign-off on cores 0 to 6; beside it the bank's
+#    revision B round and then its sign-off on cores 7 to 13; the project's
+#    checks on core 14, flat timing one session at a time (four sessions at
+#    once take about 20 GB, and two bank sign-off runs up to 26 GB).
+#    In run clean-2 the revision B sign-off waited for revision A's, as a
+#    third step: about 80 minutes of run time with cores 7 to 13 idle.
 # The revision B rounds copy revision A's final layouts, so each starts in
 # a make of its own once they are written.
-# A failing step stops the target only after the rest have run.
+# A failing step stops the target only after the rest have run. Each step
+# keeps going past a failure (-k): in run clean-2 the first step stopped at
+# the bank's detailed route when another of its targets failed, and the
+# bank's ECO stage then waited for the second step.
 signoff:
 	@status=0; start=$$(date +%s); \
-	$(MAKE) -j4 signoff-cluster signoff-revb-cluster signoff-top-build || status=1; \
-	$(MAKE) -j2 -k revb-top signoff-top || status=1; \
-	echo "make signoff: build, revision A sign-off and revision B round $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) -j4 -k signoff-cluster signoff-revb-cluster signoff-top-build || status=1; \
+	echo "make signoff: build, revision A's cluster sign-off and the cluster's revision B round $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) -j3 -k signoff-top signoff-revb-top signoff-scripts || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory stage-times; \
