@@ -471,15 +471,15 @@ standard-cell area without taps, fill and macros.
      - not reported
      - 0 (cluster 853 s, bank 1,246 s on 7 threads)
      - not reported
-   * - clean-2, make signoff SIGNOFF_RECORD= from a fresh clone of 2f15c32 and an empty build
+   * - clean-2, make signoff SIGNOFF_RECORD= from a fresh clone of 2f15c32 and an empty build (failed)
      - both
-     - in progress (runs/clean-2.rst)
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - revision A: SIGNOFF PASS corr_cluster (28 checks) and spadefish_corr (29 checks), record checks included; revision B: the bank's round stopped on a list that does not fit its base, and make had no rule for either revision B sign-off (runs/clean-2.rst)
+     - cluster +7.9, bank +10.8 (sign-off)
+     - 0
+     - cluster +3.0 FF, bank +4.2 FF (sign-off)
+     - not reported
+     - 0
+     - not reported
    * - vt-rvt-1, cluster logic synthesized in RVT, run to global route (not in the flow)
      - corr_cluster
      - global route; not routed in detail
