@@ -480,6 +480,24 @@ standard-cell area without taps, fill and macros.
      - not reported
      - 0
      - not reported
+   * - t1, the bank from its tree on with the fixed tree stage, on clean-2's placement, then both lists written on it
+     - spadefish_corr
+     - final and views; lists written (runs/t1.rst)
+     - +9.4 after the final swaps
+     - 0
+     - +1.4 FF after the final swaps
+     - not reported
+     - 0
+     - not reported
+   * - clean-3, make signoff SIGNOFF_RECORD=--release from a fresh clone of b492f79 and an empty build
+     - both
+     - in progress (README, *Release 1.0.1*)
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
    * - vt-rvt-1, cluster logic synthesized in RVT, run to global route (not in the flow)
      - corr_cluster
      - global route; not routed in detail
@@ -562,7 +580,10 @@ The records:
   bank's round that left a setup miss and the trim that mends it, the nets
   that a removed buffer joins, and both rounds routed only on their
   changed nets.
-- ``clean-2.rst``: the clean run of release 1.0.1.
+- ``clean-2.rst``: release 1.0.1's first clean run, which failed at
+  revision B, and the two faults it found.
+- ``t1.rst``: the bank rebuilt from its tree on with the fixed tree stage,
+  the stage's repeat, and the change lists written on it.
 - ``vt-recover-1.rst``: the regular-Vt recovery experiment on the third
   pass's revision A layouts, and the sign-off run on the recovered cluster.
 - ``vt-rvt-1.rst``: the cluster synthesized with RVT logic, run to global

@@ -33,4 +33,61 @@ later stages repeat is seen when the clean run rebuilds them.
 Stages
 ------
 
-To be filled in when the run ends.
+The bank's stages from the tree on, with ``make signoff-top-build`` on an
+otherwise quiet machine (the second tree and global route runs and the
+revision B cluster's sign-off beside them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - t1
+     - clean-2
+   * - clock tree
+     - 667 s
+     - 1,032 s
+   * - global route and repair
+     - 1,309 s
+     - 2,045 s
+   * - detailed route (draft)
+     - 1,331 s
+     - 1,445 s
+   * - ECO stage (every net routed again, 0 markers)
+     - 4,781 s
+     - 5,164 s
+   * - finishing and final swaps
+     - 877 s
+     - 926 s
+   * - GDS and views
+     - 217 s
+     - 186 s
+
+The final swaps read setup +9.4 ps at SS (``u_east.u_tx.credit_in_reg/D``,
+a navigation input) and hold +1.4 ps at FF (inside the spine, not on the
+link), and note that the navigation margins are not met: setup -2.6 ps
+against the 12 ps margin, hold +1.2 ps against the 3 ps margin. The window
+trade found no flavour swap for ``credit_in_reg``, whose hold keeps 18.8 ps.
+On clean-2's tree the same stage read +10.8 / +4.2 ps, on pre1's +14.4 /
++4.1 ps: the navigation setup moves by some 5 ps with the tree. This run's
+revision A was not signed off on its own; the clean run rebuilds it and
+signs it off.
+
+The revision B cluster's sign-off on clean-2's round, now reached through
+the fixed rules (``make signoff-revb-cluster``, with ``--record`` into this
+copy's ``runs/signoff.csv`` only): ``SIGNOFF PASS corr_cluster_revb: 28
+passed``, setup +10.0 ps at SS, hold +7.5 ps at FF, 30.255 mW.
+
+Change lists
+------------
+
+``make revb-lists`` on this run's revision A, on cores 12 to 14:
+
+- cluster: the list written again equals the committed one but for its
+  ``run`` line (same base sum, same 18 changes), so the committed list
+  stays;
+- bank: 2 swaps, 13 hold-chain buffers removed and 2 added (17
+  instances); the edit steps read setup +5.1 ps at SS and hold +3.2 ps at
+  FF after the round. Committed at ``b492f79``.
+
+The bank's round from this list was started in this copy at nice 19 beside
+the clean run; see the README's release section for its state.

@@ -22,9 +22,11 @@ sign off when it was rebuilt from its own flow**: a clean rebuild of commit
 `917f189` gave SIGNOFF PASS for the cluster with every figure of release 1.0,
 and SIGNOFF FAIL for the bank on setup at SS, -10.2 ps from `nav_rx_data[11]`
 (runs/rebuild-2.rst). Release 1.0.1, which is to rebuild both revisions by
-one `make signoff`, is in progress. Its projected wall time is
-over the limit (see *Release*), and revision A is not closed RVT-first.
-Both items stand in `signoff/pending`, with four and three recorded attempts.
+one `make signoff`, is in progress: its first clean run, clean-2, signed
+off revision A at both levels and failed at revision B on two faults of the
+flow, now fixed, and its second, clean-3, was started (see *Release*).
+The sign-off run time and RVT-first closure stand in `signoff/pending`,
+with six and three recorded attempts.
 The RTL is frozen as it stands since commit `25daf2d` (see *RTL freeze*
 below). Figures below are from the runs named in each row.
 
@@ -100,10 +102,37 @@ in 1,246 s, both on 7 threads, against 7,350 s and 10,274 s for full
 routes (runs/revb-lists-2.rst). The revision B bank's navigation window
 keeps +5.0 ps of setup at SS and +4.1 ps of hold at FF, under the margins.
 
-Run clean-2 is the clean run: a fresh clone of commit `2f15c32` with an
-empty build folder, `make signoff SIGNOFF_RECORD=` on this machine
-(15 cores, AMD EPYC, 47 GB), started at 08:51 UTC. It needs two sessions
-and was not finished when this was written (runs/clean-2.rst).
+Run clean-2, `make signoff SIGNOFF_RECORD=` in a fresh clone of commit
+`2f15c32` with an empty build folder on this machine (15 cores, AMD EPYC,
+47 GB), **failed** (runs/clean-2.rst). Revision A signed off at both
+levels, record checks against release 1.0 included: SIGNOFF PASS
+corr_cluster (28 checks; setup +7.9 ps at SS, hold +3.0 ps at FF) and
+SIGNOFF PASS spadefish_corr (29 checks; +10.8 / +4.2 ps), 19,718 s after
+the start. Revision B was not signed off:
+
+- The bank's round stopped on its change list, written on pre1's bank,
+  whose clock tree differs: the tree stage ordered the navigation port
+  leaves by the memory addresses of database handles. It now orders them
+  by name, and two runs of the stage on one placement give the same
+  database (runs/t1.rst).
+- Make had no rule for either revision B sign-off: the rules named
+  `SIGNOFF_DIR` before it was defined. They moved, and
+  `scripts/check_make_targets.sh` (in CI) stops on such a target.
+- `make signoff` now keeps going past a failure in each step, and runs the
+  revision B bank's round and sign-off beside revision A's bank sign-off;
+  from clean-2's stage times it takes about 5.9 hours for both revisions.
+
+Run t1 rebuilt the bank from its tree on with the fixed stage, and the
+bank's change list was written again on it (commit `b492f79`); the
+cluster's list, written again, is unchanged. On t1's bank the final swaps
+read setup +9.4 ps at SS on the navigation input `credit_in` and hold
++1.4 ps at FF: the 12 ps setup margin is not met (runs/t1.rst).
+
+Run clean-3, `make signoff SIGNOFF_RECORD=--release` in a fresh clone of
+`b492f79` with an empty build folder, started at 18:37 UTC on 28 December.
+Its sign-off runs are release runs: every check, with the record check
+comparing the figures with release 1.0's `runs/signoff.csv`. It needs a
+second session and is to be started again once on its build folder.
 
 These items are open (`signoff/pending`):
 
