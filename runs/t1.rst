@@ -89,5 +89,18 @@ Change lists
   instances); the edit steps read setup +5.1 ps at SS and hold +3.2 ps at
   FF after the round. Committed at ``b492f79``.
 
-The bank's round from this list was started in this copy at nice 19 beside
-the clean run; see the README's release section for its state.
+Revision B rounds in this copy, at nice 19 beside the clean run
+(``make revb-top``, 7 threads on cores 7 to 13):
+
+- The cluster's round ran again, because the list's stamp had changed
+  while the list was written and put back. Its final DEF equals clean-2's
+  round's byte for byte (MD5 ``49103bd8...``).
+- The bank's round: ``change list: 47 records fit the base``, ``the layout
+  equals the round's``; after the edits setup +5.1 ps at SS and hold +3.2 ps
+  at FF; 17 nets routed to 0 markers (3 after the first pass) in 3,041 s,
+  sharing its cores with the clean run. Its finishing, views and sign-off
+  had not run when this was written.
+
+Clean run clean-3 (a fresh clone of ``b492f79``, empty build) wrote a bank
+placement and a bank tree database byte-identical to this run's
+(``3_place.odb`` MD5 ``f46e0029...``, ``4_cts.odb`` ``f30f5bd5...``).

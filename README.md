@@ -131,8 +131,11 @@ read setup +9.4 ps at SS on the navigation input `credit_in` and hold
 Run clean-3, `make signoff SIGNOFF_RECORD=--release` in a fresh clone of
 `b492f79` with an empty build folder, started at 18:37 UTC on 28 December.
 Its sign-off runs are release runs: every check, with the record check
-comparing the figures with release 1.0's `runs/signoff.csv`. It needs a
-second session and is to be started again once on its build folder.
+comparing the figures with release 1.0's `runs/signoff.csv`. Its bank's placement and
+tree databases equal t1's byte for byte. In t1's copy the bank's round
+from the new list fitted its base and routed its 17 nets to 0 markers
+(runs/t1.rst). The clean run needs a second session and is to be started
+again once on its build folder.
 
 These items are open (`signoff/pending`):
 
