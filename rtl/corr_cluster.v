@@ -43,6 +43,7 @@ module corr_cluster #(
   reg         dmp_credit_q;
 
   wire                  restart;
+  wire [3:0]            restart_count;
 
   // write unit
   wire [1:0]            band;
@@ -73,6 +74,7 @@ module corr_cluster #(
   wire [LANES-1:0]      dump_offer;
   wire [319:0]          dump_parts;
   wire [255:0]          dump_acc;
+  wire [3:0]            dump_epoch;
   wire                  dump_ready;
   wire                  read_req;
   wire [6:0]            read_slot;
@@ -169,6 +171,7 @@ module corr_cluster #(
     .active        (active),
     .idle          (idle),
     .restart       (restart),
+    .restart_count (restart_count),
     .copy_we       (copy_we),
     .copy_data     (copy_data),
     .copy_touch    (copy_touch),
@@ -188,6 +191,7 @@ module corr_cluster #(
     .handover_slot (handover_slot),
     .dump_parts    (dump_parts),
     .dump_acc      (dump_acc),
+    .dump_epoch    (dump_epoch),
     .read_req      (read_req),
     .read_slot     (read_slot),
     .read_gnt      (read_gnt),
@@ -249,10 +253,12 @@ module corr_cluster #(
     .rst        (rst),
     .scan_en    (scan_en),
     .restart    (restart),
+    .restart_count (restart_count),
     .push       (handover),
     .push_slot  (handover_slot),
     .push_parts (dump_parts),
     .push_acc   (dump_acc),
+    .push_epoch (dump_epoch),
     .ready      (dump_ready),
     .credit     (dmp_credit_q),
     .dmp_valid  (dmp_valid),

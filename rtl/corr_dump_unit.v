@@ -5,14 +5,16 @@ module corr_dump_unit (
   input  wire          rst,
   input  wire          scan_en,
 
-  // registered restart marker
+  // registered restart marker, and the count of markers since reset
   input  wire          restart,
+  output reg  [3:0]    restart_count,
 
   // record from the swap unit
   input  wire          push,
   input  wire [6:0]    push_slot,
   input  wire [319:0]  push_parts,
   input  wire [255:0]  push_acc,
+  input  wire [3:0]    push_epoch,
   output wire          ready,
 
   // dump port
@@ -22,7 +24,6 @@ module corr_dump_unit (
   output reg  [63:0]   dmp_data
 );
 
-  reg  [3:0]   restart_count;
   reg  [639:0] record;
   reg          record_valid;
   reg  [3:0]   word_index;
@@ -49,7 +50,8 @@ module corr_dump_unit (
   end
 
   // build the record from parts 4 to 8 and the accumulators, word k on bits 64k+63 to 64k
-  assign header = {4'd1, 7'd0, 8'd0, push_acc[226], restart_count, 3'd0, push_slot, push_parts[127:98]};
+  // The header carries the restart count of the epoch in which the record's last visit started.
+  assign header = {4'd1, 7'd0, 8'd0, push_acc[226], push_epoch, 3'd0, push_slot, push_parts[127:98]};
 
   corr_clock_gate u_record_gate (
     .clk       (clk),

@@ -103,7 +103,7 @@ module corr_lane (
       overrun <= ctx[226];
       sample_index <= ctx[383:354];
       loop_state <= ctx[511:448];
-      configuration <= ctx[575:512];
+      configuration <= {4'd0, ctx[571:512]};
     end else if (issue) begin
       cycles_left <= cycles_left - 9'd1;
       count <= count + 16'd4;
@@ -199,7 +199,7 @@ module corr_lane (
     .values      (accumulators)
   );
 
-  // Report the result, with the reserved bits of part 3 as zero
+  // Report the result, with the reserved bits of parts 3 and 8 as zero
   wire ended = closes & cycles_left[8];
   wire [255:0] integration = {29'd0, overrun, count, accumulators};
 

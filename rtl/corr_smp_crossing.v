@@ -42,7 +42,7 @@ module corr_smp_crossing (
   end
 
   assign word_ready = (toggle_sync != toggle_last) && smp_rst_n_sync;
-  assign smp_reset_seen = smp_rst_n_last && !smp_rst_n_sync;
+  assign smp_reset_seen = !smp_rst_n_last && smp_rst_n_sync;
 
   // Step through the three bands of a word set
   always @(posedge clk) begin
@@ -58,7 +58,8 @@ module corr_smp_crossing (
     end
   end
 
-  // Hold the restart marker until no word set is being sent
+  // Send the restart marker when the synchronized sample reset ends, and hold
+  // it until no word set is being sent
   always @(posedge clk) begin
     if (rst) begin
       marker_pending <= 1'b0;

@@ -14,6 +14,7 @@ module corr_swap_unit #(
   input  wire [127:0]          active,
   input  wire [127:0]          idle,
   input  wire                  restart,
+  input  wire [3:0]            restart_count,
 
   // writes to held copies, from the write unit
   input  wire [8:0]            copy_we,
@@ -39,6 +40,7 @@ module corr_swap_unit #(
   output reg  [6:0]            handover_slot,
   output wire [319:0]          dump_parts,
   output reg  [255:0]          dump_acc,
+  output reg  [3:0]            dump_epoch,
 
   // context store
   output wire                  read_req,
@@ -83,6 +85,7 @@ module corr_swap_unit #(
 
   // lane copies
   reg  [LANES*6-1:0]   lane_mask;
+  reg  [LANES*4-1:0]   lane_epoch;
 
   // write-back register
   reg  [5:0]           wb_mask;
@@ -494,6 +497,13 @@ module corr_swap_unit #(
         end
       end
 
+      // The restart count when the visit starts names the epoch of its samples.
+      // A marker in the start cycle aborts the visit and counts after it.
+      always @(posedge clk) begin
+        if (lane_start[g])
+          lane_epoch[g*4 +: 4] <= restart_count;
+      end
+
       always @(posedge clk) begin
         if (lane_start[g]) begin
           lane_slot[g*7 +: 7] <= shadow_slot[g*7 +: 7];
@@ -554,12 +564,14 @@ module corr_swap_unit #(
   always @* begin
     ack_ctx       = 576'd0;
     dump_acc      = 256'd0;
+    dump_epoch    = 4'd0;
     ack_mask      = 6'd0;
     ack_hit       = 1'b0;
     for (l = 0; l < LANES; l = l + 1) begin
       if (ack[l]) begin
         ack_ctx       = ack_ctx | lane_ctx_out[l*576 +: 576];
         dump_acc      = dump_acc | lane_acc_out[l*256 +: 256];
+        dump_epoch    = dump_epoch | lane_epoch[l*4 +: 4];
         ack_mask      = ack_mask | lane_mask[l*6 +: 6];
         ack_hit       = ack_hit | hit_lane[l];
       end
