@@ -82,7 +82,8 @@ Both resets together
    so the marker is sent and the restart count becomes 1. When the sample
    reset already reaches the core during the core reset, no marker is sent
    and the count stays 0. Either way every slot is stopped and sample index 0
-   is as for a sample reset alone.
+   is as for a sample reset alone. If a word set completes before the core
+   reset ends, sample index 0 is set as for a core reset alone.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``nav_rx_credit`` stays low, ``nav_link_up`` is low and ``nav_tx_credit`` is
@@ -230,7 +231,8 @@ value that the bank uses.
      - test
 
 Every cluster input is registered inside the cluster before use, and every
-output comes straight from a register.
+output comes straight from a register. The cluster takes inputs from the first
+``clk`` edge at which ``rst_n`` is high.
 
 Sample broadcast
 ~~~~~~~~~~~~~~~~
@@ -276,6 +278,8 @@ function in the cluster for configuration words.
 A band select applies to sample words that reach the cluster's ports from
 the cycle after it. A word that arrives in the same cycle as the select is
 taken with the band in force before it, which after power-up is undefined.
+The word count advances once per word set, so the buffer word of the set in
+which a select lands is undefined.
 
 Dump output
 ~~~~~~~~~~~
@@ -500,7 +504,8 @@ Dump record
    * - 1 to 4
      - parts 0 to 3 as at the end of the integration
    * - 5, 6, 7
-     - parts 6, 7 and 8 as used in the integration
+     - parts 6, 7 and 8 as written for the integration, with reserved bits as
+       zero. Bits that the lane ignores are not cleared.
    * - 8, 9
      - parts 4 and 5 after the integration
 
@@ -561,7 +566,13 @@ narrow and wide early and late pairs.
 The update record writes part 6 = {code rate', carrier rate'} and part 7 =
 {code integrator', carrier integrator'} of the dump's slot. The update
 engine writes it at most 48 cycles after the first word of the dump leaves
-the farthest cluster, when nothing else contends.
+the farthest cluster, when nothing else contends. For a slot that runs alone
+at L = 1,024 with its samples in the buffer and transmit credits to spare,
+this limit holds the first flits of two consecutive records at most 326
+cycles apart on ``nav_tx_data``. The other 278 cycles are the swap read and
+the visit's start (10), the visit's 256 cycles of four samples with up to 5
+cycles of waiting for buffer words, and the lane's drain, the handover and
+the dump unit (7).
 
 Update state and order
 ----------------------
@@ -583,6 +594,8 @@ discard) in its cluster.
   returns to idle. An update to an idle slot is dropped.
 - A stop command and the restart marker also empty a lane's shadow
   registers that hold the slot, so a stopped slot never starts a visit.
+  The restart marker stops a running visit as a stop command does, but
+  changes no update state.
 - Only a slot that is active and idle is visited, and only when all the
   samples of its next visit are in the buffer.
 
@@ -647,7 +660,9 @@ A slot configuration packet is the header and one flit for each part named
 in the mask, in ascending part order, ``nav_rx_last`` on the final flit. The
 stop command goes out before the first part and the start command after the
 last. A start is sent only when the packet had exactly the flits that its
-mask names. A packet of any other type is dropped up to its last flit.
+mask names. A short packet writes the parts that its flits reach. Flits
+beyond the mask, and flits after a band select header, are dropped. A packet
+of any other type is dropped up to its last flit.
 
 Transmit records
 ~~~~~~~~~~~~~~~~
