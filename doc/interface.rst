@@ -65,10 +65,15 @@ A core reset alone
 
 A sample reset alone
    Clears the capture registers and the packers, and discards the samples
-   of the word being packed. The core sees the synchronized reset level and
-   sends one restart marker on the sample broadcast (``sb_band`` = 3). Each
-   cluster then stops every slot, sets its word count to zero and adds one to
-   its restart count, which every later dump header carries. Sample index
+   of the word being packed. When the core sees the synchronized sample reset
+   rise at the end of the reset, it sends one restart marker on the sample
+   broadcast (``sb_band`` = 3). Until the marker the slots run on the samples
+   already in the buffer, and integrations that end meanwhile are dumped. At
+   the marker each cluster stops every slot, sets its word count to zero and
+   adds one to its restart count. The header of every record integrated after
+   the marker carries the new count, and records integrated before it carry
+   the old count, even when they leave after the marker. A record takes the
+   count when the visit that ends its integration starts. Sample index
    0 is the value on ``smp_data`` at the third rising edge of ``smp_clk``
    after ``smp_rst_n`` rises, so the first word packed after the reset holds
    sample indices 0 to 15. Updates in flight still land. The host must start
@@ -78,12 +83,13 @@ Both resets together
    Act as a core reset followed by a sample reset. The core sends the
    restart marker when it sees the synchronized sample reset rise while it
    is out of reset itself. When both resets start together and last their
-   minimum lengths, the core leaves reset before the sample reset reaches it,
-   so the marker is sent and the restart count becomes 1. When the sample
-   reset already reaches the core during the core reset, no marker is sent
-   and the count stays 0. Either way every slot is stopped and sample index 0
-   is as for a sample reset alone. If a word set completes before the core
-   reset ends, sample index 0 is set as for a core reset alone.
+   minimum lengths, the core leaves reset before the end of the sample reset
+   reaches it, so the marker is sent and the restart count becomes 1. When
+   the end of the sample reset reaches the core during the core reset, no
+   marker is sent and the count stays 0. Either way every slot is stopped
+   and sample index 0 is as for a sample reset alone. If a word set completes
+   before the core reset ends, sample index 0 is set as for a core reset
+   alone.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``nav_rx_credit`` stays low, ``nav_link_up`` is low and ``nav_tx_credit`` is
