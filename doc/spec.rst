@@ -325,6 +325,9 @@ reset, which covers the round trip to the column's merge node. A lane whose
 record finds the dump unit busy holds its result until the record before it
 has gone. A record takes at least ten cycles to send, and a cluster's lanes
 finish visits about every 268 / LANES cycles, so this rarely costs a cycle.
+Each lane takes the cluster's restart count when its visit starts, and the
+record's header carries that count, so a record that waits across a restart
+marker keeps the count of its samples.
 
 Spine
 -----
@@ -349,8 +352,9 @@ for 256 ns, which leaves about 251 ns of margin. The words' paths into the
 core are held by a maximum delay of 0.8 ns, below the 1.85 ns that the
 synchronizer takes.
 
-The sample reset level is synchronized into ``clk`` by two registers. The
-core then sends the restart marker described in *Sample broadcast*.
+The sample reset level is synchronized into ``clk`` by two registers. When
+the synchronized level rises at the end of the reset, the core sends the
+restart marker described in *Sample broadcast*.
 
 Sample broadcast
 ~~~~~~~~~~~~~~~~
