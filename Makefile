@@ -53,11 +53,12 @@ sdc-check-cluster: build/corr_cluster/1_synth.v
 	  tail -n 1 build/corr_cluster/check_$$mode.log; \
 	done
 
-sdc-check-top: build/spadefish_corr/1_synth.v
+# The bank's check times the clusters by the placed cluster's timing view,
+# which the abstract stage writes
+sdc-check-top: build/spadefish_corr/1_synth.v build/corr_cluster/corr_cluster.lib
 	@for mode in $(MODES); do \
 	  CHECK_LEVEL=spadefish_corr CHECK_MODE=$$mode CHECK_INPUT=$< sta -no_init -no_splash -threads $(THREADS) -exit flow/check_constraints.tcl \
 	    > build/spadefish_corr/check_$$mode.log 2>&1 || { grep -v 'Warning 1212' build/spadefish_corr/check_$$mode.log; exit 1; }; \
-	  grep '^note:' build/spadefish_corr/check_$$mode.log || true; \
 	  tail -n 1 build/spadefish_corr/check_$$mode.log; \
 	done
 

@@ -42,13 +42,15 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $lib_dir/fakeram7_128x64.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 
-# Read the cluster's timing view at the top, where it exists
+# Read the cluster's timing view at the top. Without it the paths through
+# the clusters have no arcs and check_setup cannot run, so the check fails.
 set cluster_lib build/corr_cluster/corr_cluster.lib
 set cluster_timed 1
 if {$level eq "spadefish_corr"} {
   if {[file exists $cluster_lib]} {
     read_liberty $cluster_lib
   } else {
+    fail "$cluster_lib does not exist (make abstract writes it), so check_setup cannot run on $level"
     set cluster_timed 0
   }
 }
@@ -85,9 +87,7 @@ proc listed {text} {
 
 # Look for unclocked registers, loops, clocks on one pin, missing port delays
 # and unconstrained endpoints. A port or endpoint that only a set_max_delay
-# bounds, such as an asynchronous reset pin, passes. Without the cluster's
-# Liberty the top's paths through the clusters have no arcs, so only its
-# names are checked.
+# bounds, such as an asynchronous reset pin, passes.
 if {$cluster_timed} {
   set text [captured {check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks}]
   if {$text ne ""} {
@@ -107,8 +107,6 @@ if {$cluster_timed} {
       fail "endpoint $endpoint is unconstrained in $mode"
     }
   }
-} else {
-  puts "note: $cluster_lib does not exist, so check_setup was not run on $level"
 }
 
 progress "setup checked"

@@ -18,7 +18,7 @@ check-floorplan: check-floorplan-cluster check-floorplan-top
 floorplan-cluster: $(CLUSTER_DIR)/2_floorplan.odb
 pdn-cluster: $(CLUSTER_DIR)/2_pdn.odb
 place-cluster: $(CLUSTER_DIR)/3_place.odb
-abstract: $(CLUSTER_DIR)/corr_cluster.lef
+abstract: $(CLUSTER_DIR)/corr_cluster.lef $(CLUSTER_DIR)/corr_cluster.lib
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 pdn-top: $(TOP_DIR)/2_pdn.odb
 place-top: $(TOP_DIR)/3_place.odb
@@ -44,8 +44,10 @@ $(CLUSTER_DIR)/3_place_gp.odb: $(CLUSTER_DIR)/2_pdn.odb $(call stamp,flow/place_
 $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/3_place_gp.odb $(call stamp,flow/place.tcl) $(call stamp,flow/scan_stitch.tcl) $(call stamp,flow/mirror.tcl) $(call stamp,$(PNR_COMMON))
 	$(call pnr_stage,corr_cluster,flow/place.tcl,$(CLUSTER_DIR)/3_place.log)
 
-$(CLUSTER_DIR)/corr_cluster.lef: $(CLUSTER_DIR)/3_place.odb $(call stamp,flow/abstract.tcl) $(call stamp,$(PNR_COMMON))
+# The abstract and the timing view of the placed block, written together
+$(CLUSTER_DIR)/corr_cluster.lef $(CLUSTER_DIR)/corr_cluster.lib &: $(CLUSTER_DIR)/3_place.odb $(call stamp,flow/abstract.tcl) $(call stamp,$(PNR_COMMON))
 	$(call pnr_stage,corr_cluster,flow/abstract.tcl,$(CLUSTER_DIR)/abstract.log)
+	@test -s $(CLUSTER_DIR)/corr_cluster.lib || { echo "error: flow/abstract.tcl wrote no $(CLUSTER_DIR)/corr_cluster.lib"; exit 1; }
 
 # The placement stage writes its scan chain report beside its database
 $(CLUSTER_DIR)/scan_chains.txt: $(CLUSTER_DIR)/3_place.odb ;

@@ -102,11 +102,27 @@ cluster_flow() {
   wait
 }
 
-# Top: the spine's netlist and its constraints
+# Wait until a step has a result, and tell whether it passed
+wait_for() {
+  while [ ! -f "$ci_dir/$1.result" ]; do
+    sleep 10
+  done
+  grep -q '^pass$' "$ci_dir/$1.result"
+}
+
+# Top: the spine's netlist and its constraints. The constraint check times
+# the clusters by the placed cluster's timing view, so it waits for the
+# cluster's placement: a second make of the cluster's stages beside
+# cluster_flow's would write the same files.
 top_flow() {
   if step synth-top make synth-top; then
-    step sdc-check-top make sdc-check-top
-    step early-top signoff run signoff/spadefish_corr.toml --early build/spadefish_corr/1_synth.v --out build/ci/spadefish_corr-early
+    step early-top signoff run signoff/spadefish_corr.toml --early build/spadefish_corr/1_synth.v --out build/ci/spadefish_corr-early &
+    if wait_for place-cluster; then
+      step sdc-check-top make sdc-check-top
+    else
+      skipped sdc-check-top "no placed cluster for its timing view"
+    fi
+    wait
   else
     skipped sdc-check-top "no top netlist"
     skipped early-top "no top netlist"
