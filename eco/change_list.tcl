@@ -70,8 +70,33 @@ proc flavour_stem {master} {
   return $stem
 }
 
+# Kinds of change. A round may swap a cell's flavour, resize it within its
+# function, add a buffer or delay cell and move a placed cell. A standard
+# cell's function is its name without the flavour and drive strength, and
+# every buffer and delay cell counts as one function. A macro or block has
+# no other size.
+proc cell_function {master} {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master]} {
+    return $master
+  }
+  regsub {x(p[0-9]+|[0-9]+(p[0-9]+)?)(f|DC)?$} [flavour_stem $master] {} function
+  if {[regexp {^(BUF|HB[0-9])$} $function]} {
+    return buffer
+  }
+  return $function
+}
+
+proc is_buffer_master {master} {
+  return [expr {[cell_function $master] eq "buffer"}]
+}
+
+proc is_sequential_master {master} {
+  return [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} $master]
+}
+
 # Read a list into a dictionary: header keys, and the records with their
-# line numbers
+# line numbers. Removals are read too, so that check_change_kinds can name
+# them.
 proc read_change_list {path} {
   if {![file isfile $path]} {
     error "change list $path does not exist"
@@ -117,6 +142,78 @@ proc read_change_list {path} {
   return [dict create path $path header $header records $records]
 }
 
+# Faults of a list against the allowed kinds of change, one line each. A
+# connect record may only move a load onto the output of an added buffer
+# that carries the load's old net, directly or through other added buffers.
+# The buffers and delay cells of the kit have input A and output Y.
+proc check_change_kinds {changes} {
+  set records [dict get $changes records]
+  set buffer_inputs [dict create]
+  foreach record $records {
+    set args [lassign $record number kind]
+    if {$kind eq "add" && [is_buffer_master [lindex $args 1]]} {
+      set connections [lindex $args 5]
+      if {[dict exists $connections A] && [dict exists $connections Y]} {
+        dict set buffer_inputs [dict get $connections Y] [dict get $connections A]
+      }
+    }
+  }
+
+  set faults {}
+  foreach record $records {
+    set args [lassign $record number kind]
+    set where "line $number"
+    switch -- $kind {
+      swap {
+        lassign $args name old new
+        if {[flavour_stem $old] ne [flavour_stem $new]} {
+          lappend faults "$where: swap of $name from $old to $new changes more than the flavour"
+        }
+      }
+      size {
+        lassign $args name old new
+        if {[cell_function $old] ne [cell_function $new]} {
+          lappend faults "$where: $name goes from $old to $new, another function"
+        }
+      }
+      remove {
+        lassign $args name old
+        lappend faults "$where: removes $name ($old), and a round may not remove a cell"
+      }
+      add {
+        lassign $args name new x y orient connections
+        if {[is_sequential_master $new]} {
+          lappend faults "$where: adds the sequential cell $name ($new)"
+        } elseif {![is_buffer_master $new]} {
+          lappend faults "$where: adds $name ($new), which is not a buffer or delay cell"
+        } elseif {![dict exists $connections A] || ![dict exists $connections Y]} {
+          lappend faults "$where: adds the buffer $name without its input and output connected"
+        }
+      }
+      connect {
+        lassign $args name pin old new
+        set net $new
+        for {set step 0} {$step <= [dict size $buffer_inputs] && $net ne $old} {incr step} {
+          if {![dict exists $buffer_inputs $net]} {
+            break
+          }
+          set net [dict get $buffer_inputs $net]
+        }
+        if {$old eq "" || $new eq "" || $net ne $old} {
+          lappend faults "$where: moves $name/$pin from net {$old} to {$new}, which no added buffer drives from {$old}"
+        }
+      }
+      net {
+        lassign $args action name
+        if {$action eq "remove"} {
+          lappend faults "$where: removes the net $name, and a round that only adds buffers frees no net"
+        }
+      }
+    }
+  }
+  return $faults
+}
+
 # Check every record against the old state it gives, then the whole base
 # against the base sum. Every mismatch is printed with its instance or net
 # and the round stops.
@@ -126,6 +223,13 @@ proc check_change_list {changes} {
   set header [dict get $changes header]
   if {[lindex [dict get $header level] 0] ne $level} {
     error "change list $path is for [dict get $header level], this round is $level"
+  }
+  set faults [check_change_kinds $changes]
+  foreach fault $faults {
+    puts "error: change list $path $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "change list $path makes [llength $faults] changes that a round may not make, the first at [lindex $faults 0]"
   }
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -168,32 +272,12 @@ proc check_change_list {changes} {
           lappend faults "$where: instance $name is missing"
           continue
         }
-        lassign [dict get $insts $name] master ax ay aorient
+        lassign [dict get $insts $name] master ax ay aorient status
         if {[list $ax $ay $aorient] ne [list $x $y $orient]} {
           lappend faults "$where: instance $name is at $ax $ay $aorient, the list has $x $y $orient"
         }
-      }
-      remove {
-        lassign $args name old x y orient connections
-        if {![dict exists $insts $name]} {
-          lappend faults "$where: instance $name is missing"
-          continue
-        }
-        lassign [dict get $insts $name] master ax ay aorient
-        if {$master ne $old} {
-          lappend faults "$where: instance $name is $master, the list has $old"
-        }
-        if {[list $ax $ay $aorient] ne [list $x $y $orient]} {
-          lappend faults "$where: instance $name is at $ax $ay $aorient, the list has $x $y $orient"
-        }
-        set actual {}
-        foreach iterm [[$block findInst $name] getITerms] {
-          if {[$iterm getNet] ne "NULL"} {
-            lappend actual [[$iterm getMTerm] getName] [[$iterm getNet] getName]
-          }
-        }
-        if {[lsort -stride 2 $actual] ne [lsort -stride 2 $connections]} {
-          lappend faults "$where: instance $name connects $actual, the list has $connections"
+        if {$status ne "PLACED"} {
+          lappend faults "$where: instance $name is $status, and a round moves only placed cells"
         }
       }
       add {
@@ -226,11 +310,8 @@ proc check_change_list {changes} {
       }
       net {
         lassign $args action name type
-        if {$action eq "add" && [dict exists $nets $name]} {
+        if {[dict exists $nets $name]} {
           lappend faults "$where: net $name to add is there already"
-        }
-        if {$action eq "remove" && ![dict exists $nets $name]} {
-          lappend faults "$where: net $name to remove is missing"
         }
       }
     }
@@ -253,15 +334,15 @@ proc check_change_list {changes} {
 }
 
 # Apply the flavour swaps (step swaps) or every other record (step rest).
-# The rest goes in this order: new nets, removed cells, added cells,
-# connections, sizes, places, removed nets.
+# The rest goes in this order: new nets, added cells, connections, sizes,
+# places.
 proc apply_change_list {changes step} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   if {$step eq "swaps"} {
     set order {swap}
   } else {
-    set order {{net add} remove add connect size move {net remove}}
+    set order {{net add} add connect size move}
   }
   set done 0
   foreach kind $order {
@@ -284,13 +365,6 @@ proc apply_change_list {changes step} {
           set inst [$block findInst $name]
           $inst setOrient $new_orient
           $inst setLocation $new_x $new_y
-        }
-        remove {
-          set inst [$block findInst [lindex $args 0]]
-          foreach iterm [$inst getITerms] {
-            $iterm disconnect
-          }
-          odb::dbInst_destroy $inst
         }
         add {
           lassign $args name new x y orient connections status source
@@ -318,13 +392,6 @@ proc apply_change_list {changes step} {
           set net [odb::dbNet_create $block $name]
           $net setSigType $type
         }
-        {net remove} {
-          set net [$block findNet [lindex $args 0]]
-          if {[llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 0} {
-            error "change list [dict get $changes path] line $number: net [lindex $args 0] still has pins"
-          }
-          odb::dbNet_destroy $net
-        }
       }
       incr done
     }
@@ -334,26 +401,18 @@ proc apply_change_list {changes step} {
 }
 
 # The nets whose pins a list changes besides those of its new, moved and
-# resized cells: the old and new net of each connect record, and the nets
-# that each removed cell was on. A removed buffer leaves its input net's
-# wires ending at its old pin, and its loads joined to that net with no
-# wire, so a round that routes only its changed nets must route these too.
-# Supply nets and nets that the list removes are left to the caller.
+# resized cells: the old and new net of each connect record. A load moved
+# behind an added buffer leaves its old net's wire ending at its pin, so a
+# round that routes only its changed nets must route these too. Supply nets
+# are left to the caller.
 proc change_list_nets {changes} {
   set names {}
   foreach record [dict get $changes records] {
     set args [lassign $record number kind]
-    switch -- $kind {
-      connect {
-        lassign $args name pin old new
-        foreach net [list $old $new] {
-          if {$net ne ""} {
-            lappend names $net
-          }
-        }
-      }
-      remove {
-        foreach {pin net} [lindex $args 5] {
+    if {$kind eq "connect"} {
+      lassign $args name pin old new
+      foreach net [list $old $new] {
+        if {$net ne ""} {
           lappend names $net
         }
       }

@@ -124,7 +124,7 @@ proc snapshot {} {
 }
 
 # Names of the instances that differ from a snapshot, added ones included,
-# and the number removed
+# and the names of those removed
 proc changed_since {before} {
   set changed {}
   set now [snapshot]
@@ -133,22 +133,46 @@ proc changed_since {before} {
       lappend changed $name
     }
   }
-  set removed 0
+  set removed {}
   foreach name [dict keys $before] {
     if {![dict exists $now $name]} {
-      incr removed
+      lappend removed $name
     }
   }
   return [list $changed $removed]
 }
 
-# Stop the round when it touches more than its share of the level
+# Stop the round when it touches more than its share of the level, or
+# makes a change that a round may not make: a removed cell, an added cell
+# that is not a buffer or delay cell, or a cell of another function
 proc check_budget {label before} {
   global budget_pct
   lassign [changed_since $before] changed removed
-  set touched [expr {[llength $changed] + $removed}]
+  set block [ord::get_db_block]
+  set faults {}
+  foreach name $removed {
+    lappend faults "$name ([lindex [dict get $before $name] 0]) was removed"
+  }
+  foreach name $changed {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {![dict exists $before $name]} {
+      if {![is_buffer_master $master]} {
+        lappend faults "$name ($master) was added and is not a buffer or delay cell"
+      }
+    } elseif {[cell_function [lindex [dict get $before $name] 0]] ne [cell_function $master]} {
+      lappend faults "$name went from [lindex [dict get $before $name] 0] to $master, another function"
+    }
+  }
+  foreach fault $faults {
+    puts "error: $label: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "the round makes [llength $faults] changes that a round may not make, the first: [lindex $faults 0]"
+  }
+
+  set touched [llength $changed]
   set budget [expr {int(floor([dict size $before] * $budget_pct / 100.0))}]
-  puts [format "budget %s: %d instances touched (%d removed) of %d allowed" $label $touched $removed $budget]
+  puts [format "budget %s: %d instances touched of %d allowed" $label $touched $budget]
   if {$touched > $budget} {
     error "the round touches $touched instances, over $budget_pct% of [dict size $before]"
   }
@@ -213,7 +237,7 @@ proc swap_failing_paths {from to} {
 # Lock every cell but the new and resized ones, legalize those, and release
 # the lock again
 proc place_changed {before} {
-  lassign [changed_since $before] changed removed
+  lassign [changed_since $before] changed
   set block [ord::get_db_block]
   # One free site beside each new or resized cell, so that it does not take
   # the access to a routed neighbour's pin. A cell that only changed flavour
@@ -257,7 +281,7 @@ proc place_changed {before} {
 # flavour keeps its wires.
 proc unroute_changed {before {extra {}}} {
   set block [ord::get_db_block]
-  lassign [changed_since $before] changed removed
+  lassign [changed_since $before] changed
   set nets [dict create]
   foreach name $changed {
     set inst [$block findInst $name]
@@ -287,10 +311,8 @@ proc unroute_changed {before {extra {}}} {
   # access of every pin: on the revision A bank, routed nets that the ECO
   # had not touched stopped the router with DRT-1231 in three runs. The
   # clock nets keep their wires, since the clock tree is frozen.
-  # A removed buffer leaves its two nets joined, with part of the wires: it
-  # counts as a change too
   set changed_nets [dict size $nets]
-  if {($changed_nets > 0 || $removed > 0) && [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  if {$changed_nets > 0 && [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
         dict set nets [$net getName] $net

@@ -35,7 +35,7 @@ check_budget "vt swap" $before
 remove_fillers
 global_route -start_incremental
 
-# Remove, add, connect, resize and move cells as the list gives, and check
+# Add, connect, resize and move cells as the list gives, and check
 # that the layout is now the round's own
 apply_change_list $changes rest
 check_change_result $changes

@@ -121,6 +121,18 @@ dict for {name fields} $base_insts {
   }
 }
 
+# A round may not remove a cell, so an edited layout without one of the
+# base's cells or nets makes no list
+foreach name [lsort $removed] {
+  puts "error: $name ([lindex [dict get $base_insts $name] 0]) is not in the edited layout"
+}
+foreach name [lsort [dict keys $removed_nets]] {
+  puts "error: net $name is not in the edited layout"
+}
+if {[llength $removed] > 0 || [dict size $removed_nets] > 0} {
+  error "the edited layout lacks [llength $removed] instances and [dict size $removed_nets] nets of the base, and a round may not remove a cell"
+}
+
 # Pins of the kept instances that changed net
 set base_pins [dict get $base_state pins]
 set edited_pins [dict get $edited_state pins]
@@ -140,36 +152,21 @@ dict for {key net} $edited_pins {
   }
 }
 puts "differences: [llength $swaps] swapped, [llength $sizes] resized, [llength $moves] moved,\
-  [llength $removed] removed, [llength $added] added, [dict size $added_nets] nets added,\
-  [dict size $removed_nets] nets removed, [dict size $connects] pins connected again"
+  [llength $added] added, [dict size $added_nets] nets added, [dict size $connects] pins connected again"
 
-# Give each connection and net to the removed or added cell whose output
-# net it is on, so that the list reads cell by cell
-proc take_connects {which net} {
+# Give each connection and net to the added cell whose output net it is
+# on, so that the list reads cell by cell
+proc take_connects {net} {
   global connects
   set taken {}
   foreach key [lsort [dict keys $connects]] {
     lassign [dict get $connects $key] old new
-    if {($which eq "old" && $old eq $net) || ($which eq "new" && $new eq $net)} {
+    if {$new eq $net} {
       lappend taken [list connect {*}$key $old $new]
       dict unset connects $key
     }
   }
   return $taken
-}
-
-set removed_records {}
-foreach name [lsort $removed] {
-  lassign [dict get $base_insts $name] master x y orient
-  set connections [pins_of $base_block $name]
-  lappend removed_records [list remove $name $master $x $y $orient $connections]
-  foreach net [output_nets $base_block $name $connections] {
-    lappend removed_records {*}[take_connects old $net]
-    if {[dict exists $removed_nets $net]} {
-      lappend removed_records [list net remove $net [dict get $removed_nets $net]]
-      dict unset removed_nets $net
-    }
-  }
 }
 
 set added_records {}
@@ -185,7 +182,7 @@ foreach name [lsort $added] {
   }
   lappend added_records [list add $name $master $x $y $orient $connections $status $source]
   foreach net $outputs {
-    lappend added_records {*}[take_connects new $net]
+    lappend added_records {*}[take_connects $net]
   }
 }
 
@@ -195,9 +192,6 @@ foreach name [lsort [dict keys $added_nets]] {
 }
 foreach key [lsort [dict keys $connects]] {
   lappend other_records [list connect {*}$key {*}[dict get $connects $key]]
-}
-foreach name [lsort [dict keys $removed_nets]] {
-  lappend other_records [list net remove $name [dict get $removed_nets $name]]
 }
 
 # Write the list
@@ -211,10 +205,9 @@ puts $channel "# anything, and the sum of its layout after the list."
 puts $channel "#"
 puts $channel "#   swap, size  NAME OLD_MASTER NEW_MASTER X Y ORIENT"
 puts $channel "#   move        NAME X Y ORIENT NEW_X NEW_Y NEW_ORIENT"
-puts $channel "#   remove      NAME MASTER X Y ORIENT {PIN NET ...}"
 puts $channel "#   add         NAME MASTER X Y ORIENT {PIN NET ...} STATUS SOURCE"
 puts $channel "#   connect     NAME PIN OLD_NET NEW_NET"
-puts $channel "#   net         add|remove NAME TYPE"
+puts $channel "#   net         add NAME TYPE"
 puts $channel "#"
 puts $channel "# Places are the lower left corner in database units (nm). The sums are"
 puts $channel "# SHA-256 of the canonical dump of each layout (eco/change_list.tcl):"
@@ -227,12 +220,11 @@ puts $channel [list run $run]
 puts $channel [list base [file tail $::env(LIST_BASE)] $base_count sha256 $base_sum]
 puts $channel [list result [file tail $::env(LIST_EDITED)] $result_count sha256 $result_sum]
 puts $channel [list counts swapped [llength $swaps] resized [llength $sizes] moved [llength $moves] \
-  removed [llength $removed] added [llength $added]]
+  added [llength $added]]
 foreach {title records} [list \
     "Flavour swaps, made before the layout is opened" [lsort $swaps] \
     "Resized cells" [lsort $sizes] \
     "Moved cells" [lsort $moves] \
-    "Removed cells, each with the loads that move to the net it joins" $removed_records \
     "Added cells, each with its new net and the loads it drives" $added_records \
     "Other nets and connections" $other_records] {
   if {[llength $records] == 0} {
@@ -245,5 +237,15 @@ foreach {title records} [list \
   }
 }
 close $channel
+
+# Hold the list to the kinds of change that a round may make
+set faults [check_change_kinds [read_change_list $output.part]]
+foreach fault $faults {
+  puts "error: $fault"
+}
+if {[llength $faults] > 0} {
+  file delete $output.part
+  error "the edited layout makes [llength $faults] changes that a round may not make"
+}
 file rename -force $output.part $output
 puts "wrote $output"
