@@ -190,8 +190,8 @@ $(REVB_TOP)/spadefish_corr_final.lef: $(REVB_TOP)/6_final.odb $(call stamp,flow/
 	$(timer_start); PNR_LEVEL=spadefish_corr PNR_BUILD_DIR=$(REVB_TOP) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  $(REVB_OPENROAD) flow/views.tcl > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }; $(timer_end)
 
-# Instances each round touched, against 4% of the level's
-$(REVB_DIR)/%/eco_count.txt: $(REVB_DIR)/%/6_final.odb $(REVB_DIR)/%/base.odb $(call stamp,scripts/eco_count.tcl)
+# Instances each round touched, against 4% of the level's, and the kinds of change
+$(REVB_DIR)/%/eco_count.txt: $(REVB_DIR)/%/6_final.odb $(REVB_DIR)/%/base.odb $(call stamp,scripts/eco_count.tcl) $(call stamp,eco/change_list.tcl)
 	ECO_BEFORE=$(REVB_DIR)/$*/base.odb ECO_AFTER=$< \
 	  $(REVB_OPENROAD) scripts/eco_count.tcl > $@.part 2>&1 || { cat $@.part; exit 1; }
 	mv $@.part $@
