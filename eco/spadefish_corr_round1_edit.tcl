@@ -39,112 +39,101 @@ set_dont_touch $sequential
 # navigation inputs to SLVT: setup at SS went from -0.7 to +1.5 ps and hold
 # at FF from +4.1 to +2.7 ps, and after the route the final swaps read
 # -0.4 ps of setup that no swap could mend (runs/revb-lists-2.rst).
-set trim_hold_floor 3.0
-trade_setup_vt $setup_margin $trim_hold_floor 0
+set hold_floor 3.0
+trade_setup_vt $setup_margin $hold_floor 0
 report_slack "after vt swap"
 check_budget "vt swap" $before
 
-# Trim the hold chains of the inputs that still miss setup. On the third
-# pass these are navigation receive paths, SLVT already, behind chains of
-# hold and window-mend buffers, and their capture clock is frozen here. An
-# SLVT BUFx2 of these chains takes about 17 ps at SS and 9 ps at FF, and a
-# slower flavour on another buffer buys back hold at FF for about 2.5 ps of
-# setup at SS a ps. So a path that misses setup gives up its buffer nearest
-# the endpoint when that trade can leave it 1 ps of setup and of hold; the
-# hold trade after the trim then buys the hold back. A path that meets
-# setup but keeps less than the setup margin gives up a buffer only where
-# its hold at FF keeps the hold floor without a trade: the worst setup of
-# the navigation inputs at SS is not on the input with the least hold at FF
-# (run pre1's revision A: +14.4 ps setup at nav_rx_data[34], +4.1 ps hold at
-# nav_rx_data[32], each input's sum at least 27.3 ps), so such a trim turns
-# spare hold into setup that the route may then move. Buffers at the ports
-# (input*) stay.
-proc trim_hold_chains {slack_max hold_floor} {
-  set removed {}
-  # The endpoints first: a later path search frees the paths of an earlier
-  # one
+# Size the buffers of the inputs that keep less than the setup margin. On
+# the third pass these are navigation receive paths, SLVT already, behind
+# chains of hold and window-mend buffers, and their capture clock is frozen
+# here. A round may not take a buffer out, so each buffer of such a path,
+# from the endpoint back, tries the other drive strengths of its flavour and
+# keeps the one that gives the endpoints it reaches the most setup at SS
+# while their hold at FF keeps the hold floor, or loses nothing where it is
+# under the floor already. Between two SLVT BUFx2 with light loads, a BUFx3
+# gains about 1.3 ps at SS and costs 0.6 ps at FF, against about 17 ps and
+# 9 ps for a whole buffer. The hold trade after the sizing and the hold
+# repair below mend the hold that it costs.
+proc size_path_buffers {slack_max hold_floor} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
+  # Read every endpoint's buffers first: a later path search frees the
+  # paths of an earlier one
   set ends {}
   foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $slack_max] {
     lappend ends [$path pin]
   }
+  set work {}
   foreach end $ends {
     if {[get_cells -quiet -of_objects $end] eq ""} {
       continue
     }
-    set hold [endpoint_slack $end min fast]
-    set setup [endpoint_slack $end max slow]
-    set short [expr {max(0.0, 1.0 - ($hold - 9.0))}]
-    if {$setup >= 0.0 && $hold - 9.0 < $hold_floor} {
-      puts [format "hold trim: %s setup %.1f ps, hold %.1f ps at FF, kept for hold" [get_full_name $end] $setup $hold]
-      continue
-    }
-    if {$setup + 17.0 - 2.5 * $short < 1.0} {
-      puts [format "hold trim: %s setup %.1f ps, hold %.1f ps at FF, none taken" [get_full_name $end] $setup $hold]
-      continue
-    }
     set path [lindex [find_timing_paths -to $end -path_delay max -scenes slow] 0]
-    set chosen ""
+    set names {}
     foreach cell [lreverse [data_path_cells [$path path]]] {
-      set name [get_full_name $cell]
-      if {![regexp {^(hold|eco_window)[0-9]+$} $name] || $name in $removed} {
-        continue
+      if {[regexp {^BUFx} [get_name [get_lib_cells -of_objects $cell]]]} {
+        lappend names [get_full_name $cell]
       }
-      if {![regexp {^BUF} [get_name [get_lib_cells -of_objects $cell]]]} {
-        continue
-      }
-      set out [get_pins -of_objects $cell -filter "direction == output"]
-      if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"]] != 1} {
-        continue
-      }
-      set chosen $name
-      break
     }
-    if {$chosen eq ""} {
-      puts [format "hold trim: %s setup %.1f ps, no hold buffer to take" [get_full_name $end] $setup]
-      continue
-    }
-    puts [format "hold trim: %s setup %.1f ps, hold %.1f ps at FF, %s taken" [get_full_name $end] $setup $hold $chosen]
-    lappend removed $chosen
+    lappend work [list $end $names]
   }
-  # remove_buffers refuses these buffers (RSZ-0097: "not a buffer, ...
-  # or is constrained"), so each is taken out in the database: its load
-  # moves to its input net, and the buffer and its output net go
-  set block [ord::get_db_block]
-  foreach name $removed {
-    set inst [$block findInst $name]
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    if {[llength [$output_net getBTerms]] > 0} {
-      error "hold trim: $name drives a port"
-    }
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input_net
+
+  set resized 0
+  set tried [dict create]
+  foreach item $work {
+    lassign $item end names
+    foreach name $names {
+      if {[dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      set cell [get_cells $name]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+        continue
+      }
+      set reached [lsort -unique [concat [reached_endpoints $cell] [list $end]]]
+      if {[llength $reached] > 50} {
+        continue
+      }
+      set best $master
+      set best_setup [worst_setup $reached]
+      set hold_limit [expr {min($hold_floor, [worst_hold $reached])}]
+      foreach size $sizes {
+        set candidate ${size}_ASAP7_75t_$vt
+        if {$candidate eq $master || [get_lib_cells -quiet $candidate] eq ""} {
+          continue
+        }
+        replace_cell $name $candidate
+        set setup [worst_setup $reached]
+        if {$setup > $best_setup + 0.05 && [worst_hold $reached] >= $hold_limit} {
+          set best $candidate
+          set best_setup $setup
+        }
+      }
+      replace_cell $name $best
+      if {$best ne $master} {
+        incr resized
+        puts [format "buffer sizing: %s from %s to %s" $name $master $best]
       }
     }
-    foreach iterm [$inst getITerms] {
-      $iterm disconnect
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
+    puts [format "buffer sizing: %s setup %.1f ps at SS, hold %.1f ps at FF" [get_full_name $end] \
+      [endpoint_slack $end max slow] [endpoint_slack $end min fast]]
   }
-  return [llength $removed]
+  return $resized
 }
 
 # Open the routed layout for changes
 remove_fillers
 global_route -start_incremental
 
-# The loads are registers, which stay dont_touch around the trim only
-unset_dont_touch $sequential
-puts "hold trim: [trim_hold_chains $setup_margin $trim_hold_floor] buffers removed"
-set_dont_touch $sequential
-report_slack "after hold trim"
+# Size the buffers, then buy back by flavour the hold that they cost
+puts "buffer sizing: [size_path_buffers $setup_margin $hold_floor] buffers resized"
+report_slack "after buffer sizing"
 hold_trade_vt 1.0 1.0 0
 report_slack "after hold trade"
-check_budget "hold trim" $before
+check_budget "buffer sizing" $before
 
 # Repair slew and capacitance. Run after a resize, repair_design stops on
 # nets whose global routes no longer reach their moved pins (RSZ-0074).
