@@ -268,8 +268,11 @@ rule whose counterexample ``make -C models faults`` shows.
        the sign-off's reference registers, these inputs read -11.8 ps at
        SS; the round's setup trade and hold-chain trim meet them, and after
        routing every net again sign-off reads +4.1 ps at SS and +1.2 ps
-       at FF (revb-top-2, runs/revb-2.rst). State: passes in sign-off in
-       both revisions; the window stays a few picoseconds wide.
+       at FF (revb-top-2, runs/revb-2.rst). That trim removed 49 buffers,
+       which the late change does not allow, so the round now sizes the
+       chains' buffers instead. State: passes in sign-off in both
+       revisions of release 1.0. The round without removals has not been
+       run, and the window stays a few picoseconds wide.
    * - S4
      - A slot started at a future sample held its lane waiting for samples,
        and the other slots starved.

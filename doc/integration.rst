@@ -6,9 +6,9 @@ eight copies of the hardened ``corr_cluster`` inside. It comes in two
 revisions with the same floorplan, pins, clock tree and logic. Revision A
 runs at 1.08 GHz (925.9 ps). Revision B runs at 1.125 GHz (888.9 ps) and is
 revision A's routed layout after the timing ECO rounds of
-*Spadefish-CORR revision B*, which only swap, resize and add cells and
-route their nets again. This page gives what the chip needs beyond the
-ports in *Spadefish-CORR interface*.
+*Spadefish-CORR revision B*, which only swap cell flavours, resize cells,
+add buffers and move placed cells, and route their nets again. This page
+gives what the chip needs beyond the ports in *Spadefish-CORR interface*.
 
 Views
 -----

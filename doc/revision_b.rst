@@ -4,9 +4,10 @@ Spadefish-CORR revision B
 Revision B runs the bank at 1.125 GHz (888.9 ps). It has the RTL, floorplan,
 pins, macros and clock tree of revision A, and is made by timing ECO rounds
 on revision A's routed layouts. A round may swap a cell's threshold flavour,
-resize it, add buffers and move placed cells. It touches at most 4% of its
-level's instances and adds no flip-flop. Hold is met at FF, and SLVT cells
-stay at most 28% of each level's cells, after the rounds as before them.
+resize it, add buffers and move placed cells, and it removes no cell. It
+touches at most 4% of its level's instances and adds no flip-flop. Hold is
+met at FF, and SLVT cells stay at most 28% of each level's cells, after the
+rounds as before them.
 
 The cluster goes first, and its one round serves all eight instances. The
 bank's round then runs on the revision B cluster's final views.
@@ -90,7 +91,8 @@ Building
        ``eco/spadefish_corr_round1.changes`` again
        (``make revb-list-cluster`` and ``make revb-list-top`` write one)
    * - ``tests/revb/eco_count_test.sh``
-     - shows the count failing on doctored layouts
+     - shows the count and the list writer failing on doctored layouts, and
+       passing on one with a change of each allowed kind
 
 ``make signoff`` runs all of these after revision A: the cluster's round
 beside the bank's build, the sign-off runs beside revision A's project
@@ -129,7 +131,7 @@ They then take these steps:
    stage): on every endpoint within 10 ps of a setup miss at SS, swap the
    data path's cells, from its start on, to SLVT or LVT one at a time, and
    keep a swap only while every endpoint the cell reaches meets hold at FF
-   by 5 ps in the cluster and by 1 ps in the bank, as in revision A's ECO
+   by 5 ps in the cluster and by 3 ps in the bank, as in revision A's ECO
    stage. Registers and clock network cells keep their flavour.
 2. In the cluster only, swap RVT cells on the paths that still fail to
    LVT, and then LVT cells to SLVT, while the SLVT share stays at most 28%.
@@ -164,12 +166,18 @@ They then take these steps:
    (``REVB_TOP_ROUTE=full``), as revision A's ECO stages do; its
    incremental route has not been tried with the rules off.
 
-In the bank only, between steps 3 and 4, the round trims the hold chains
-of the inputs that still miss setup at SS: from each such path whose hold
-at FF is at least 10 ps above the margin, it takes out the hold or
-window-mend buffer nearest the endpoint (port buffers stay). On the third
-pass the misses are navigation receive paths with SLVT data cells and a
-capture clock that revision B may not touch (runs/revb-2.rst).
+In the bank only, between steps 3 and 4, the round sizes the buffers of
+the inputs that keep less than 10 ps of setup at SS. On the third pass
+these are navigation receive paths with SLVT data cells, chains of hold
+and window-mend buffers, and a capture clock that revision B may not touch
+(runs/revb-2.rst). Each buffer of such a path, from the endpoint back,
+tries the drive strengths from BUFx2 to BUFx6f in its own flavour and keeps
+the one that gives the most setup at SS while hold at FF keeps 3 ps. The
+hold trade (``flow/trade.tcl``) then swaps cells to a slower flavour where
+hold at FF fell under 1 ps, and step 6 adds hold buffers where that is not
+enough. A BUFx3 in place of an SLVT BUFx2 with a light load gains about
+1.3 ps at SS, where taking a whole buffer out gave about 17 ps, so the
+sizing may not close the window that the removals closed.
 
 Change lists
 ~~~~~~~~~~~~
@@ -188,10 +196,6 @@ the trade swapped and sizing then resized has one ``size`` record.
        keeps the footprint and changes only the flavour)
    * - ``move``
      - instance, old and new place and orientation
-   * - ``remove``
-     - instance, master, place and orientation, and the net on each pin;
-       the ``connect`` records after it move the loads of its output net to
-       the net it joins, and ``net remove`` takes that output net away
    * - ``add``
      - instance, master, place, orientation, the net on each pin,
        placement status and source (``TIMING`` for the resizer's buffers);
@@ -200,7 +204,7 @@ the trade swapped and sizing then resized has one ``size`` record.
    * - ``connect``
      - instance, pin, old and new net
    * - ``net``
-     - ``add`` or ``remove``, name and signal type
+     - ``add``, name and signal type
 
 Places are in database units (nm). The header names the level, the round,
 the generator and the run the list came from, and gives the SHA-256 sum of
@@ -210,6 +214,17 @@ sorted) and of the edited layout without its fillers. Wires, guides and
 fillers are not part of a list, so the edited layout can be the round's
 routed or filled database.
 
+Each list holds only the changes that a round may make. A ``swap`` keeps
+the cell's name without its flavour, and a ``size`` keeps its function (the
+name without flavour and drive strength, where every buffer and delay cell
+is one function). An ``add`` is a buffer or delay cell, and each
+``connect`` moves a load onto the output of an added buffer that carries
+the load's old net, directly or through other added buffers. A ``move``
+must be of a placed cell, which the round checks against the base.
+``eco/write_change_list.tcl`` writes no list when the edited layout lacks a
+cell or net of the base or makes any other change, and the round stops on
+such a list before it changes anything.
+
 The round (``eco/corr_cluster_round1.tcl``, ``eco/spadefish_corr_round1.tcl``)
 reads its inputs and then checks every record against the base: an
 instance that is missing, or has another master, place, orientation or pin
@@ -217,8 +232,8 @@ net than the record gives as old, is printed with its line and the round
 stops before it changes anything. It then compares the base's sum with the
 list's, and stops if they differ. The flavour swaps are applied before the
 incremental global route starts and the rest after the fillers are taken
-out, in the order new nets, removed cells, added cells, connections, sizes,
-places, removed nets. The round then compares the sum of its layout with
+out, in the order new nets, added cells, connections, sizes and places.
+The round then compares the sum of its layout with
 the list's result sum and checks the placement before routing. If the
 result sum differs, ``eco/write_change_list.tcl`` run on the edited
 database and the round's names the differences.
@@ -241,12 +256,16 @@ does so from its start (``add_signoff_references``).
 Budget
 ------
 
-An instance counts once if it was resized, swapped, added, removed or moved,
-against revision A's final layout. Fillers and taps are not counted. The
-round checks its count after every step and stops above 4%, and
-``scripts/eco_count.tcl`` counts again from the final database, failing
-above 4% or on any added sequential cell. A later round on the same level is
-counted against revision A too, so that all rounds of a level share one 4%.
+An instance counts once if it was resized, swapped, added or moved, against
+revision A's final layout. Fillers and taps are not counted. The round
+checks its count after every step and stops above 4%, and on a removed
+cell, an added cell that is not a buffer or delay cell, or a cell of
+another function. ``scripts/eco_count.tcl`` counts again from the final
+database and fails above 4%, on a removed cell, an added flip-flop or
+logic cell, a change of function, a moved cell that was not placed, a
+changed tap, or a pin whose driver differs from revision A's other than
+through added buffers. A later round on the same level is counted against
+revision A too, so that all rounds of a level share one 4%.
 
 Results
 -------
@@ -281,7 +300,10 @@ nothing, and sign-off reads the same: ``SIGNOFF PASS spadefish_corr_revb:
 30 passed``, with the frozen check. Flat timing of revision B
 meets setup and hold in both modes (func setup +0.7 ps at SS, hold +2.0 ps at FF, crossing hold +10.7 ps at FF; shift setup +599.8 ps, hold +2.0 ps). This is the delivered
 revision B bank (revb-top-2's fourth run, runs/revb-2.rst). Its first runs
-were timed from the wrong reference register and read -3.9 ps.
+were timed from the wrong reference register and read -3.9 ps. Its 49
+removed buffers are a change that the specification's late change does
+not allow, so this bank does not meet it. The round now sizes buffers in
+their place (see Rounds).
 
 Second pass
 ~~~~~~~~~~~
@@ -347,4 +369,6 @@ Open items
   second pass's had +3.7 and +0.4 ps). On the third pass
   the navigation inputs' capture clock, fixed by revision A's tree and ECO
   stage, leaves revision B no flavour to trade; revision A's ECO stage
-  should close these inputs against revision B's budget as well.
+  should close these inputs against revision B's budget as well. Without
+  the removals that release 1.0's round made, whether sizing and hold
+  buffers meet the window is known only once the round has run.

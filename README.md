@@ -86,9 +86,15 @@ clean checkout. Its flow differs from release 1.0's in these ways:
 - The revision B rounds apply committed change lists (runs/revb-lists-1.rst),
   and both rounds route only the nets they changed, with the clock nets'
   non-default rules off during the route (runs/revb-incr-2.rst,
-  runs/revb-lists-2.rst). The bank's round trims hold chains of the
-  navigation inputs that keep less than its setup margin where their hold
-  keeps 3 ps at FF.
+  runs/revb-lists-2.rst). A round removes no cell, since the late change
+  allows only resizes, flavour swaps, added buffers and moves of placed
+  cells. Release 1.0's bank round removed 49 hold-chain buffers, and the
+  committed bank list of run t1 removes 13, so the bank's round now stops
+  on that list. Instead of trimming hold chains, the bank's round sizes the
+  buffers of the navigation inputs that keep less than its setup margin.
+  It has not been run in that form. The rounds, the list writer and
+  `scripts/eco_count.tcl` fail on any other kind of change
+  (runs/eco-kinds-1.rst).
 
 Run pre1, this flow from an empty build (not a clean run: it was restarted
 twice while the flow changed, runs/pre-1.rst), gives SIGNOFF PASS at both
