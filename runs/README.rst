@@ -498,6 +498,15 @@ standard-cell area without taps, fill and macros.
      - not yet
      - not yet
      - not yet
+   * - eco-kinds-1, make sdc-check-top from an empty build, and the ECO count on doctored copies of its placed cluster
+     - corr_cluster
+     - placement and abstract (runs/eco-kinds-1.rst)
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 4,736.5
    * - vt-rvt-1, cluster logic synthesized in RVT, run to global route (not in the flow)
      - corr_cluster
      - global route; not routed in detail
@@ -584,6 +593,10 @@ The records:
   revision B, and the two faults it found.
 - ``t1.rst``: the bank rebuilt from its tree on with the fixed tree stage,
   the stage's repeat, and the change lists written on it.
+- ``eco-kinds-1.rst``: the four kinds of change that a round may make, the
+  checks that hold the rounds and the count to them, the bank's buffer
+  sizing in place of the hold-chain trim, and the bank's constraint check
+  with the cluster's timing view.
 - ``vt-recover-1.rst``: the regular-Vt recovery experiment on the third
   pass's revision A layouts, and the sign-off run on the recovered cluster.
 - ``vt-rvt-1.rst``: the cluster synthesized with RVT logic, run to global
