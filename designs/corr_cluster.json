@@ -46,8 +46,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic +seed=1",
-      "+test=basic +seed=2",
+      "+test=basic",
       "+test=races",
       "+test=swap",
       "+test=restart",
@@ -57,7 +56,8 @@
       "+test=handover",
       "+test=ahead",
       "+test=schedule",
-      "+test=drain"
+      "+test=epoch",
+      "+test=reserved"
     ]
   },
   "spec": "doc/spec.rst",

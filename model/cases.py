@@ -63,6 +63,7 @@ class Op:
     LEAD = 0x38
     REQUIRE_SLOT = 0x39
     FOLLOW = 0x3A
+    STEP = 0x3B
 
 
 class Kind:

@@ -64,9 +64,13 @@ class ClusterScenario:
     def wait_fed(self, words, cycles=0):
         self.cases.op(Op.WAIT_FED, words | (cycles << 32))
 
-    def marker(self, base=None, constant=None):
-        """Send a restart marker; the samples after it come from `base` or are constant."""
-        self.cases.op(Op.MARKER)
+    def marker(self, base=None, constant=None, offset=None):
+        """Send a restart marker, at once or at `offset` cycles from the base cycle; the samples after it
+        come from `base` or are constant."""
+        fields = 0
+        if offset is not None:
+            fields = (1 << 15) | ((offset & 0xFFFF) << 16)
+        self.cases.op(Op.MARKER, fields)
         self.wait_feed()
         if base is None:
             base = int(self.rng.integers(0, STREAM_LENGTH))
@@ -180,6 +184,11 @@ class ClusterScenario:
     def follow(self, slot, before, count=1):
         """The slot's first record must come after `count` records of slot `before`."""
         self.cases.op(Op.FOLLOW, slot | (before << 8) | (count << 16))
+
+    def step(self, first, last):
+        """Of slots `first` to `last`, some send no record and every one after the first that sends one
+        sends one too."""
+        self.cases.op(Op.STEP, first | (last << 8))
 
     # Model side
 
@@ -1190,4 +1199,118 @@ def drain(table, seed=1):
             sc.command(slot, False)
             sc.close(slot, stopped=True)
     sc.require_kind(Kind.DISCARD, 128)
+    return sc.finish()
+
+
+# A visit of 256 samples needs 64 four-sample cycles after its start command, so a restart marker at
+# most 60 cycles after the command stops it before its last cycle.
+EPOCH_SWEEP = 111
+EPOCH_NO_DUMP = 60
+EPOCH_START_LEAD = 20
+
+
+def epoch(table, seed=1):
+    """Records finished before a restart marker and sent after it, which carry the old restart count.
+
+    Six slots finish while the dump credits are withheld, so the dump unit holds one record and every
+    lane holds another, and the marker comes before the credits return. Then a slot with one visit of
+    256 samples left to its dump is started at a known cycle, and the marker follows k cycles later,
+    for k from 0 to 110. The visit dumps once the marker comes after its last cycle.
+    """
+    sc = ClusterScenario("cluster_epoch_%d" % seed, table, seed, band=1)
+    rng = sc.rng
+
+    def some_acc():
+        return [int(rng.integers(-30000, 30000)) for _ in range(10)]
+
+    # Hold records behind withheld credits across a marker. The dump unit and every lane hold one, which
+    # is three at the smallest LANES.
+    sc.phase(1)
+    sc.credit(withhold=True)
+    sc.select_band()
+    sc.feed(500, pace=3)
+    sc.wait_feed()
+    point = 16 * sc.epoch.words
+    held = list(range(112, 118))
+    for slot in held:
+        ctx = sc.random_context(point - 1024 - int(rng.integers(0, 5000)), 1024)
+        run = sc.slot_run(slot, ctx)
+        run.step()
+        sc.arm(sc.track(slot, run, flags=[0]))
+        sc.configure(slot, ctx)
+    sc.wait_cycles(1500)
+    for slot in held:
+        sc.close(slot)
+    sc.marker()
+    sc.credit(withhold=False)
+    sc.wait_cycles(2000)
+    for slot in held:
+        sc.show(slot, 0)
+    sc.require_kind(Kind.EXACT, 3, (held[0], held[-1]))
+
+    # The marker swept over the end of a visit that ends the integration
+    sc.phase(2)
+    for k in range(EPOCH_SWEEP):
+        slot = k
+        sc.feed(20, pace=3)
+        sc.wait_feed()
+        ctx = sc.random_context(16 * (k % 2), 1024, count=768, accumulators=some_acc())
+        if k <= EPOCH_NO_DUMP:
+            sc.forbid(slot)
+        else:
+            run = sc.slot_run(slot, ctx)
+            run.step()
+            sc.arm(sc.track(slot, run, flags=[0]))
+        sc.configure(slot, ctx, start=False)
+        sc.base(EPOCH_START_LEAD)
+        sc.command(slot, True, offset=0)
+        sc.marker(offset=k)
+        sc.wait_cycles(300)
+        sc.close(slot)
+        sc.show(slot, k)
+    sc.step(EPOCH_NO_DUMP + 1, EPOCH_SWEEP - 1)
+    return sc.finish()
+
+
+# Part 8 with every field legal and its reserved bits [63:60] written as 0xB
+RESERVED_PART8 = 0xB0400D57DD92D2BE
+
+
+def reserved(table, seed=1, slots=16):
+    """Reserved bits of parts 3 and 8 written as ones, which every record must return as zero."""
+    sc = ClusterScenario("cluster_reserved_%d" % seed, table, seed, band=2)
+    rng = sc.rng
+    sc.phase(1)
+    sc.select_band()
+    sc.feed(500, pace=3)
+    sc.wait_feed()
+    point = 16 * sc.epoch.words
+
+    # Give slot 0 the part 8 above and one record, the others random reserved bits and two records
+    for slot in range(slots):
+        ctx = sc.random_context(point - 2048 - int(rng.integers(0, 3000)), 1024)
+        if slot == 0:
+            ctx.parts[8] = RESERVED_PART8
+            records = 1
+        else:
+            ctx.parts[8] |= slot << 60
+            ctx.parts[3] |= int(rng.integers(1, 1 << 29)) << 35
+            records = 2
+        run = sc.slot_run(slot, ctx)
+        run.run(records)
+        sc.arm(sc.track(slot, run, flags=[0] * records))
+        sc.update_mode(slot, UPDATE_HOLD)
+        sc.configure(slot, ctx)
+    for slot in range(slots):
+        sc.wait_slot(slot, 1)
+        if slot == 0:
+            sc.command(slot, False)
+        sc.release_update(slot)
+        sc.update_mode(slot, UPDATE_HOLD)
+    for slot in range(1, slots):
+        sc.wait_slot(slot, 2)
+    for slot in range(slots):
+        sc.command(slot, False)
+        sc.release_update(slot, if_held=True)
+        sc.close(slot, stopped=True)
     return sc.finish()

@@ -280,6 +280,10 @@ def make_header(dump_index, slot, cluster=0, restart_count=0, overrun=0, dropped
             | (1 << 60))
 
 
+# Part 8 without its reserved bits
+PART8_FIELDS = (1 << 60) - 1
+
+
 def run_integration(ctx, stream, band, slot, cluster=0):
     """Run a slot from its context to its next dump.
 
@@ -293,7 +297,7 @@ def run_integration(ctx, stream, band, slot, cluster=0):
     dump_index = end.sample_index()
     record = [make_header(dump_index, slot, cluster)]
     record += end.parts[0:4]
-    record += [ctx.parts[6], ctx.parts[7], ctx.parts[8]]
+    record += [ctx.parts[6], ctx.parts[7], ctx.parts[8] & PART8_FIELDS]
     record += [end.parts[4], end.parts[5]]
     after = end.copy()
     for p in range(4):

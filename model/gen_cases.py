@@ -48,6 +48,8 @@ def cluster_runs(table):
     yield lambda: cluster_cases.ahead(table)
     yield lambda: cluster_cases.schedule(table)
     yield lambda: cluster_cases.drain(table)
+    yield lambda: cluster_cases.epoch(table)
+    yield lambda: cluster_cases.reserved(table)
 
 
 def main():

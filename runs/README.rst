@@ -594,6 +594,9 @@ The records:
   stages, why the bank's hold moves after routing, the draft route, the
   content stamps, the early and routed abstracts, and the third pass's
   cluster with its outline sized for a growth of 1.20.
+- ``bench-epoch-1.rst``: the cluster bench's ``epoch`` and ``reserved``
+  runs, which fail on the RTL before the restart count and part 8 mends and
+  pass after them, and the runs merged to make room for them.
 
 The pictures ``corr_cluster_place.png`` and ``spadefish_corr_place.png`` are
 of run place-3, ``corr_cluster_final.png`` of run eco-cluster-3 and

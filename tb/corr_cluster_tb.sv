@@ -70,6 +70,7 @@ module corr_cluster_tb;
     longint position;
     int words;
     int pace;
+    longint due;
   } feed_t;
 
   feed_t feed_queue[$];
@@ -101,7 +102,12 @@ module corr_cluster_tb;
         continue;
       end
       feed_busy = 1;
+
+      // Hold a timed marker until its cycle, and fail if the broadcast was busy then
+      if (feed_queue[0].due > 0 && longint'(cycle) < feed_queue[0].due) continue;
       f = feed_queue.pop_front();
+      if (f.due > 0 && longint'(cycle) != f.due)
+        fail($sformatf("timed restart marker went out %0d cycles late", longint'(cycle) - f.due));
       if (f.marker) begin
         sb_valid <= 1'b1;
         sb_band <= 2'd3;
@@ -112,6 +118,7 @@ module corr_cluster_tb;
         words_fed = 0;
         epoch_ended[epoch] = 1;
         epoch++;
+        if (epoch >= EPOCHS) fail("more restarts than the bench's table of epochs holds");
         epoch_p0[epoch] = 0;
         epoch_p0_known[epoch] = 1;
         epoch_rc[epoch] = (epoch_rc[epoch - 1] + 1) % 16;
@@ -412,7 +419,7 @@ module corr_cluster_tb;
     if (lead_group[id] == 2 && lead_required > 0 && !lead_checked) check_lead(id);
     if (follow_count[id] > 0) check_follow(id);
     rc = int'(words[0][43:40]);
-    if (rc != epoch_rc[e] && !(epoch_ended[e] && rc == ((epoch_rc[e] + 1) % 16)))
+    if (rc != epoch_rc[e])
       fail($sformatf("slot %0d: restart count %0d, expected %0d", id, rc, epoch_rc[e]));
     schedule_update(id, entry_word(entry, 10), entry_word(entry, 11));
   endfunction
@@ -468,6 +475,27 @@ module corr_cluster_tb;
     follow_count[id] = 0;
   endfunction
 
+  // A sweep's slots are stopped later and later in their visits, so once one of them has sent a record, every
+  // later one must send one too
+  function automatic void check_step(int first, int last);
+    int boundary;
+    boundary = -1;
+    for (int s = first; s <= last; s++) begin
+      if (set_matched[s] + set_failed[s] > 0) begin
+        if (boundary < 0) boundary = s;
+      end else if (boundary >= 0) begin
+        fail($sformatf("slot %0d sent no record, though slot %0d, stopped earlier in its visit, sent one", s, boundary));
+      end
+    end
+    if (boundary < 0)
+      fail($sformatf("no slot from %0d to %0d sent a record", first, last));
+    else if (boundary == first)
+      fail($sformatf("every slot from %0d to %0d sent a record, so the sweep did not reach a visit stopped early",
+                     first, last));
+    else
+      $display("slots %0d to %0d: the first record came from slot %0d", first, last, boundary);
+  endfunction
+
   // Resets
   task automatic core_reset(int length);
     @(negedge clk);
@@ -477,6 +505,7 @@ module corr_cluster_tb;
     rst_n = 1'b1;
     epoch_ended[epoch] = 1;
     epoch++;
+    if (epoch >= EPOCHS) fail("more restarts than the bench's table of epochs holds");
     epoch_p0[epoch] = 0;
     epoch_p0_known[epoch] = 1;
     epoch_rc[epoch] = 0;
@@ -519,6 +548,7 @@ module corr_cluster_tb;
         OP_WAIT_CYCLES: repeat (longint'(command[31:0])) @(posedge clk);
         OP_FEED: begin
           f.marker = 0;
+          f.due = 0;
           f.constant = command[24];
           f.value = command[36:25];
           f.words = int'(command[15:0]);
@@ -529,6 +559,7 @@ module corr_cluster_tb;
         end
         OP_MARKER: begin
           f.marker = 1;
+          f.due = command[15] ? timed_base + longint'($signed(command[31:16])) : 0;
           feed_queue.push_back(f);
         end
         OP_WAIT_FEED: begin
@@ -680,6 +711,7 @@ module corr_cluster_tb;
           follow_count[id] = int'(command[31:16]);
         end
         OP_MARK: mark_all();
+        OP_STEP: check_step(int'(command[6:0]), int'(command[14:8]));
         OP_MEASURE: begin
           measuring = command[0];
           if (!command[0]) report_rate();
@@ -699,22 +731,27 @@ module corr_cluster_tb;
     end
   endtask
 
-  initial begin
-    rst_n = 1'b0;
-    dmp_credit = 1'b0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = 4'd0;
-    cycle = 0;
-    errors = 0;
+  // Case sets of the run, each with its seed
+  string run_dirs[$];
+  int run_seeds[$];
+
+  function automatic void add_case(string name, int case_seed);
+    run_dirs.push_back($sformatf("tests/cases/cluster_%s_%0d", name, case_seed));
+    run_seeds.push_back(case_seed);
+  endfunction
+
+  // Start a case set from reset, with the bench as at power-up
+  task automatic begin_case(string dir, int case_seed);
+    if (rst_n) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+    end
+    feed_queue.delete();
     measuring = 0;
     measured_samples = 0.0;
     measured_ns = 0.0;
     rate_pairs = 0;
     records_checked = 0;
-    drops_reported = 0;
-    drops_skipped = 0;
-    drops_saturated = 0;
     credit_withhold = 0;
     credit_single = 0;
     credit_due = 0;
@@ -722,7 +759,7 @@ module corr_cluster_tb;
     timed_base = 0;
     credit_delay = 2;
     words_seen = 0;
-    finished = 0;
+    words_fed = 0;
     for (int s = 0; s < 128; s++) begin
       update_mode[s] = UPDATE_AUTO;
       update_delay[s] = 0;
@@ -733,11 +770,9 @@ module corr_cluster_tb;
     end
     lead_required = 0;
     lead_checked = 0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    verbose = $test$plusargs("verbose");
+    seed = case_seed;
+    case_dir = dir;
     void'($urandom(seed));
-    if (!$value$plusargs("cases=%s", case_dir)) case_dir = $sformatf("tests/cases/cluster_%s_%0d", test_name, seed);
     $display("corr_cluster_tb: test %s seed %0d, clk period %0.4f ns, cases in %s", test_name, seed, period_ns,
              case_dir);
     load_case();
@@ -746,19 +781,56 @@ module corr_cluster_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    late_bound_ns = 96.0 * period_ns;
-    stop_bound_ns = 200.0 * period_ns;
     epoch = 0;
     epoch_p0[0] = 0;
     epoch_p0_known[0] = 1;
     epoch_rc[0] = 0;
     epoch_rc_known[0] = 1;
     repeat (20) @(posedge clk);
+    late_bound_ns = 96.0 * period_ns;
+    stop_bound_ns = 200.0 * period_ns;
     @(negedge clk);
     rst_n = 1'b1;
-    run_script();
-    repeat (200) @(posedge clk);
-    $display("%0d records checked, %0d dump words", records_checked, words_seen);
+  endtask
+
+  initial begin
+    string dir;
+    rst_n = 1'b0;
+    dmp_credit = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 4'd0;
+    cycle = 0;
+    errors = 0;
+    drops_reported = 0;
+    drops_skipped = 0;
+    drops_saturated = 0;
+    finished = 0;
+    verbose = $test$plusargs("verbose");
+
+    // Runs of several case sets take them in order, each from reset
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if ($value$plusargs("cases=%s", dir)) begin
+      run_dirs.push_back(dir);
+      run_seeds.push_back($value$plusargs("seed=%d", seed) ? seed : 1);
+    end else if ($value$plusargs("seed=%d", seed)) begin
+      add_case(test_name, seed);
+    end else if (test_name == "basic") begin
+      add_case("basic", 1);
+      add_case("basic", 2);
+    end else if (test_name == "handover") begin
+      add_case("handover", 1);
+      add_case("drain", 1);
+    end else begin
+      add_case(test_name, 1);
+    end
+
+    foreach (run_dirs[n]) begin
+      begin_case(run_dirs[n], run_seeds[n]);
+      run_script();
+      repeat (200) @(posedge clk);
+      $display("%0d records checked, %0d dump words", records_checked, words_seen);
+    end
     $display("FIGURE cycles %0d", cycle);
     finished = 1;
     if (errors == 0) $display("BENCH PASS");

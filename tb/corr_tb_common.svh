@@ -50,6 +50,7 @@ localparam int OP_GROUP = 8'h37;
 localparam int OP_LEAD = 8'h38;
 localparam int OP_REQUIRE_SLOT = 8'h39;
 localparam int OP_FOLLOW = 8'h3A;
+localparam int OP_STEP = 8'h3B;
 
 localparam int KIND_EXACT = 0;
 localparam int KIND_BEFORE_DUMP = 1;
@@ -84,7 +85,7 @@ bit verbose;
 longint unsigned cycle;
 
 // Epochs of the sample index, each with its first sample's stream position
-localparam int EPOCHS = 64;
+localparam int EPOCHS = 256;
 int epoch;
 longint epoch_p0 [0:EPOCHS-1];
 bit epoch_p0_known [0:EPOCHS-1];

@@ -20,7 +20,7 @@ case "$bench" in
   cluster|cluster-lanes[234])
     top=corr_cluster_tb
     design=designs/corr_cluster.json
-    runs="+test=basic +seed=1|+test=basic +seed=2|+test=races|+test=swap|+test=restart|+test=overflow|+test=credits|+test=start|+test=handover|+test=ahead|+test=schedule|+test=drain"
+    runs="+test=basic|+test=races|+test=swap|+test=restart|+test=overflow|+test=credits|+test=start|+test=handover|+test=ahead|+test=schedule|+test=epoch|+test=reserved"
     ;;
   *)
     echo "unknown bench $bench" >&2
