@@ -87,7 +87,9 @@
       "+test=race +seed=1",
       "+test=race +seed=2",
       "+test=corners",
-      "+test=crossing +clk_ns=6"
+      "+test=crossing +clk_ns=6",
+      "+test=resets",
+      "+test=reserved"
     ]
   },
   "spec": "doc/spec.rst",

@@ -33,6 +33,8 @@ def top_runs(table):
         yield lambda seed=seed: top_cases.race(table, seed)
     yield lambda: top_cases.corners(table)
     yield lambda: top_cases.crossing(table)
+    yield lambda: top_cases.reset_pairs(table)
+    yield lambda: top_cases.reserved(table)
 
 
 def cluster_runs(table):

@@ -1,5 +1,7 @@
 # Cases for the spadefish_corr testbench
 
+import math
+
 import numpy as np
 
 import corr_model as m
@@ -26,9 +28,10 @@ class TopScenario:
     def wait_cycles(self, cycles):
         self.cases.op(Op.WAIT_CYCLES, cycles)
 
-    def wait_stream(self, position, on_time=False):
-        """Wait for a stream position; with on_time, the bench fails if the script comes too late for it."""
-        self.cases.op(Op.WAIT_STREAM, position | (int(on_time) << 32))
+    def wait_stream(self, position, on_time=False, slack=64):
+        """Wait for a stream position; with on_time, the bench fails if the script comes more than `slack`
+        samples late for it."""
+        self.cases.op(Op.WAIT_STREAM, position | (int(on_time) << 32) | ((slack if slack != 64 else 0) << 40))
 
     def wait_phase(self, word_phase):
         self.cases.op(Op.WAIT_PHASE, word_phase & 15)
@@ -40,6 +43,15 @@ class TopScenario:
             fields |= (1 << 2) | (cluster << 40) | (slot << 43)
         if core_phase is not None:
             fields |= (1 << 50) | (core_phase << 51)
+        self.cases.op(Op.RESET, fields)
+
+    def reset_pair(self, core_length=16, smp_after=0, offset=0, smp_length=4, together=False):
+        """Both resets in a fixed relation. Asserted together at the falling clk edge `offset` cycles after
+        a rising smp_clk edge, with smp_rst_n released at the first falling smp_clk edge `smp_after` clk
+        cycles after rst_n; or, with `together`, released in the same clk cycle after their own lengths."""
+        second = smp_length if together else smp_after
+        fields = (3 | ((core_length & 0xFFFF) << 8) | ((second & 0xFFFF) << 24) | ((offset & 0x1F) << 40)
+                  | (int(together) << 45) | (1 << 55))
         self.cases.op(Op.RESET, fields)
 
     def set_band(self, cluster, band):
@@ -99,8 +111,14 @@ class TopScenario:
     def drops_check(self, expect_some=False, saturated=False):
         self.cases.op(Op.DROPS_CHECK, int(expect_some) | (int(saturated) << 1))
 
-    def require_kind(self, kind, minimum):
-        self.cases.op(Op.REQUIRE_KIND, kind | (minimum << 8))
+    def require_kind(self, kind, minimum, first=None, last=None, every_cluster=False):
+        """At least `minimum` slots ended with this outcome and a record: of all slots, of slots `first` to
+        `last` (cluster * 128 + slot), or with `every_cluster` of slot numbers `first` to `last` in all
+        clusters together."""
+        fields = kind | (minimum << 8)
+        if first is not None:
+            fields |= (1 << 52) | (int(every_cluster) << 53) | (first << 32) | (last << 42)
+        self.cases.op(Op.REQUIRE_KIND, fields)
 
     def wait_rx_idle(self):
         self.cases.op(Op.WAIT_RX_IDLE)
@@ -775,7 +793,8 @@ def corners(table, seed=1, start_at=300):
         sc.close(cluster, slot, stopped=True)
 
     # A sample reset about 90 cycles after four slots of every cluster start visits of 1,024 samples.
-    # The restart marker stops every slot and ends the visits without a dump.
+    # The restart marker, sent about 110 cycles later as the reset ends, stops every slot and ends the
+    # visits without a dump.
     sc.phase(6)
     cut_at = resume_at + 64
     sc.wait_stream(cut_at)
@@ -816,6 +835,175 @@ def crossing(table, seed=1, start_at=200):
     start_traffic(sc, slots, start_at - 160, spread=16, shortest=64, longest=128, records=2)
     for cluster, slot in slots:
         sc.wait_slot(cluster, slot, 2)
+    for cluster, slot in slots:
+        sc.config(cluster, slot, {}, start=False, stop=True)
+        sc.close(cluster, slot, stopped=True)
+    sc.drops_check()
+    return sc.cases
+
+
+# clk cycles per sample at the sign-off's clk period
+CYCLES_PER_SAMPLE = 16.0 / 0.9259
+
+
+def index_zero_bound(position, cycles=0, smp_length=0):
+    """The latest stream position of sample index 0 after a wait for `position` and a reset command that
+    takes `cycles` clk cycles and `smp_length` smp_clk cycles: two edges from the wait to the reset's
+    first smp_clk edge, two from the release to index 0, and two to spare."""
+    return position + int(math.ceil(cycles / CYCLES_PER_SAMPLE)) + smp_length + 6
+
+
+# Both resets asserted together in mid-traffic: rst_n cycles, smp_rst_n cycles after rst_n, and clk edges
+# from a rising smp_clk edge to the assertion. smp_rst_n lasts at least its 4 smp_clk cycles, and the
+# larger offsets put the assertion just before an smp_clk edge.
+RESET_PAIRS = [(16, 54, 16), (17, 150, 15), (18, 420, 8), (19, 900, 0)]
+
+
+def count_slots(sc, number, base, flowing=()):
+    """One slot of every cluster whose first record, 16 samples from `base`, carries the restart count of
+    the epoch. They are started once their samples are in, and the script goes on after their records.
+    The `flowing` slots start after them in the same way, and their records follow."""
+    slots = [(cluster, 1 + number) for cluster in range(8)]
+    for cluster, slot in slots + list(flowing):
+        ctx = sc.random_context(base + int(sc.rng.integers(0, 5)), 1024, first=16)
+        run = sc.slot_run(cluster, slot, ctx)
+        run.run(1)
+        sc.arm(sc.track(cluster, slot, run))
+        sc.config(cluster, slot, {p: ctx.parts[p] for p in range(9)}, start=False, stop=True)
+    sc.wait_stream(base + 4 + 16 + 18)
+    for cluster, slot in slots + list(flowing):
+        sc.config(cluster, slot, {}, start=True, stop=False)
+    for cluster, slot in slots:
+        sc.wait_slot(cluster, slot, 1)
+
+
+# Samples from `base` of the count slots to the next reset: their samples and about their records.
+# The script takes each reset right after those records, while the records of the flowing slots follow
+# them, and may be up to RESET_SLACK samples late for it, which the sample index bounds allow for.
+RESET_AFTER = 4 + 16 + 18 + 10
+RESET_SLACK = 4
+
+
+def reset_pairs(table, seed=1):
+    """The restart marker at the end of the sample reset, with both resets and with a long one alone.
+
+    From power-up and after each pair of resets in mid-traffic, where the core leaves reset before
+    the synchronized sample reset rises, every cluster's records carry restart count 1. Between them a
+    sample reset alone of 40 smp_clk cycles comes while every lane runs visits at L = 1,024, and the
+    slots must keep integrating the samples in the buffer until the marker, so that the integrations
+    that end in the reset are dumped, with the old count.
+    """
+    sc = TopScenario("top_resets_%d" % seed, table, seed)
+    rng = sc.rng
+    bands = [(c + 1) % 3 for c in range(8)]
+
+    # Power-up, smp_rst_n released 200 cycles after rst_n
+    sc.phase(1)
+    sc.reset_pair(core_length=16, smp_after=200, offset=4)
+    base = index_zero_bound(0, 17 + 16 + 200)
+    for cluster in range(8):
+        sc.set_band(cluster, bands[cluster])
+    sc.calibrate(0, 127)
+    count_slots(sc, 0, base)
+
+    # Every lane busy with visits of 256 samples at L = 1,024 when a sample reset of 40 smp_clk cycles
+    # starts. The lanes finish visits faster than the transmit link takes records, so records also wait
+    # in the lanes and go out after the marker.
+    sc.phase(2)
+    busy = [(cluster, slot) for slot in range(40, 40 + LONG_RESET_SLOTS) for cluster in range(8)]
+    first_sample = base + 48
+    for cluster, slot in busy:
+        ctx = sc.random_context(first_sample + int(rng.integers(0, 33)), 1024, plain=True, first=256)
+        run = sc.slot_run(cluster, slot, ctx)
+        run.run(1)
+        sc.arm(sc.track(cluster, slot, run))
+        sc.config(cluster, slot, {p: ctx.parts[p] for p in range(9)}, start=False, stop=True)
+    reset_at = first_sample + 32 + 256 + 18
+    sc.wait_stream(reset_at, on_time=True, slack=RESET_SLACK)
+    for cluster, slot in busy:
+        sc.config(cluster, slot, {}, start=True, stop=False)
+    sc.wait_cycles(150)
+    sc.reset(core=False, smp=True, smp_length=40)
+    for cluster, slot in busy:
+        sc.close(cluster, slot, stopped=True)
+    sc.wait_cycles(700)
+    sc.require_kind(Kind.EXACT, LONG_RESET_RECORDS, 40, 39 + LONG_RESET_SLOTS, every_cluster=True)
+    base = index_zero_bound(reset_at + RESET_SLACK, 150 + 20, 40)
+
+    # Pairs of resets, each as the records of slots started before it come out, with receive packets
+    # in flight
+    for number, (core_length, smp_after, offset) in enumerate(RESET_PAIRS):
+        sc.phase(10 + number)
+        flowing = [(cluster, 20 + number) for cluster in range(8)]
+        count_slots(sc, 1 + number, base, flowing)
+        reset_at = base + RESET_AFTER
+        sc.wait_stream(reset_at, on_time=True, slack=RESET_SLACK)
+        for cluster in range(8):
+            ctx = sc.random_context(reset_at, 1024)
+            sc.config(cluster, 100, {p: ctx.parts[p] for p in range(9)}, start=False, stop=True)
+        sc.reset_pair(core_length=core_length, smp_after=smp_after, offset=offset)
+        close_traffic(sc, flowing)
+        base = index_zero_bound(reset_at + RESET_SLACK, 17 + core_length + smp_after)
+
+    # Both released in the same clk cycle after their minimum lengths
+    sc.phase(20)
+    count_slots(sc, 5, base)
+    reset_at = base + RESET_AFTER
+    sc.wait_stream(reset_at, on_time=True, slack=RESET_SLACK)
+    sc.reset_pair(core_length=16, smp_length=4, together=True)
+    count_slots(sc, 6, index_zero_bound(reset_at + RESET_SLACK, 0, 4))
+    sc.drops_check()
+    return sc.cases
+
+
+# Slots of each cluster in the long sample reset, and the records that they must send in all. The link
+# takes one record every 10 cycles, so about 70 records leave between the first record and the marker,
+# and about 25 more wait in the lanes and dump units. Slots stopped as the reset starts would send only
+# those that wait then.
+LONG_RESET_SLOTS = 32
+LONG_RESET_RECORDS = 60
+
+
+# Part 8 with reserved bits [63:60] set and every other field legal
+RESERVED_PART8 = 0xB0400D57DD92D2BE
+
+
+def reserved(table, seed=1):
+    """Part 8 written with its reserved bits [63:60] set, which the record's word 7 must return as zero.
+
+    The model runs each slot on part 8 with those bits clear, and the bench writes them set: the value
+    above in cluster 0, random values on random contexts in the others.
+    """
+    sc = TopScenario("top_reserved_%d" % seed, table, seed)
+    rng = sc.rng
+    bands = [c % 3 for c in range(8)]
+    sc.phase(1)
+    sc.reset(core=True, smp=True, core_length=16, smp_length=4)
+    for cluster in range(8):
+        sc.set_band(cluster, bands[cluster])
+
+    # One record of a slot of every cluster, started with its samples in the buffer
+    sc.phase(2)
+    base = 8
+    slots = [(cluster, 9) for cluster in range(8)]
+    for cluster, slot in slots:
+        ctx = sc.random_context(base + int(rng.integers(0, 5)), 1024, first=16)
+        if cluster == 0:
+            ctx.parts[8] = RESERVED_PART8 & ~(0xF << 60)
+            written = RESERVED_PART8
+        else:
+            written = ctx.parts[8] | (int(rng.integers(1, 16)) << 60)
+        run = sc.slot_run(cluster, slot, ctx)
+        run.run(1)
+        sc.arm(sc.track(cluster, slot, run))
+        parts = {p: ctx.parts[p] for p in range(9)}
+        parts[8] = written
+        sc.config(cluster, slot, parts, start=False, stop=True)
+    sc.wait_stream(base + 4 + 16 + 18)
+    for cluster, slot in slots:
+        sc.config(cluster, slot, {}, start=True, stop=False)
+    for cluster, slot in slots:
+        sc.wait_slot(cluster, slot, 1)
     for cluster, slot in slots:
         sc.config(cluster, slot, {}, start=False, stop=True)
         sc.close(cluster, slot, stopped=True)

@@ -15,7 +15,7 @@ case "$bench" in
   top)
     top=spadefish_corr_tb
     design=design.json
-    runs="+test=workload|+test=reset +seed=1|+test=reset +seed=2|+test=reset +seed=3|+test=reset +seed=4|+test=link|+test=race +seed=1|+test=race +seed=2|+test=corners|+test=crossing +clk_ns=6"
+    runs="+test=workload|+test=reset +seed=1|+test=reset +seed=2|+test=reset +seed=3|+test=reset +seed=4|+test=link|+test=race +seed=1|+test=race +seed=2|+test=corners|+test=crossing +clk_ns=6|+test=resets|+test=reserved"
     ;;
   cluster|cluster-lanes[234])
     top=corr_cluster_tb

@@ -17,6 +17,10 @@ module spadefish_corr_tb;
   localparam int CAL_SAMPLES = 64;
   // Sample index 0 is the value at the third rising edge of smp_clk after smp_rst_n rises
   localparam int SAMPLE_ZERO_EDGE = 2;
+  // The synchronized sample reset rises at the second rising smp_clk edge after smp_rst_n. The restart
+  // marker then passes the core's two synchronizer stages, its edge detector and broadcast register, the
+  // four column stages and each cluster's input register, which these cycles cover with margin.
+  localparam int MARKER_CYCLES = 16;
 
   real period_ns;
 
@@ -398,7 +402,6 @@ module spadefish_corr_tb;
   longint release_smp;
   longint release_core;
   real release_smp_ns;
-  real smp_fall_ns;
   real release_core_ns;
   longint word_grid;
   bit epoch_core_type;
@@ -451,16 +454,16 @@ module spadefish_corr_tb;
     drops_skipped += longint'(skipped);
     check_stopped(id, header_ns);
 
-    // Restart count of the record's epoch, or one more if the epoch ended by a sample reset
+    // Restart count of the record's epoch, even for a record sent after the marker that ended it
     rc = int'(words[0][43:40]);
     if (!epoch_rc_known[e]) begin
-      // A sample reset that outlasts a core reset may or may not restart the clusters once more
+      // Both resets released close together may or may not send the marker
       if (rc < epoch_rc[e] || rc > epoch_rc[e] + 1)
         fail($sformatf("restart count %0d, expected %0d or %0d", rc, epoch_rc[e], epoch_rc[e] + 1));
       epoch_rc[e] = rc;
       epoch_rc_known[e] = 1;
       $display("%0.1f ns: epoch %0d has restart count %0d", $realtime, e, rc);
-    end else if (rc != epoch_rc[e] && !(epoch_ended[e] && rc == ((epoch_rc[e] + 1) % 16))) begin
+    end else if (rc != epoch_rc[e]) begin
       fail($sformatf("cluster %0d slot %0d: restart count %0d, expected %0d", id / 128, id % 128, rc, epoch_rc[e]));
     end
   endfunction
@@ -702,13 +705,33 @@ module spadefish_corr_tb;
     end
   end
 
+  // Core reset steps, asserted and released at falling clk edges
+  task automatic begin_core_reset();
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_start = cycle;
+  endtask
+
+  task automatic end_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    release_core = smp_edges;
+    release_core_ns = $realtime;
+  endtask
+
+  // Release the sample reset, at a falling smp_clk edge
+  task automatic end_sample_reset();
+    smp_rst_n = 1'b1;
+    release_smp = smp_edges;
+    release_smp_ns = $realtime;
+  endtask
+
   task automatic core_reset(int length, bit probe, int probe_cluster, int probe_slot, bit at_phase, int phase,
                             bit smp_too);
     longint edge_index;
     @(negedge clk);
-    rst_n = 1'b0;
-    core_in_reset = 1;
-    core_reset_start = cycle;
+    begin_core_reset();
     repeat (length) @(posedge clk);
 
     // Hold the core reset until a given phase of the packer's first word after a sample reset
@@ -723,11 +746,7 @@ module spadefish_corr_tb;
         if (((edge_index - (smp_too ? release_smp + d_latency : word_grid)) % 16 + 16) % 16 == phase) break;
       end
     end
-    @(negedge clk);
-    rst_n = 1'b1;
-    core_in_reset = 0;
-    release_core = smp_edges;
-    release_core_ns = $realtime;
+    end_core_reset();
 
     // Access in the first cycle after the reset: a start packet and a transmit credit
     if (probe) begin
@@ -741,14 +760,63 @@ module spadefish_corr_tb;
 
   task automatic sample_reset(int length);
     @(negedge smp_clk);
-    // From power-up the synchronizers' first state is unknown, so no fall is seen there
-    smp_fall_ns = smp_rst_n ? $realtime : -1.0;
     smp_rst_n = 1'b0;
     repeat (length) @(posedge smp_clk);
     @(negedge smp_clk);
-    smp_rst_n = 1'b1;
-    release_smp = smp_edges;
-    release_smp_ns = $realtime;
+    end_sample_reset();
+  endtask
+
+  // Assert both resets at one falling clk edge, the given number of clk edges after a rising smp_clk
+  // edge. rst_n is released after core_length cycles, and smp_rst_n at the first falling smp_clk edge
+  // at least smp_after cycles after that.
+  task automatic resets_together(int core_length, int smp_after, int offset);
+    real edge_ns;
+    real start_ns;
+    @(posedge smp_clk);
+    edge_ns = $realtime;
+    repeat (offset + 1) @(negedge clk);
+    begin_core_reset();
+    smp_rst_n = 1'b0;
+    start_ns = $realtime;
+    repeat (core_length) @(posedge clk);
+    end_core_reset();
+    repeat (smp_after) @(posedge clk);
+    @(negedge smp_clk);
+    end_sample_reset();
+    $display("%0.1f ns: both resets asserted %0.2f ns after a rising smp_clk edge, smp_rst_n released %0.0f clk cycles after rst_n",
+             $realtime, start_ns - edge_ns, (release_smp_ns - release_core_ns) / period_ns);
+    if (release_smp_ns - start_ns < 4.0 * SMP_PERIOD_NS)
+      fail("the script asks for a sample reset shorter than its minimum length");
+  endtask
+
+  // Hold smp_rst_n for smp_length smp_clk cycles and rst_n for core_length clk cycles, and release rst_n
+  // in the last clk cycle before smp_rst_n
+  task automatic resets_released_together(int core_length, int smp_length);
+    real release_at;
+    real first_edge_ns;
+    real period;
+    @(negedge smp_clk);
+    smp_rst_n = 1'b0;
+    release_at = $realtime + real'(smp_length) * SMP_PERIOD_NS;
+    fork
+      begin
+        repeat (smp_length) @(posedge smp_clk);
+        @(negedge smp_clk);
+        end_sample_reset();
+      end
+      begin
+        // Measure the simulated period, which the time precision rounds
+        @(negedge clk);
+        first_edge_ns = $realtime;
+        @(negedge clk);
+        period = $realtime - first_edge_ns;
+        while ($realtime + real'(core_length + 1) * period < release_at - 0.01) @(negedge clk);
+        begin_core_reset();
+        repeat (core_length) @(posedge clk);
+        end_core_reset();
+      end
+    join
+    $display("%0.1f ns: rst_n released %0.2f ns before smp_rst_n", $realtime, release_smp_ns - release_core_ns);
   endtask
 
   task automatic do_reset(logic [63:0] command);
@@ -766,14 +834,23 @@ module spadefish_corr_tb;
     core_length = int'(command[23:8]);
     smp_length = int'(command[39:24]);
     previous = epoch;
-    $display("%0.1f ns: reset%s%s, core %0d cycles, sample %0d cycles", $realtime, core ? " core" : "",
-             smp ? " sample" : "", core_length, smp_length);
-    fork
-      if (core) core_reset(core_length, probe, int'(command[42:40]), int'(command[49:43]), command[50],
-                           int'(command[54:51]), smp);
-      if (smp) sample_reset(smp_length);
-    join
-    epoch_ended[previous] = 1;
+    if (command[55])
+      $display("%0.1f ns: reset core sample, core %0d cycles, %s %0d", $realtime, core_length,
+               command[45] ? "both released together, sample cycles" : "sample released after clk cycles", smp_length);
+    else
+      $display("%0.1f ns: reset%s%s, core %0d cycles, sample %0d cycles", $realtime, core ? " core" : "",
+               smp ? " sample" : "", core_length, smp_length);
+    if (command[55] && command[45]) begin
+      resets_released_together(core_length, smp_length);
+    end else if (command[55]) begin
+      resets_together(core_length, smp_length, int'(command[44:40]));
+    end else begin
+      fork
+        if (core) core_reset(core_length, probe, int'(command[42:40]), int'(command[49:43]), command[50],
+                             int'(command[54:51]), smp);
+        if (smp) sample_reset(smp_length);
+      join
+    end
     epoch++;
     epoch_p0_known[epoch] = 0;
     epoch_rc_known[epoch] = 0;
@@ -807,23 +884,21 @@ module spadefish_corr_tb;
                  $realtime, word_phase);
       end
     end
-    // With both resets, the marker goes out only if the sample reset reaches the core after the core
-    // reset has ended there. smp_rst_n falls half a period before an smp_clk edge, so it passes the
-    // two smp_clk stages 24 ns later and then the core's own stages, against a core reset path of
-    // about seven clk cycles. Near the boundary either count is accepted.
+    // With both resets, the marker goes out only if the synchronized sample reset rises after the core
+    // reset has ended at the crossing. smp_rst_n rises half a period before an smp_clk edge, so it
+    // passes the two smp_clk stages 24 ns later and then the core's own stages, against a core reset
+    // path of about seven clk cycles. Near the boundary either count is accepted.
     if (core && smp) begin
       epoch_rc[epoch] = 0;
       epoch_rc_known[epoch] = 0;
-      if (smp_fall_ns < 0.0) begin
-        epoch_rc_known[epoch] = 0;
-      end else if (smp_fall_ns + 24.0 + 2.0 * period_ns > release_core_ns + 10.0 * period_ns) begin
+      if (release_smp_ns + 24.0 + 2.0 * period_ns > release_core_ns + 10.0 * period_ns) begin
         epoch_rc[epoch] = 1;
         epoch_rc_known[epoch] = 1;
-      end else if (smp_fall_ns + 24.0 + 4.0 * period_ns < release_core_ns + 5.0 * period_ns) begin
+      end else if (release_smp_ns + 24.0 + 4.0 * period_ns < release_core_ns + 5.0 * period_ns) begin
         epoch_rc_known[epoch] = 1;
       end
-      $display("%0.1f ns: restart count %s after both resets", $realtime,
-               epoch_rc_known[epoch] ? ((epoch_rc[epoch] == 1) ? "1" : "0") : "0 or 1");
+      if (epoch_rc_known[epoch]) $display("%0.1f ns: restart count %0d after both resets", $realtime, epoch_rc[epoch]);
+      else $display("%0.1f ns: restart count 0 or 1 after both resets", $realtime);
     end
     if (epoch_p0_known[epoch])
       $display("%0.1f ns: epoch %0d, sample index 0 expected at stream position %0d", $realtime, epoch,
@@ -831,6 +906,13 @@ module spadefish_corr_tb;
 
     // Records counted as dropped but not yet reported go with the core reset
     if (core) drops_reported = drops_skipped;
+
+    // Let the restart marker reach every cluster before the script goes on, since it stops every
+    // slot that a start command of the new epoch has reached
+    if (smp) begin
+      while (smp_edges < release_smp + 2) @(posedge clk);
+      repeat (MARKER_CYCLES) @(posedge clk);
+    end
   endtask
 
   // Script
@@ -878,8 +960,9 @@ module spadefish_corr_tb;
         OP_PHASE: $display("%0.1f ns: phase %0d", $realtime, command[15:0]);
         OP_WAIT_CYCLES: wait_cycles_task(longint'(command[31:0]));
         OP_WAIT_STREAM: begin
-          // A script that falls behind the stream would start slots before their samples' epoch
-          if (command[32] && smp_edges > longint'(command[31:0]) + 64)
+          // A script that falls behind the stream would start slots before their samples' epoch, or
+          // reset later than its sample index 0 allows
+          if (command[32] && smp_edges > longint'(command[31:0]) + ((command[47:40] != 0) ? longint'(command[47:40]) : 64))
             fail($sformatf("the script reached stream position %0d at %0d", command[31:0], smp_edges));
           while (smp_edges <= longint'(command[31:0])) @(posedge clk);
         end
@@ -1057,9 +1140,22 @@ module spadefish_corr_tb;
         end
         OP_DROPS_CHECK: check_drops(command[0], command[1]);
         OP_REQUIRE_KIND: begin
-          n = count_kind(int'(command[7:0]), command[52] ? int'(command[41:32]) : 0,
-                         command[52] ? int'(command[51:42]) : SLOTS - 1);
-          $display("slots that ended with outcome %0d: %0d", command[7:0], n);
+          n = 0;
+          if (command[53]) begin
+            // The same slot numbers in every cluster
+            for (int c = 0; c < 8; c++)
+              n += count_kind(int'(command[7:0]), c * 128 + int'(command[41:32]), c * 128 + int'(command[51:42]));
+          end else begin
+            n = count_kind(int'(command[7:0]), command[52] ? int'(command[41:32]) : 0,
+                           command[52] ? int'(command[51:42]) : SLOTS - 1);
+          end
+          if (command[53])
+            $display("slots %0d to %0d of every cluster that ended with outcome %0d: %0d", command[41:32],
+                     command[51:42], command[7:0], n);
+          else if (command[52])
+            $display("slots %0d to %0d that ended with outcome %0d: %0d", command[41:32], command[51:42], command[7:0], n);
+          else
+            $display("slots that ended with outcome %0d: %0d", command[7:0], n);
           if (n < int'(command[23:8]))
             fail($sformatf("outcome %0d seen in %0d slots, at least %0d expected", command[7:0], n, command[23:8]));
         end
