@@ -7,10 +7,9 @@
 #
 #   swap, size  NAME OLD_MASTER NEW_MASTER X Y ORIENT
 #   move        NAME X Y ORIENT NEW_X NEW_Y NEW_ORIENT
-#   remove      NAME MASTER X Y ORIENT {PIN NET ...}
 #   add         NAME MASTER X Y ORIENT {PIN NET ...} STATUS SOURCE
 #   connect     NAME PIN OLD_NET NEW_NET
-#   net         add|remove NAME TYPE
+#   net         add NAME TYPE
 #
 # Places are the lower left corner in database units (nm). The sums are
 # SHA-256 of the canonical dump of each layout (eco/change_list.tcl):
@@ -19,39 +18,56 @@
 level corr_cluster
 round 1
 generator eco/write_change_list.tcl
-run {make revb-lists at commit 386228c on run pre1's revision A layouts (built at commit 89f554d)}
-base base.odb 343844 sha256 f5ee7d4fc121b0b60795ee61cf799d6cff7cd2c8687dc1c2ca802d9a5a97a74c
-result 5_round1_edit.odb 40983 sha256 fd7e7fb69987199aee3f66a7c5a5170494a119c88ce4494fb95996ca42afb6e2
-counts swapped 12 resized 4 moved 2 removed 0 added 2
+run {make revb-lists at commit 6c33b16}
+base base.odb 337999 sha256 1ba9db3dd57ed58133ad9e335eecdc322c50ba5524951658316535526bcbef4f
+result 5_round1_edit.odb 42006 sha256 ce7efa3542f276efdd962c574166cc067c4a2f528463021a29d4ce1a93b86716
+counts swapped 42 resized 0 moved 0 added 1
 
 # Flavour swaps, made before the layout is opened
-swap _26499_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL 101034 32400 MX
-swap _26500_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL 103302 32400 MX
-swap _41598_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL 96228 22410 R0
-swap _43720_ OA22x2_ASAP7_75t_L OA22x2_ASAP7_75t_SL 139104 13770 R0
-swap _43721_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL 138726 13770 R0
-swap _43725_ AND4x1_ASAP7_75t_L AND4x1_ASAP7_75t_SL 128952 11340 MX
-swap _43747_ OA22x2_ASAP7_75t_L OA22x2_ASAP7_75t_SL 140562 16740 MX
-swap _43748_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL 138996 16470 R0
-swap _43752_ AND4x1_ASAP7_75t_L AND4x1_ASAP7_75t_SL 131274 16740 MX
-swap place1502 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL 80676 49950 R0
-swap place1507 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL 80730 61830 R0
-swap place1591 BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL 96390 22140 MX
-
-# Resized cells
-size _38637_ INVx1_ASAP7_75t_L INVx3_ASAP7_75t_R 93474 27810 R0
-size _41752_ NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_R 94176 22140 MX
-size place1589 BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L 124038 12960 MX
-size place1595 BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L 97308 20520 MX
-
-# Moved cells
-move _38637_ 93474 27810 R0 93312 28080 MX
-move place1589 124038 12960 MX 123876 12960 MX
+swap _36881_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL 81648 35100 MX
+swap _36887_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL 81162 35100 MX
+swap _36888_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL 79650 35100 MX
+swap _36890_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL 80136 35370 R0
+swap _36927_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL 80676 37800 MX
+swap _37160_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL 27324 69660 MX
+swap _37162_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL 27000 70200 MX
+swap _37174_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL 27054 70740 MX
+swap _37178_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL 27756 71010 R0
+swap _37180_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL 28350 71550 R0
+swap _37196_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL 26676 72900 MX
+swap _37197_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL 56700 72630 R0
+swap _37206_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL 26460 76680 MX
+swap _37214_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL 27270 77490 R0
+swap _37236_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL 27378 77760 MX
+swap _37247_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL 58104 81810 R0
+swap _37265_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL 70416 80460 MX
+swap _37266_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL 27324 79110 R0
+swap _41090_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL 72576 15930 R0
+swap _43209_ OA22x2_ASAP7_75t_L OA22x2_ASAP7_75t_SL 106488 12960 MX
+swap _43210_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL 106218 13230 R0
+swap _43214_ AND4x1_ASAP7_75t_L AND4x1_ASAP7_75t_SL 94770 12690 R0
+swap _43222_ OA22x2_ASAP7_75t_L OA22x2_ASAP7_75t_SL 110268 12960 MX
+swap _43223_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL 109944 12960 MX
+swap _43227_ AND4x1_ASAP7_75t_L AND4x1_ASAP7_75t_SL 89964 12690 R0
+swap _43242_ OA222x2_ASAP7_75t_L OA222x2_ASAP7_75t_SL 85212 13230 R0
+swap _43243_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL 82134 13500 MX
+swap place1285 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL 74952 45090 R0
+swap place1491 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL 96282 47790 R0
+swap place1607 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL 65934 15660 MX
+swap rebuffer7794 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL 80676 13500 MX
+swap wire7316 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL 60426 41850 R0
+swap wire7317 BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL 32778 49410 R0
+swap wire7318 BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL 61290 41040 MX
+swap wire7319 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL 20520 36180 MX
+swap wire7321 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL 56160 41040 MX
+swap wire7322 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL 23652 59400 MX
+swap wire7325 BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL 56160 34830 R0
+swap wire7326 BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL 19764 45360 MX
+swap wire7328 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL 34344 53730 R0
+swap wire7350 BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_SL 31644 5940 MX
+swap wire7351 BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_SL 78948 25110 R0
 
 # Added cells, each with its new net and the loads it drives
-net add net9595 SIGNAL
-add hold9659 BUFx2_ASAP7_75t_R 34290 40500 MX {A _03691_ Y net9595} PLACED TIMING
-connect _36324_ A _03691_ net9595
-net add net9596 SIGNAL
-add hold9660 BUFx2_ASAP7_75t_R 31428 40230 R0 {A {store_data\[40\]} Y net9596} PLACED TIMING
-connect place1714 A {store_data\[40\]} net9596
+net add net10631 SIGNAL
+add hold10695 BUFx2_ASAP7_75t_R 57402 58860 MX {A _05994_ Y net10631} PLACED TIMING
+connect hold10672 A _05994_ net10631
