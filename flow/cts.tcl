@@ -111,6 +111,99 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 
+# Far leaf sinks. The tree builder places a leaf buffer without regard to
+# the SRAMs, and may give one leaf registers on both sides of an SRAM. On
+# run mend-1's cluster, nine read registers of gen_part[7] hung on a leaf
+# buffer 42 um away across their SRAM, and store_data[58] on a leaf whose
+# other registers lay 30 um away on the far side. The router took those
+# wires round the SRAM row, on M2 and M3 along the core's lower edge (one
+# M2 run of 52 um), and the pins read up to 220 ps of clock slew at TT
+# against the specification's 60 ps, after the finishing stage had made the
+# drivers SLVT. So each register clock pin more than far_leaf_um from its
+# leaf buffer leaves that buffer: a leaf whose registers are all far gets
+# its buffer moved to their middle, and a leaf that also has near loads
+# gives its far registers to a new buffer of the same master, fed from the
+# same net as the leaf buffer and placed at their middle. Each keeps the
+# buffer count of its branch, and the balancing below evens out the rest.
+set far_leaf_um 25.0
+proc mend_far_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set limit [um $limit_um]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves $net
+    }
+  }
+  set moved 0
+  set split 0
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    set buffer [$driver getInst]
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    set near 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set register [expr {[[$iterm getMTerm] getName] eq "CLK" \
+        && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]}]
+      if {$register && abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far $iterm
+      } else {
+        incr near
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set master [$buffer getMaster]
+    set cx [expr {$sum_x / [llength $far] - [$master getWidth] / 2}]
+    set cy [expr {$sum_y / [llength $far]}]
+    if {$near == 0} {
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      incr moved
+      puts [format "far leaf: %s moved %.1f um to its %d registers" [$buffer getName] \
+        [dbu_um [expr {abs($cx - $dx) + abs($cy - $dy)}]] [llength $far]]
+      continue
+    }
+    set feed [[$buffer findITerm A] getNet]
+    if {$feed eq "NULL"} {
+      continue
+    }
+    incr split
+    set name clk_far_leaf_$split
+    set inst [odb::dbInst_create $block $master $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $leaf
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    puts [format "far leaf: %d registers of %s to %s beside them" [llength $far] [$net getName] $name]
+  }
+  puts "far leaves over $limit_um um: $moved leaf buffers moved, $split new leaf buffers"
+}
+mend_far_leaves $far_leaf_um
+
 # Find the leaves of the ungated register tree, reached from the clock port
 # through tree buffers alone
 set block [ord::get_db_block]
