@@ -259,6 +259,21 @@ set_held LOCKED
 detailed_placement
 set_held PLACED
 
+# The legalizer leaves a new cell on top of a locked one where the rows
+# are full: on run mend-1's bank it reported no failure, but 25 new hold
+# buffers by the navigation ports overlapped locked buffers and tap cells,
+# one past the row's end, and the full route stopped after an hour on
+# three M1 markers at those overlaps. A failed check now legalizes every
+# cell once more, which on that bank moved cells by 4.4 um at most and
+# passed the check. A cell that moves changes its footprint, so its nets
+# are routed again below. A second failure stops the stage before routing.
+if {[catch {check_placement} message]} {
+  puts "eco: placement check failed after the legalization around the held cells ($message), every cell is legalized again"
+  detailed_placement
+  check_placement
+}
+puts "eco: placement check passed"
+
 # Take the wires off every net of a new, moved or resized cell, so that the
 # router connects them again
 set touched [dict create]
