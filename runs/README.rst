@@ -491,13 +491,31 @@ standard-cell area without taps, fill and macros.
      - not reported
    * - clean-3, make signoff SIGNOFF_RECORD=--release from a fresh clone of b492f79 and an empty build
      - both
-     - in progress (README, *Release 1.0.1*)
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - ended by a session's stop in the bank's global route and not started again, since its RTL has the faults that 65ebf6e mends
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+   * - mend-1, make -k -j4 signoff-build from a fresh clone of ad7ee26 (RTL of 65ebf6e) and an empty build, then the cluster's revision B
+     - both
+     - cluster: SIGNOFF FAIL on clocks in both revisions (clock slew 220.16 ps at TT); bank: ECO stage stopped on 3 M1 markers (runs/mend-1.rst)
+     - cluster +2.5 (A), +13.9 (B) (sign-off); bank -57.7 at global route
+     - 0
+     - cluster +0.3 FF (A), +6.8 FF (B) (sign-off)
+     - not reported
+     - cluster 0; bank 3 after its ECO stage's route
+     - not reported
+   * - mend-1b, the cluster of mend-1 from its tree stage on with the far-leaf mend of e86918f
+     - corr_cluster
+     - final and views; SIGNOFF PASS corr_cluster (28 checks), clock slew 42.7 ps at TT at worst (runs/mend-1.rst)
+     - +1.1 after the final swaps
+     - 0
+     - +6.9 FF after the final swaps
+     - not reported
+     - 0
+     - not reported
    * - eco-kinds-1, make sdc-check-top from an empty build, and the ECO count on doctored copies of its placed cluster
      - corr_cluster
      - placement and abstract (runs/eco-kinds-1.rst)
@@ -593,6 +611,9 @@ The records:
   revision B, and the two faults it found.
 - ``t1.rst``: the bank rebuilt from its tree on with the fixed tree stage,
   the stage's repeat, and the change lists written on it.
+- ``mend-1.rst``: both levels laid out from the mended RTL, the
+  cluster's clock slew failure and its cause, the tree stage's far-leaf
+  mend, and the bank's ECO stage that stopped on three markers.
 - ``eco-kinds-1.rst``: the four kinds of change that a round may make, the
   checks that hold the rounds and the count to them, the bank's buffer
   sizing in place of the hold-chain trim, and the bank's constraint check

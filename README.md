@@ -13,22 +13,25 @@ on the routed revision A database.
 
 ![The routed bank of the third pass: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_pass3_final.png)
 
-**Status.** Release 1.0 is the third pass's layouts of both revisions
-(runs/pass-3.rst, runs/revb-2.rst). Every level and revision passes a whole
-sign-off run and a `--release` run on them, but the design is **not signed
-off** in the sense of this project's flow, because no single `make signoff`
-from a clean checkout has been run to its end. **Release 1.0's bank did not
-sign off when it was rebuilt from its own flow**: a clean rebuild of commit
-`917f189` gave SIGNOFF PASS for the cluster with every figure of release 1.0,
-and SIGNOFF FAIL for the bank on setup at SS, -10.2 ps from `nav_rx_data[11]`
-(runs/rebuild-2.rst). Release 1.0.1, which is to rebuild both revisions by
-one `make signoff`, is in progress: its first clean run, clean-2, signed
-off revision A at both levels and failed at revision B on two faults of the
-flow, now fixed, and its second, clean-3, was started (see *Release*).
-The sign-off run time and RVT-first closure stand in `signoff/pending`,
-with six and three recorded attempts.
-The RTL is frozen as it stands since commit `25daf2d` (see *RTL freeze*
-below). Figures below are from the runs named in each row.
+**Status.** The RTL was mended at commit `65ebf6e`: a record handed over
+after a restart marker now carries the restart count of its own samples'
+epoch, the restart marker follows the end of the sample reset, and part 8's
+reserved bits read back as zero in the dump. Release 1.0's layouts were made
+from the RTL before those mends (`25daf2d`) and do not carry them; the
+figures in *Release* and *Targets* are theirs unless a row names run mend-1.
+**The mended RTL is not signed off at every level and revision.** Run mend-1 laid out both
+levels from it (runs/mend-1.rst): the cluster fails the sign-off's clocks
+check in both revisions, with ten register clock pins at up to 220.16 ps of
+clock slew at TT against 60 ps, and passes every other check; the bank's
+ECO stage stopped on three M1 markers, so the bank was not finished. The
+tree stage now keeps register clock pins within 25 um of their leaf buffer
+(commit `e86918f`): from mend-1's placement with it, run mend-1b's cluster
+signs off in revision A (SIGNOFF PASS corr_cluster, 28 checks; clock slew
+42.7 ps at TT at worst, setup +1.1 ps at SS, hold +6.9 ps at FF); the bank's markers lay where its ECO stage's
+legalization had left cells overlapping, and the stage now checks and
+legalizes again (commit `e1f69b6`), not yet run through the bank's route. The sign-off run
+time and RVT-first closure stand in `signoff/pending`, and so does the
+sign-off of the mended RTL's layouts.
 
 ## Release
 
@@ -64,9 +67,9 @@ latency, code NCO and four-state reset checks run on the frozen RTL and
 pass. The hand-off views of both revisions are built by `make views` under
 `build/handoff/` (doc/integration.rst).
 
-### Release 1.0.1, in progress
+### Since release 1.0
 
-Release 1.0.1 is to rebuild both revisions by one `make signoff` from a
+Release 1.0.1 was to rebuild both revisions by one `make signoff` from a
 clean checkout. Its flow differs from release 1.0's in these ways:
 
 - Every stage of the bank times the port budgets from the sign-off's
@@ -135,16 +138,31 @@ read setup +9.4 ps at SS on the navigation input `credit_in` and hold
 +1.4 ps at FF: the 12 ps setup margin is not met (runs/t1.rst).
 
 Run clean-3, `make signoff SIGNOFF_RECORD=--release` in a fresh clone of
-`b492f79` with an empty build folder, started at 18:37 UTC on 28 December.
-Its sign-off runs are release runs: every check, with the record check
-comparing the figures with release 1.0's `runs/signoff.csv`. Its bank's placement and
-tree databases equal t1's byte for byte. In t1's copy the bank's round
-from the new list fitted its base and routed its 17 nets to 0 markers
-(runs/t1.rst). The clean run needs a second session and is to be started
-again once on its build folder.
+`b492f79` with an empty build folder, started at 18:37 UTC on 28 December,
+was ended by the session's stop with the bank in its global route and was
+not started again: the RTL of `b492f79` is the one with the three faults
+that `65ebf6e` mends, so release 1.0.1 as planned would have rebuilt the
+faulty design. Its bank's placement and tree databases had equalled t1's
+byte for byte.
+
+Run mend-1 (runs/mend-1.rst) is the flow of this section on the mended RTL,
+from an empty build folder. Cluster, revision A: SIGNOFF FAIL on clocks
+alone (27 passed; setup +2.5 ps at SS, hold +0.3 ps at FF), ten register
+clock pins at up to 220.16 ps of clock slew at TT. Cluster, revision B:
+the round from a new change list (42 flavour swaps and one hold buffer)
+routes its 2 changed nets in 116 s; SIGNOFF FAIL on the same pins (28
+passed; +13.9 ps, +6.8 ps). Bank: the ECO stage's full route stopped at
+3 M1 markers after 4,280 s, so its finishing, views, sign-off and
+revision B round did not run.
 
 These items are open (`signoff/pending`):
 
+- **Sign-off of the mended RTL.** No layout of the RTL of `65ebf6e` signs
+  off at both levels and revisions (run mend-1 above). The cluster's clock
+  slew has a mend in the tree stage, with which run mend-1b's cluster signs
+  off in revision A; the bank's
+  ECO stage markers have a mend in that stage's legalization, seen on its
+  placement only.
 - **Sign-off run time.** No `make signoff` from a clean checkout has been
   run to its end, so no verdict above comes from one such run. The third
   pass's measured stages add to about 6.2 hours on the critical path for
@@ -173,9 +191,9 @@ superseded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | met at both levels in sign-off of the third pass: cluster +8.2 ps, bank +1.1 ps at SS (-40.0 ps on the bank's draft route before its ECO stage); second pass cluster +29.1 ps, bank +3.2 ps | runs/pass-3.rst, signoff-3, signoff-4 |
-| Hold | 8 ps uncertainty, SS and FF | met at both levels in sign-off, both modes: third pass cluster +3.7 ps at FF, bank +3.3 ps at FF (-1.4 ps on the draft route); second pass cluster +9.5 ps, bank +3.6 ps | runs/pass-3.rst, signoff-3, signoff-4 |
-| Core clock, revision B | 1.125 GHz (888.9 ps) by ECO rounds within 4% of the instances | delivered (third pass): met at both levels in sign-off, cluster +12.2 ps at SS, hold +7.2 ps at FF after touching 17 instances (0.04%); bank +4.1 ps at SS, hold +1.2 ps at FF after touching 72 instances (0.17%: 23 flavour swaps and 49 trimmed hold buffers), from -11.8 ps at SS before its round on 59 navigation inputs and one other input; each round routes every net of its level again. Second pass (superseded): cluster +12.8 ps at SS after 27 flavour swaps, bank +3.7 ps at SS and +0.4 ps at FF after 119 flavour swaps, no net routed again | signoff-3, signoff-4, runs/revb-2.rst, doc/revision_b.rst |
+| Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | met at both levels in sign-off of the third pass: cluster +8.2 ps, bank +1.1 ps at SS (-40.0 ps on the bank's draft route before its ECO stage); second pass cluster +29.1 ps, bank +3.2 ps. Run mend-1 (mended RTL, not signed off): cluster +2.5 ps at SS in sign-off; the bank was not finished. Run mend-1b: cluster +1.1 ps at SS, SIGNOFF PASS | runs/pass-3.rst, signoff-3, signoff-4 |
+| Hold | 8 ps uncertainty, SS and FF | met at both levels in sign-off, both modes: third pass cluster +3.7 ps at FF, bank +3.3 ps at FF (-1.4 ps on the draft route); second pass cluster +9.5 ps, bank +3.6 ps. Run mend-1: cluster +0.3 ps at FF in sign-off; run mend-1b: +6.9 ps | runs/pass-3.rst, signoff-3, signoff-4 |
+| Core clock, revision B | 1.125 GHz (888.9 ps) by ECO rounds within 4% of the instances | delivered (third pass): met at both levels in sign-off, cluster +12.2 ps at SS, hold +7.2 ps at FF after touching 17 instances (0.04%); bank +4.1 ps at SS, hold +1.2 ps at FF after touching 72 instances (0.17%: 23 flavour swaps and 49 trimmed hold buffers), from -11.8 ps at SS before its round on 59 navigation inputs and one other input; each round routes every net of its level again. Second pass (superseded): cluster +12.8 ps at SS after 27 flavour swaps, bank +3.7 ps at SS and +0.4 ps at FF after 119 flavour swaps, no net routed again. Run mend-1: cluster +13.9 ps at SS and +6.8 ps at FF in sign-off after touching 43 instances (0.11%: 42 flavour swaps, 1 hold buffer), not signed off for its clock slew; no bank round | signoff-3, signoff-4, runs/revb-2.rst, doc/revision_b.rst |
 | Sample clock | 62.5 MHz asynchronous, 7.2 ns input delay | in both SDCs; crossings into the core bounded at 800 ps | sign-off crossings |
 | Navigation link | 65% of the period outside each way, against the mean register clock | met in sign-off in both revisions. Third pass, revision A: the ECO stage's SLVT hold chains on the 56 link inputs (window mend) and the final swaps timed from the sign-off's reference register of each corner; a first sign-off, timed in the flow from a register that is the two corners' compromise, missed setup at SS by 6.7 ps on 21 inputs. Third pass, revision B: setup +4.1 ps at SS and hold +1.2 ps at FF after the round's setup trade and hold-chain trim. Second pass: setup +3.2 ps at SS and hold +3.6 ps at FF in revision A, +3.7 ps and +0.4 ps in revision B; the window is narrow because the budget's reference register gets no reconvergence credit (runs/route-top-2.rst) | runs/pass-3.rst, signoff-4, doc/integration.rst |
 | Throughput | at least 62.5 MS/s per slot | 65.17 MS/s at LANES = 2 | bench `+test=workload` |
@@ -186,7 +204,7 @@ superseded.
 | Cluster outline | 1.6:1 at 52% utilization, die at most 20,400 um2 | third pass, sized for a growth of 1.20: 179.7 x 112.3 um die (20,185 um2, goal met), core 1.600, **51.99% routed**, every item of the final floorplan check passes; SIGNOFF PASS with 28 checks, and the bank signs off on it in revision A; its revision B round signs off at 51.99% too, and the revision B bank on it (runs/revb-2.rst). The second pass's cluster, now superseded in both revisions, was 177.6 x 111.0 um (19,703 um2) at 53.28% routed, a miss by 0.28 points | `make check-floorplan-final-cluster`, runs/pass-3.rst, signoff-3 goals |
 | Top floorplan | channels at most 12 um, two mirrored rows, pin sides | 8.208 um widest; rows as drawn above, MX below; pins as specified | `make check-floorplan-final-top` on eco-top-4 (third pass) |
 | Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.50% (3.5 mV) over its M6 pins (second pass); the bank's ir check passes in the third pass's sign-off and in signoff-4 | signoff-3, runs/pass-3.rst, signoff-4 |
-| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | sign-off's clocks check passes at both levels of the third pass: cluster clock slew 43.2 ps at TT; bank worst register clock pin 48.3 ps at TT after the ECO stage split the clock wires of four registers 92 to 133 um from their leaf drivers (103.3 ps before, eco-top-3). The project's clock report reads register skew 89.9 ps at SS in the cluster and 244.3 ps in the bank, and 129.0 ps of slew at TT at the clock pin of the bank's clock gate `_45498_` (not a register) | runs/pass-3.rst, `make clock-report` |
+| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | sign-off's clocks check passes at both levels of the third pass: cluster clock slew 43.2 ps at TT; bank worst register clock pin 48.3 ps at TT after the ECO stage split the clock wires of four registers 92 to 133 um from their leaf drivers (103.3 ps before, eco-top-3). The project's clock report reads register skew 89.9 ps at SS in the cluster and 244.3 ps in the bank, and 129.0 ps of slew at TT at the clock pin of the bank's clock gate `_45498_` (not a register). Run mend-1: the cluster **fails** the clocks check in both revisions, ten register clock pins over 60 ps at TT, worst 220.16 ps at `u_write.store_data[58]_reg/CLK`; mended in the tree stage at `e86918f`: run mend-1b's cluster reads 42.7 ps at worst and passes the clocks check (SIGNOFF PASS corr_cluster, 28 checks, setup +1.1 ps, hold +6.9 ps; runs/mend-1.rst) | runs/pass-3.rst, `make clock-report` |
 | Coverage | 90% of lines and branches | cluster 100% / 100%, bank 99.66% / 98.98% | CI, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20; bank 28 of 30 and 16 of 20 (two survivors cannot change the bank's outputs, see tb/README.rst) | signoff-2, `signoff run --only mutants` |
 | Scan shift | every chain of the final netlists | third pass: cluster 4 of 4 chains, bank 38 of 38 on the final netlists | `make scan-sim-final`, runs/pass-3.rst |
@@ -209,6 +227,7 @@ superseded.
 | `scripts/`, `tests/` | the project's own checks and unit benches |
 | `doc/` | the specification, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/retired/` | ECO files that the current revision A no longer uses, outside the build and CI: the bank's hold-chain trim edit steps and the change lists of runs t1 and pre1, which run at commit `b492f79` (`eco/retired/README.rst`) |
 
 ## Building
 
@@ -282,9 +301,10 @@ are in doc/integration.rst.
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit `25daf2d`, the last commit that
-changed `rtl/`; both layouts of this README were built from it. From here on an RTL change needs a reason from a report, a review or
-a failing test, and is recorded in runs/ with that reason. The last changes
-before the freeze were bench and case changes, not RTL: the cluster cases now
-wait for the band select before the first sample words, which the
-gate-level runs from random start states called for.
+The RTL is frozen as it stands since commit `65ebf6e`, the last commit that
+changed `rtl/`. It mends three faults against the interface specification
+that the benches' `epoch`, `reserved` and `resets` runs show
+(runs/bench-epoch-1.rst, runs/bench-resets-1.rst); the layouts of release
+1.0 were built from the RTL before it, `25daf2d`, and run mend-1's from
+it. From here on an RTL change needs a reason from a report, a review or a
+failing test, and is recorded in runs/ with that reason.
