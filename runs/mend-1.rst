@@ -120,6 +120,13 @@ worst (an SRAM's clock pin), with no register clock pin over 58 ps, against
 placement check (next section) was added; ``check_placement`` passes on
 its database, so the check changes nothing there.
 
+.. image:: corr_cluster_mend1b_final.png
+   :alt: Run mend-1b's routed cluster: the SRAMs in columns at the left edge, near x = 40 um and at the right edge
+
+The picture was written by ``make runs/corr_cluster_final.png``
+(``flow/save_image.tcl``) from mend-1b's final database. The SRAM column
+near x = 40 um is the one that mend-1's two leaves crossed.
+
 Its sign-off, ``make signoff-cluster`` on cores 0 to 11 (``-j 12``, 620 s
 to the last timed check): ``SIGNOFF PASS corr_cluster: 28 passed``, setup
 +1.1 ps at SS, hold +6.9 ps at FF, 30.385 mW, cell area 5,796.1 um2. The
