@@ -133,6 +133,21 @@ to the last timed check): ``SIGNOFF PASS corr_cluster: 28 passed``, setup
 clocks check passes. Its figures went into the clone's own
 ``runs/signoff.csv``.
 
+The cluster's revision B change list was then written again on mend-1b's
+revision A (commit ``da332a1``: 39 flavour swaps, 3 resized cells, 2
+moved; the edit steps read setup +11.0 ps at SS and hold +6.9 ps at FF,
+from -35.9 and +6.9 ps). Its run line names ``984733c with local
+changes``: the clone's tree stage was that of ``e86918f``, copied in. The
+list's round did not run to its end: when the clone moved to ``da332a1``
+to run it, the ECO stage's new placement check changed that script's
+content, and make began the cluster's ECO stage again; that run was
+stopped after a minute, and its log took the place of mend-1b's ECO
+stage log (the figures above were read before). The round then ran with
+``make -o build/corr_cluster/5_3_eco.odb``, which keeps the ECO stage's
+database, since the check passes on it. Its route of the 6 changed nets
+read 65 markers after the router's first pass and was still running when
+the session ended, so mend-1b's revision B has no verdict.
+
 The bank's ECO markers
 ----------------------
 
@@ -213,6 +228,6 @@ Not run
 - The bank's buffer sizing in place of the hold-chain trim has still not
   run on a real bank, so whether revision B's navigation window is met
   without removed cells is not known.
-- The bank on mend-1b's cluster, and mend-1b's revision B: they need the
-  whole flow again from the cluster's tree on, about six hours on this
-  machine.
+- The bank on mend-1b's cluster, and mend-1b's revision B round to its
+  end and its sign-off: they need the whole flow again from the cluster's
+  tree on, about six hours on this machine.
