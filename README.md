@@ -27,7 +27,9 @@ ECO stage stopped on three M1 markers, so the bank was not finished. The
 tree stage now keeps register clock pins within 25 um of their leaf buffer
 (commit `e86918f`): from mend-1's placement with it, run mend-1b's cluster
 signs off in revision A (SIGNOFF PASS corr_cluster, 28 checks; clock slew
-42.7 ps at TT at worst, setup +1.1 ps at SS, hold +6.9 ps at FF); the bank's markers lay where its ECO stage's
+42.7 ps at TT at worst, setup +1.1 ps at SS, hold +6.9 ps at FF) and, after
+its revision B round, in revision B (SIGNOFF PASS corr_cluster_revb, 29
+checks; +10.0 ps, +6.9 ps); the bank's markers lay where its ECO stage's
 legalization had left cells overlapping, and the stage now checks and
 legalizes again (commit `e1f69b6`), not yet run through the bank's route. The sign-off run
 time and RVT-first closure stand in `signoff/pending`, and so does the
