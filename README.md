@@ -162,7 +162,7 @@ These items are open (`signoff/pending`):
 - **Sign-off of the mended RTL.** No layout of the RTL of `65ebf6e` signs
   off at both levels and revisions (run mend-1 above). The cluster's clock
   slew has a mend in the tree stage, with which run mend-1b's cluster signs
-  off in revision A; the bank's
+  off in both revisions; the bank's
   ECO stage markers have a mend in that stage's legalization, seen on its
   placement only.
 - **Sign-off run time.** No `make signoff` from a clean checkout has been
