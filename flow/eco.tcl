@@ -367,6 +367,36 @@ if {$eco_draft || ([info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_AL
   }
   puts "eco: every routed net is routed again on its guides"
 }
+# Signal nets of two pins or more that have no wire: the ones the router
+# left, after the route
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# One line for an unrouted net: its pins with their places, and its guides
+proc report_unrouted_net {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    lappend pins [format "%s/%s (%.3f, %.3f) %s" [$inst getName] [[$iterm getMTerm] getName] \
+      [dbu_um [$box xMin]] [dbu_um [$box yMin]] [[$inst getMaster] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port [$bterm getName]"
+  }
+  puts "eco: unrouted net [$net getName], [llength [$net getGuides]] guides, pins: [join $pins {, }]"
+}
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -375,6 +405,16 @@ foreach net [dict values $touched] {
 }
 puts "eco nets to route again: [dict size $touched]"
 global_route -end_incremental
+set unguided {}
+foreach net [dict values $touched] {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided $net
+  }
+}
+puts "eco nets to route without guides: [llength $unguided]"
+foreach net [lrange $unguided 0 19] {
+  report_unrouted_net $net
+}
 puts "eco repair: [expr {[clock seconds] - $start}] s"
 if {[info exists ::env(ECO_STOP_AFTER)] && $::env(ECO_STOP_AFTER) eq "repair"} {
   write_stage_db $output
@@ -390,8 +430,27 @@ if {[dict size $touched] == 0} {
   exit
 }
 route_eco $stage_dir/5_3_eco_drc.rpt $stem.log
+
+# A route that leaves nets without wires is named, kept for reading and
+# routed once more. The bank's ECO stage of run mend-2 ended its full
+# route with 0 markers and still stopped here, without naming the nets
+# and without writing the layout, as run mend-1's had with 3 markers.
 if {![design_is_routed]} {
-  error "the design has unrouted nets"
+  set unrouted [unrouted_nets]
+  puts "eco: [llength $unrouted] nets without wires after the route"
+  foreach net [lrange $unrouted 0 49] {
+    report_unrouted_net $net
+  }
+  write_db $stage_dir/5_3_eco_unrouted.odb
+  puts "eco: layout with the unrouted nets written to $stage_dir/5_3_eco_unrouted.odb, routed once more"
+  route_eco $stage_dir/5_3_eco_drc.rpt $stem.log
+  if {![design_is_routed]} {
+    foreach net [lrange [unrouted_nets] 0 49] {
+      report_unrouted_net $net
+    }
+    error "the design has unrouted nets"
+  }
+  puts "eco: the second route left no net without wires"
 }
 write_db $output.part
 
