@@ -382,6 +382,43 @@ proc unrouted_nets {} {
   return $nets
 }
 
+# Guides on M1 to M3 over the GCells that hold a net's pins, as the global
+# router gives a net whose pins lie in one GCell
+proc add_local_guides {net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set xmin [lindex [lsort -integer [lmap box $boxes {$box xMin}]] 0]
+  set ymin [lindex [lsort -integer [lmap box $boxes {$box yMin}]] 0]
+  set xmax [lindex [lsort -integer [lmap box $boxes {$box xMax}]] end]
+  set ymax [lindex [lsort -integer [lmap box $boxes {$box yMax}]] end]
+  set ix0 [lsearch -bisect -integer $xs $xmin]
+  set ix1 [expr {[lsearch -bisect -integer $xs $xmax] + 1}]
+  set iy0 [lsearch -bisect -integer $ys $ymin]
+  set iy1 [expr {[lsearch -bisect -integer $ys $ymax] + 1}]
+  set lx [lindex $xs [expr {max($ix0, 0)}]]
+  set ly [lindex $ys [expr {max($iy0, 0)}]]
+  set hx [expr {$ix1 < [llength $xs] ? [lindex $xs $ix1] : [$die xMax]}]
+  set hy [expr {$iy1 < [llength $ys] ? [lindex $ys $iy1] : [$die yMax]}]
+  foreach {layer via} {M1 M2 M2 M3 M3 M3} {
+    set box [odb::Rect]
+    $box init $lx $ly $hx $hy
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0
+  }
+  puts [format "eco: local guides on M1 to M3 for %s over (%.3f, %.3f) to (%.3f, %.3f)" [$net getName] \
+    [dbu_um $lx] [dbu_um $ly] [dbu_um $hx] [dbu_um $hy]]
+}
+
 # One line for an unrouted net: its pins with their places, and its guides
 proc report_unrouted_net {net} {
   set pins {}
@@ -411,9 +448,15 @@ foreach net [dict values $touched] {
     lappend unguided $net
   }
 }
+# The incremental global route gives no guides to a new net whose pins lie
+# in one GCell, and the detailed router leaves a net without guides
+# unrouted: in run mend-2 the bank's window mend put two buffers beside
+# their registers' D pins, 0.3 um away, and the stage stopped after its
+# full route with 0 markers. Such a net gets the guides of a local route.
 puts "eco nets to route without guides: [llength $unguided]"
-foreach net [lrange $unguided 0 19] {
+foreach net $unguided {
   report_unrouted_net $net
+  add_local_guides $net
 }
 puts "eco repair: [expr {[clock seconds] - $start}] s"
 if {[info exists ::env(ECO_STOP_AFTER)] && $::env(ECO_STOP_AFTER) eq "repair"} {
