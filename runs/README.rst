@@ -516,6 +516,15 @@ standard-cell area without taps, fill and macros.
      - not reported
      - 0
      - not reported
+   * - mend-2, make -k -j4 signoff-build in a fresh clone of 331a8dd with mend-1b's build folder kept (its cluster; the bank from its placement on), ECO stage at cec968b, then the sign-offs and the bank's revision B
+     - both
+     - SIGNOFF PASS corr_cluster (28), corr_cluster_revb (29), spadefish_corr (29); the bank's revision B stopped in finishing on setup -1.3 ps at SS (runs/mend-2.rst)
+     - cluster +1.1 (A), +10.0 (B) (sign-off); bank -78.8 at global route, -70.0 on the draft route, +1.0 after the final swaps (A); bank -1.3 after the revision B round and its final swaps (B)
+     - 0
+     - cluster +6.9 FF (A and B, sign-off); bank +3.2 FF after the final swaps (A); +2.6 FF (B)
+     - not reported
+     - 0 at both levels; the bank's ECO stage routed every net to 0 markers after two nets got local guides
+     - cluster 5,796.1 (sign-off)
    * - eco-kinds-1, make sdc-check-top from an empty build, and the ECO count on doctored copies of its placed cluster
      - corr_cluster
      - placement and abstract (runs/eco-kinds-1.rst)
@@ -611,6 +620,10 @@ The records:
   revision B, and the two faults it found.
 - ``t1.rst``: the bank rebuilt from its tree on with the fixed tree stage,
   the stage's repeat, and the change lists written on it.
+- ``mend-2.rst``: the bank laid out and signed off on run mend-1b's
+  cluster, the two ECO nets that the incremental global route left without
+  guides, and the bank's revision B round with buffer sizing in place of
+  the hold-chain trim.
 - ``mend-1.rst``: both levels laid out from the mended RTL, the
   cluster's clock slew failure and its cause, the tree stage's far-leaf
   mend, and the bank's ECO stage that stopped on three markers.

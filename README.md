@@ -11,31 +11,52 @@ corrected by the difference between the narrow and wide pairs' slopes.
 Revision A closes at 1.08 GHz; revision B is to reach 1.125 GHz by timing ECO
 on the routed revision A database.
 
-![The routed bank of the third pass: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_pass3_final.png)
+![The routed bank of run mend-2, revision A: eight clusters in two mirrored rows about the spine](runs/spadefish_corr_mend2_final.png)
 
 **Status.** The RTL was mended at commit `65ebf6e`: a record handed over
 after a restart marker now carries the restart count of its own samples'
 epoch, the restart marker follows the end of the sample reset, and part 8's
 reserved bits read back as zero in the dump. Release 1.0's layouts were made
-from the RTL before those mends (`25daf2d`) and do not carry them; the
-figures in *Release* and *Targets* are theirs unless a row names run mend-1.
-**The mended RTL is not signed off at every level and revision.** Run mend-1 laid out both
-levels from it (runs/mend-1.rst): the cluster fails the sign-off's clocks
-check in both revisions, with ten register clock pins at up to 220.16 ps of
-clock slew at TT against 60 ps, and passes every other check; the bank's
-ECO stage stopped on three M1 markers, so the bank was not finished. The
-tree stage now keeps register clock pins within 25 um of their leaf buffer
-(commit `e86918f`): from mend-1's placement with it, run mend-1b's cluster
-signs off in revision A (SIGNOFF PASS corr_cluster, 28 checks; clock slew
-42.7 ps at TT at worst, setup +1.1 ps at SS, hold +6.9 ps at FF) and, after
-its revision B round, in revision B (SIGNOFF PASS corr_cluster_revb, 29
-checks; +10.0 ps, +6.9 ps); the bank's markers lay where its ECO stage's
-legalization had left cells overlapping, and the stage now checks and
-legalizes again (commit `e1f69b6`), not yet run through the bank's route. The sign-off run
-time and RVT-first closure stand in `signoff/pending`, and so does the
-sign-off of the mended RTL's layouts.
+from the RTL before those mends (`25daf2d`) and do not carry them. The
+mended RTL's layouts are those of run mend-2 (runs/mend-2.rst), made by the
+flow of commit `cec968b` on the cluster of run mend-1b (runs/mend-1.rst),
+with the bank's revision B change list of commit `1e40dfa`; *Layouts of
+the mended RTL* below gives their sign-off, and *Targets* their figures
+where a row names mend-1b or mend-2. **Three of the four sign off: the cluster in both revisions and the bank
+in revision A (SIGNOFF PASS spadefish_corr, 29 checks, setup +0.95 ps at
+SS, hold +3.17 ps at FF). The bank's revision B does not:** its round, which
+sizes the navigation inputs' buffers instead of removing hold-chain
+buffers, routed to 0 markers, and its final swaps then left setup -1.3 ps
+at SS at `u_east.u_rx.flit_data[55]_reg/D`, so its GDS and sign-off did
+not run. The sign-off run
+time and RVT-first closure stand in `signoff/pending`, and so does that miss of revision B's bank.
 
 ## Release
+
+### Layouts of the mended RTL
+
+Run mend-2 (runs/mend-2.rst) made these layouts of the RTL of `65ebf6e`.
+Every stage of the cluster ran on inputs equal in content to those of
+commit `331a8dd` (its tree and global route in run mend-1b; its ECO stage
+and finishing again in mend-2, to the same DEF and netlist); the bank ran
+from its placement on at `331a8dd`, its ECO stage at `cec968b`. The
+sign-off runs are `make signoff-cluster`, `make signoff-revb-cluster`,
+`make signoff-top` and `make signoff-revb-top` in that run's clone.
+
+| Level and revision | Sign-off | Run | ECO rounds |
+|---|---|---|---|
+| corr_cluster, revision A | SIGNOFF PASS, 28 checks | mend-1b, signed off again in mend-2 | ECO stage and 3 final swaps |
+| spadefish_corr, revision A | SIGNOFF PASS, 29 checks | mend-2 | ECO stage (window mend, full route) and 14 final swaps |
+| corr_cluster, revision B | SIGNOFF PASS, 29 checks | mend-2 | round 1 from the list of `da332a1`: 39 flavour swaps, 3 resized, 2 moved (42 instances, 0.11%), its 6 changed nets routed |
+| spadefish_corr, revision B | **not signed off**: finishing stopped on setup -1.3 ps at SS at `u_east.u_rx.flit_data[55]_reg/D` (hold +2.6 ps at FF) | mend-2 | round 1 from the list of `1e40dfa`: 23 flavour swaps, 429 buffers resized, 1 buffer added, 394 cells moved (453 instances, 1.1%), its 538 changed nets routed |
+
+| Figure | Revision A | Revision B |
+|---|---|---|
+| Cluster setup at SS, hold at FF | +1.1 ps, +6.9 ps | +10.0 ps, +6.9 ps |
+| Bank setup at SS, hold at FF | +0.95 ps, +3.17 ps | -1.3 ps, +2.6 ps (flow, final swaps; not signed off) |
+| Cluster power (TT) | 30.385 mW | 31.084 mW |
+| Bank power (TT) | 250.24 mW | not measured |
+| Cluster cell area | 5,796.1 um2 | 5,796.3 um2 |
 
 Release 1.0 is declared on the layouts of the third pass, with the figures
 recorded at commit `9b33c47` and the release run of the revision B bank
@@ -159,12 +180,12 @@ revision B round did not run.
 
 These items are open (`signoff/pending`):
 
-- **Sign-off of the mended RTL.** No layout of the RTL of `65ebf6e` signs
-  off at both levels and revisions (run mend-1 above). The cluster's clock
-  slew has a mend in the tree stage, with which run mend-1b's cluster signs
-  off in both revisions; the bank's
-  ECO stage markers have a mend in that stage's legalization, seen on its
-  placement only.
+- **Sign-off of the mended RTL, revision B's bank.** Run mend-2 signs off
+  the cluster in both revisions and the bank in revision A (*Layouts of the
+  mended RTL*). The bank's revision B round sizes buffers and removes none;
+  after its route the final swaps read setup -1.3 ps at SS on one
+  navigation input with no faster flavour left, and the stage stops. A
+  second round sizing one more buffer of that path was not run.
 - **Sign-off run time.** No `make signoff` from a clean checkout has been
   run to its end, so no verdict above comes from one such run. The third
   pass's measured stages add to about 6.2 hours on the critical path for
@@ -193,11 +214,11 @@ superseded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | met at both levels in sign-off of the third pass: cluster +8.2 ps, bank +1.1 ps at SS (-40.0 ps on the bank's draft route before its ECO stage); second pass cluster +29.1 ps, bank +3.2 ps. Run mend-1 (mended RTL, not signed off): cluster +2.5 ps at SS in sign-off; the bank was not finished. Run mend-1b: cluster +1.1 ps at SS, SIGNOFF PASS | runs/pass-3.rst, signoff-3, signoff-4 |
-| Hold | 8 ps uncertainty, SS and FF | met at both levels in sign-off, both modes: third pass cluster +3.7 ps at FF, bank +3.3 ps at FF (-1.4 ps on the draft route); second pass cluster +9.5 ps, bank +3.6 ps. Run mend-1: cluster +0.3 ps at FF in sign-off; run mend-1b: +6.9 ps | runs/pass-3.rst, signoff-3, signoff-4 |
-| Core clock, revision B | 1.125 GHz (888.9 ps) by ECO rounds within 4% of the instances | delivered (third pass): met at both levels in sign-off, cluster +12.2 ps at SS, hold +7.2 ps at FF after touching 17 instances (0.04%); bank +4.1 ps at SS, hold +1.2 ps at FF after touching 72 instances (0.17%: 23 flavour swaps and 49 trimmed hold buffers), from -11.8 ps at SS before its round on 59 navigation inputs and one other input; each round routes every net of its level again. Second pass (superseded): cluster +12.8 ps at SS after 27 flavour swaps, bank +3.7 ps at SS and +0.4 ps at FF after 119 flavour swaps, no net routed again. Run mend-1: cluster +13.9 ps at SS and +6.8 ps at FF in sign-off after touching 43 instances (0.11%: 42 flavour swaps, 1 hold buffer), not signed off for its clock slew; no bank round | signoff-3, signoff-4, runs/revb-2.rst, doc/revision_b.rst |
+| Core clock, revision A | 1.08 GHz (925.9 ps) at SS, 5% OCV, setup uncertainty 27.8 ps | met at both levels in sign-off of the third pass: cluster +8.2 ps, bank +1.1 ps at SS (-40.0 ps on the bank's draft route before its ECO stage); second pass cluster +29.1 ps, bank +3.2 ps. Run mend-1 (mended RTL, not signed off): cluster +2.5 ps at SS in sign-off; the bank was not finished. Run mend-1b: cluster +1.1 ps at SS, SIGNOFF PASS. **Run mend-2 (mended RTL): cluster +1.1 ps, bank +0.95 ps at SS, both SIGNOFF PASS** | runs/pass-3.rst, runs/mend-2.rst, signoff-3, signoff-4 |
+| Hold | 8 ps uncertainty, SS and FF | met at both levels in sign-off, both modes: third pass cluster +3.7 ps at FF, bank +3.3 ps at FF (-1.4 ps on the draft route); second pass cluster +9.5 ps, bank +3.6 ps. Run mend-1: cluster +0.3 ps at FF in sign-off; run mend-1b: +6.9 ps. **Run mend-2: cluster +6.9 ps, bank +3.17 ps at FF in sign-off** | runs/pass-3.rst, signoff-3, signoff-4 |
+| Core clock, revision B | 1.125 GHz (888.9 ps) by ECO rounds within 4% of the instances | delivered (third pass): met at both levels in sign-off, cluster +12.2 ps at SS, hold +7.2 ps at FF after touching 17 instances (0.04%); bank +4.1 ps at SS, hold +1.2 ps at FF after touching 72 instances (0.17%: 23 flavour swaps and 49 trimmed hold buffers), from -11.8 ps at SS before its round on 59 navigation inputs and one other input; each round routes every net of its level again. Second pass (superseded): cluster +12.8 ps at SS after 27 flavour swaps, bank +3.7 ps at SS and +0.4 ps at FF after 119 flavour swaps, no net routed again. Run mend-1: cluster +13.9 ps at SS and +6.8 ps at FF in sign-off after touching 43 instances (0.11%: 42 flavour swaps, 1 hold buffer), not signed off for its clock slew; no bank round. **Run mend-2: cluster +10.0 ps at SS, +6.9 ps at FF, SIGNOFF PASS after touching 42 instances (0.11%); bank not met: after its round (453 instances, 1.1%: 23 flavour swaps, 429 buffers resized, 1 added, 394 moved; no cell removed) and its route, the final swaps read -1.3 ps at SS at `u_east.u_rx.flit_data[55]_reg/D`, hold +2.6 ps at FF (signoff/pending)** | signoff-3, signoff-4, runs/revb-2.rst, doc/revision_b.rst |
 | Sample clock | 62.5 MHz asynchronous, 7.2 ns input delay | in both SDCs; crossings into the core bounded at 800 ps | sign-off crossings |
-| Navigation link | 65% of the period outside each way, against the mean register clock | met in sign-off in both revisions. Third pass, revision A: the ECO stage's SLVT hold chains on the 56 link inputs (window mend) and the final swaps timed from the sign-off's reference register of each corner; a first sign-off, timed in the flow from a register that is the two corners' compromise, missed setup at SS by 6.7 ps on 21 inputs. Third pass, revision B: setup +4.1 ps at SS and hold +1.2 ps at FF after the round's setup trade and hold-chain trim. Second pass: setup +3.2 ps at SS and hold +3.6 ps at FF in revision A, +3.7 ps and +0.4 ps in revision B; the window is narrow because the budget's reference register gets no reconvergence credit (runs/route-top-2.rst) | runs/pass-3.rst, signoff-4, doc/integration.rst |
+| Navigation link | 65% of the period outside each way, against the mean register clock | met in sign-off in both revisions. Third pass, revision A: the ECO stage's SLVT hold chains on the 56 link inputs (window mend) and the final swaps timed from the sign-off's reference register of each corner; a first sign-off, timed in the flow from a register that is the two corners' compromise, missed setup at SS by 6.7 ps on 21 inputs. Third pass, revision B: setup +4.1 ps at SS and hold +1.2 ps at FF after the round's setup trade and hold-chain trim. Second pass: setup +3.2 ps at SS and hold +3.6 ps at FF in revision A, +3.7 ps and +0.4 ps in revision B; the window is narrow because the budget's reference register gets no reconvergence credit (runs/route-top-2.rst). **Run mend-2: revision A met in sign-off (bank setup +0.95 ps, hold +3.17 ps; the flow's 12 ps and 3 ps margins not met, -11.0 and +1.5 ps with them); revision B missed by 1.3 ps of setup at SS at `flit_data[55]` after the round's buffer sizing, hold +2.6 ps at FF (runs/mend-2.rst)** | runs/pass-3.rst, signoff-4, doc/integration.rst |
 | Throughput | at least 62.5 MS/s per slot | 65.17 MS/s at LANES = 2 | bench `+test=workload` |
 | Update latency | at most 48 cycles from the farthest cluster | 29 cycles (west-most cluster), 23 (east-most) | `make check-latency` |
 | Code NCO | advances in one cycle | bound assertion passes over every issued cycle | `make check-code-nco` |
@@ -206,7 +227,7 @@ superseded.
 | Cluster outline | 1.6:1 at 52% utilization, die at most 20,400 um2 | third pass, sized for a growth of 1.20: 179.7 x 112.3 um die (20,185 um2, goal met), core 1.600, **51.99% routed**, every item of the final floorplan check passes; SIGNOFF PASS with 28 checks, and the bank signs off on it in revision A; its revision B round signs off at 51.99% too, and the revision B bank on it (runs/revb-2.rst). The second pass's cluster, now superseded in both revisions, was 177.6 x 111.0 um (19,703 um2) at 53.28% routed, a miss by 0.28 points | `make check-floorplan-final-cluster`, runs/pass-3.rst, signoff-3 goals |
 | Top floorplan | channels at most 12 um, two mirrored rows, pin sides | 8.208 um widest; rows as drawn above, MX below; pins as specified | `make check-floorplan-final-top` on eco-top-4 (third pass) |
 | Static IR drop | 1.0% cluster, 2.0% bank | cluster 0.50% (3.5 mV) over its M6 pins (second pass); the bank's ir check passes in the third pass's sign-off and in signoff-4 | signoff-3, runs/pass-3.rst, signoff-4 |
-| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | sign-off's clocks check passes at both levels of the third pass: cluster clock slew 43.2 ps at TT; bank worst register clock pin 48.3 ps at TT after the ECO stage split the clock wires of four registers 92 to 133 um from their leaf drivers (103.3 ps before, eco-top-3). The project's clock report reads register skew 89.9 ps at SS in the cluster and 244.3 ps in the bank, and 129.0 ps of slew at TT at the clock pin of the bank's clock gate `_45498_` (not a register). Run mend-1: the cluster **fails** the clocks check in both revisions, ten register clock pins over 60 ps at TT, worst 220.16 ps at `u_write.store_data[58]_reg/CLK`; mended in the tree stage at `e86918f`: run mend-1b's cluster reads 42.7 ps at worst and passes the clocks check (SIGNOFF PASS corr_cluster, 28 checks, setup +1.1 ps, hold +6.9 ps; runs/mend-1.rst) | runs/pass-3.rst, `make clock-report` |
+| Clock tree | clock slew 60 ps at TT; port registers within 5% of the mean | sign-off's clocks check passes at both levels of the third pass: cluster clock slew 43.2 ps at TT; bank worst register clock pin 48.3 ps at TT after the ECO stage split the clock wires of four registers 92 to 133 um from their leaf drivers (103.3 ps before, eco-top-3). The project's clock report reads register skew 89.9 ps at SS in the cluster and 244.3 ps in the bank, and 129.0 ps of slew at TT at the clock pin of the bank's clock gate `_45498_` (not a register). Run mend-1: the cluster **fails** the clocks check in both revisions, ten register clock pins over 60 ps at TT, worst 220.16 ps at `u_write.store_data[58]_reg/CLK`; mended in the tree stage at `e86918f`: run mend-1b's cluster reads 42.7 ps at worst and passes the clocks check (SIGNOFF PASS corr_cluster, 28 checks, setup +1.1 ps, hold +6.9 ps; runs/mend-1.rst). Run mend-2: the bank's clocks check passes in revision A, clock slew 52.4 ps at TT at worst in the flow | runs/pass-3.rst, `make clock-report` |
 | Coverage | 90% of lines and branches | cluster 100% / 100%, bank 99.66% / 98.98% | CI, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | cluster 30 of 30 and 20 of 20; bank 28 of 30 and 16 of 20 (two survivors cannot change the bank's outputs, see tb/README.rst) | signoff-2, `signoff run --only mutants` |
 | Scan shift | every chain of the final netlists | third pass: cluster 4 of 4 chains, bank 38 of 38 on the final netlists | `make scan-sim-final`, runs/pass-3.rst |
