@@ -162,9 +162,10 @@ They then take these steps:
    database, the clock wires that the router tapered beside their pins
    are held to the rule's spacing again, and the router tears up clock
    nets to clear 358 such markers (runs/revb-incr-2.rst). The bank's round
-   routes every signal net again on its kept global routes
-   (``REVB_TOP_ROUTE=full``), as revision A's ECO stages do; its
-   incremental route has not been tried with the rules off.
+   does the same by default (``REVB_TOP_ROUTE=incremental``): in run mend-2
+   it routed its 538 changed nets to 0 markers in 2,235 s on 3 threads
+   (runs/mend-2.rst). ``REVB_TOP_ROUTE=full`` routes every signal net
+   again on its kept global routes, as revision A's ECO stages do.
 
 In the bank only, between steps 3 and 4, the round sizes the buffers of
 the inputs that keep less than 10 ps of setup at SS. On the third pass
@@ -177,7 +178,12 @@ hold trade (``flow/trade.tcl``) then swaps cells to a slower flavour where
 hold at FF fell under 1 ps, and step 6 adds hold buffers where that is not
 enough. A BUFx3 in place of an SLVT BUFx2 with a light load gains about
 1.3 ps at SS, where taking a whole buffer out gave about 17 ps, so the
-sizing may not close the window that the removals closed.
+sizing may not close the window that the removals closed. In run mend-2
+the edit steps resized 429 buffers and read setup +8.6 ps at SS and hold
++3.0 ps at FF on revision A's extraction; after the round's route the
+final swaps read setup -1.3 ps at SS at ``u_east.u_rx.flit_data[55]`` and
+hold +2.6 ps at FF, a miss that stands in ``signoff/pending``
+(runs/mend-2.rst).
 
 Change lists
 ~~~~~~~~~~~~

@@ -118,7 +118,8 @@ clean checkout. Its flow differs from release 1.0's in these ways:
   committed bank list of run t1 removes 13, so the bank's round now stops
   on that list. Instead of trimming hold chains, the bank's round sizes the
   buffers of the navigation inputs that keep less than its setup margin.
-  It has not been run in that form. The rounds, the list writer and
+  In run mend-2 that round routed to 0 markers and then missed setup at
+  SS by 1.3 ps on one navigation input (runs/mend-2.rst). The rounds, the list writer and
   `scripts/eco_count.tcl` fail on any other kind of change
   (runs/eco-kinds-1.rst).
 
