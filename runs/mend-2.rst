@@ -217,8 +217,28 @@ Not run
 
 - The bank's revision B GDS, views, ECO count and sign-off, after its
   finishing stopped on the miss above.
-- ``make signoff-scripts`` (the final floorplan check, clock report, scan
-  shift on the final netlists, flat timing and the SLVT share) on this
-  run's layouts.
+- Of ``make signoff-scripts``: scan shift on the final netlists and flat
+  timing on this run's layouts. The rest ran on revision A's layouts at
+  the end of the run (``make -o build/corr_cluster/5_3_eco.odb -k
+  check-floorplan-final check-slvt clock-report`` on cores 12 to 14), see
+  *Project checks*.
+
+Project checks
+--------------
+
+- ``make check-floorplan-final``: 0 failures at both levels. The cluster
+  is at 52.88% utilization (target 52 +- 1) with an aspect of 1.600, and
+  all 4 of its scan chains are complete; the bank's widest channel is
+  8.208 um (limit 12), its clusters lie in two rows with the lower one
+  mirrored, and all 38 of its scan chains are complete.
+- ``make check-slvt``: the worst SLVT share is 2.93%, in the bank (limit
+  28%).
+- ``make clock-report``, functional mode: register clock skew at SS is
+  132.9 ps in the cluster and 170.4 ps in the bank (the third pass had
+  89.9 and 244.3 ps). Worst clock slew at TT is 42.7 ps at the cluster's
+  sinks and 52.4 ps at the bank's sinks. The worst clock pin is 241.4 ps
+  at TT at the input of the cluster's delay cell ``clk_delay_725_0`` and
+  104.8 ps at the bank's trunk buffer ``clk_trunk_in_buf1``, neither of
+  them a register. The sign-off's clocks check passes at both levels.
 - A ``make signoff`` from a clean checkout: this run kept mend-1b's build
   folder and restarted the bank's ECO stage twice, so it measures no total.
